@@ -1,0 +1,433 @@
+Balaka-HPU specification
+========================
+
+Balaka-HPU is the histogram and peak-extraction processor of the 64 x 48-zone
+flash SPAD depth sensor. It takes the TDC events of four TDC groups, builds one
+256-bin histogram per zone and pass, finds the three strongest returns of every
+zone and streams one 128-bit record per zone to the CSI-2 packetizer in raster
+order. It is built in IHP SG13G2 for a 137 MHz core clock.
+
+The design has two levels. ``hpu_slice`` is a hardened block that serves one
+16-column group of zones and is placed four times along the south edge.
+``hpu_top`` holds the four slices, two line buffers, and the logic that
+sequences passes, gates and resets the slices, merges their records and holds
+the configuration registers. Ports and registers are listed in the interface
+description (Balaka-HPU interface, all sections). This document gives the
+behaviour behind them.
+
+Zones, passes and frames
+------------------------
+
+A zone is addressed by its row (0 to 47) and column (0 to 63). Slice ``i``
+serves columns ``16*i`` to ``16*i+15``.
+
+A frame is 24 bands of two zone rows. A band is processed in 8 passes, and a
+pass covers a 2 x 2 block of zones in every slice at once. The pass index is
+8 bits, ``{band[4:0], pair[2:0]}``, where ``pair`` is the column pair inside
+the slice. A frame is 192 passes, index 0 to 191 in order.
+
+Each slice receives two event lanes from its TDC group. Lane 0 carries the two
+zones of the upper row of the block and lane 1 those of the lower row. An event
+names one of its lane's two zones with one bit (``zone``) and carries an 8-bit
+histogram bin. Inside a slice the four zones of a pass are numbered as below.
+
+=========  ====  ========  ======================  ==========================
+zone slot  lane  zone bit  row                     column within the slice
+=========  ====  ========  ======================  ==========================
+0          0     0         ``2*band``              ``2*pair``
+1          0     1         ``2*band``              ``2*pair+1``
+2          1     0         ``2*band+1``            ``2*pair``
+3          1     1         ``2*band+1``            ``2*pair+1``
+=========  ====  ========  ======================  ==========================
+
+The TDC group ends each pass with a pass-end marker on ``ev_pass_end``. Events
+that arrive in the same ``tdc_clk`` cycle as the marker belong to the pass that
+the marker closes.
+
+Slice
+-----
+
+Data flow
+~~~~~~~~~
+
+Events cross from ``tdc_clk`` into ``core_clk`` through the event FIFO. Each
+lane has an accumulator that adds one to the event's bin in the lane's bank of
+the accumulating pass set. At the pass-end marker the two pass sets swap. The
+closed set is then scanned: every bin is read once, in zone-slot order, and
+cleared behind the read. The bins stream at one bin per cycle through the
+ambient estimator, the matched filter and the peak detector, and the record
+unit holds the four records of the pass for the top.
+
+Event FIFO
+~~~~~~~~~~
+
+The event inputs are captured in ``tdc_clk`` registers. A capture cycle with
+any valid lane or with the marker becomes one FIFO entry, which holds both
+lanes and the marker. The FIFO has 16 entries and Gray-coded pointers, with
+two-stage synchronisers in each direction.
+
+The write side accepts entries only while the slice is ready (see `Resets`_).
+Before that, capture cycles are ignored and not counted. When the FIFO is
+nearly full, entries are dropped by these rules, so that a marker is never
+lost to a burst of events:
+
+- An entry without a marker is written when at least two entries are free.
+  Otherwise its events are dropped.
+- An entry with a marker is written when at least one entry is free. With
+  exactly one free entry, its events are dropped and the marker alone is
+  written.
+- With no free entry, the whole entry is dropped, the marker too.
+
+Free entries are counted by the write side from its synchronised copy of the
+read pointer, so the count is pessimistic by up to three entries. Every
+dropped lane event, and every dropped marker, adds one to ``stat_lost``. A
+dropped marker merges its pass with the next one.
+
+Banks
+~~~~~
+
+Each slice has four ``RM_IHPSG13_2P_256x32_c2_bm_bist`` banks. Pass set A is
+{A0, A1} and pass set B is {B0, B1}, where the digit is the lane. A bank holds
+the 256 bins of both zones of its lane, two 16-bit bins per word:
+
+- word address ``{zone bit, bin[7:1]}``
+- ``bin[0] = 0`` selects bits 15:0 and ``bin[0] = 1`` bits 31:16
+
+Port B reads and port A writes. The bit mask writes one 16-bit half.
+
+Accumulator
+~~~~~~~~~~~
+
+Each lane's accumulator takes one event per cycle and adds one to its bin,
+saturating at 65535. It is a three-stage pipeline: the read address is
+registered into port B at edge k, the read data is registered at edge k+1, and
+the incremented count is written through port A at edge k+2. Two later events
+to the same bin would otherwise read a stale count, so the accumulator forwards
+its own write data to them. Every event carries its pass-set bit through the
+pipeline, and both the bank select of port A and the forwarding compare use
+{set, word, half}. An event of the new pass therefore never takes the count of
+an event of the old pass, even when both go to the same word across a swap.
+The design never relies on the macro for a read and a write of one word on one
+edge.
+
+The result is that every accepted event adds exactly one to its bin in its own
+pass, in any order and at any rate.
+
+Pass control
+~~~~~~~~~~~~
+
+After reset the slice writes zero to all 256 words of all four banks, which
+takes 256 cycles, and then raises ``stat_ready``. Set A accumulates first.
+
+The top announces each pass with a one-cycle ``pass_start``, which carries
+the pass index and the configuration on ``pass_index`` and ``cfg_*``. The
+slice queues both, two entries deep. A ``pass_start`` that finds the queue full
+is ignored and counted in ``stat_discarded``. The slice also ignores
+``pass_start`` while ``stop_req`` is high or ``stat_ready`` is low.
+
+The FIFO entry that holds a marker is taken only once the scan of the previous
+closed set has finished and all its records have been taken by the top. Its
+events go to the old set, and the sets then swap. This is the only stall of the
+event path. The marker pops the head of the queue, which becomes the index and
+configuration of the closed pass. A marker that finds the queue empty still
+swaps. Its pass is scanned and cleared with its records suppressed, and
+``stat_discarded`` counts it.
+
+The scan of the closed set starts three cycles after the swap, once the last
+writes of the old pass are done.
+
+Markers must be at least 1,150 ``core_clk`` cycles apart (8.40 us) at the
+``ev_pass_end`` pin, and each record must be taken within 32 cycles of being
+offered. Passes at that spacing never stall the FIFO. A closer marker stalls it
+until the scan is done, and events that then find it full are dropped as
+above.
+
+Scan
+~~~~
+
+The scan reads the closed set one word every two cycles on port B, in zone-slot
+order (A0 or B0 words 0 to 127, then words 128 to 255, then the same for lane
+1), and writes zero to each word on port A after reading it. Each word gives
+two bins, low half first, so the stream is one bin per cycle, 1,024 bins in
+1,024 cycles. Zones follow each other with no gap.
+
+The fourth record of a pass is offered at most 1,080 cycles after the swap
+(planned about 1,060), so that a closed pass is scanned within 1,100 cycles
+with the FIFO crossing included.
+
+Peak extraction
+~~~~~~~~~~~~~~~
+
+The functions below are exact. The reference model computes them in integers,
+and the RTL gives the same record bit for bit. ``h(n)`` is the count of bin
+``n`` of the zone, 0 to 255. ``T`` is the number of taps (the slice parameter
+``TAPS``, 6 to 12) and ``H = floor(T/2)``. The configuration comes from the
+pass's queue entry: taps ``t[0]`` to ``t[T-1]`` (unsigned, 6 bits each),
+``amb_start`` (8 bits), ``amb_log2`` (3 bits), ``threshold`` (16 bits) and
+``conf_shift`` (4 bits).
+
+Ambient. The ambient estimate is the mean over a window of ``2**amb_log2``
+bins starting at ``amb_start``. Bins past 255 are not counted, but the divisor
+stays the same::
+
+    a = (sum of h(m) for m = amb_start .. min(amb_start + 2**amb_log2 - 1, 255)) >> amb_log2
+
+Matched filter. Taps whose sample falls outside the zone are masked::
+
+    y(n) = sum of t[k] * h(n + k - H)   for k = 0 .. T-1 with 0 <= n + k - H <= 255
+    S(n) = sum of t[k]                  for the same k
+    c(n) = y(n) - a * S(n)              (signed)
+
+``S(n)`` equals the full tap sum for ``H <= n <= 255 - (T - 1 - H)``. In that
+range a flat ambient shifts every ``c(n)`` by the same amount, so the ambient
+moves no peak there. Near the edges it does, which is why every comparison
+below is made on ``c``.
+
+Peaks. Bin ``n`` is a candidate when all of these hold:
+
+- ``c(n) > c(n-1)``, or ``n = 0``
+- ``c(n) >= c(n+1)``, or ``n = 255``
+- ``c(n) > 0`` and ``(c(n) >> 6) >= threshold``
+
+The three candidates with the largest ``c(n)`` are kept, the largest first. Of
+two equal values the lower bin ranks first. Fewer than three candidates leave
+the remaining peak fields zero.
+
+Interpolation. For a kept bin ``n`` with ``0 < n < 255``, ``L = c(n-1)``,
+``C = c(n)``, ``R = c(n+1)``::
+
+    num   = 64 * (R - L)
+    den   = 2 * (2*C - L - R)          (always > 0 for a candidate)
+    delta = sign(num) * floor(|num| / den)      (-32 .. 32)
+
+and ``delta = 0`` at bins 0 and 255. The peak fields are::
+
+    distance   = 64*n + delta                          (8.6 bins, 14 bits)
+    intensity  = min(65535, c(n) >> 6)
+    confidence = min(255, (c(n) >> 6) >> conf_shift)
+
+Saturation. The record's ``saturated`` flag is set when any bin of the zone
+reads 65535.
+
+Implementation note. The detector tests candidates in the stream for bins
+``H+1`` to ``254-(T-1-H)``, where ``c`` and ``y`` differ by a constant, and
+keeps the best three of those by ``y``. It holds ``y`` of bins ``0`` to
+``H+1`` and ``254-(T-1-H)`` to 255 and decides those bins at the end of the
+zone, once ``a`` is known. It then merges both sets by ``c``. This gives
+exactly the result defined above.
+
+Record unit
+~~~~~~~~~~~
+
+The record unit holds up to four records, one pass, and offers them on
+``rec_data`` with ``rec_valid`` in zone-slot order. A record is taken in a
+cycle where ``rec_valid`` and ``rec_ready`` are both high. The scan of a pass
+never starts before the records of the previous pass are taken, so the unit
+never overflows.
+
+Stop
+~~~~
+
+The slice itself only reports. While ``stop_req`` is high it takes no new pass,
+and ``stat_idle`` is high when the index queue is empty, no scan is running,
+the record unit is empty and no marker is waiting in the FIFO. The top then
+closes the slice's clock gate.
+
+Record format
+-------------
+
+=========  ==========  ===================================================
+bits       field       meaning
+=========  ==========  ===================================================
+127        nodata      1 for a zone that the top filled in (all other
+                       fields but row and column are then zero)
+126        saturated   some bin of the zone reached 65535
+125:120    row         zone row, 0 to 47
+119:114    column      zone column, 0 to 63. The slice writes 0 to 15, and
+                       the top writes the slice number into bits 119:118
+113:76     peak 0      strongest peak
+75:38      peak 1      second peak
+37:0       peak 2      third peak
+=========  ==========  ===================================================
+
+Each 38-bit peak field is ``{distance[13:0], intensity[15:0],
+confidence[7:0]}``, with the distance in bins as an unsigned 8.6 fixed-point
+number.
+
+Top
+---
+
+Pass sequencer
+~~~~~~~~~~~~~~
+
+``pass_start`` and ``pass_frame`` are sampled on ``core_clk``. A cycle with
+``pass_start`` high starts a pass. Its index is 0 when ``pass_frame`` is also
+high, and otherwise the previous index plus one, wrapping from 191 to 0. After
+reset the previous index is 191. The pass is sent to every slice that is
+running and ready, with the active configuration, two cycles after the pin.
+The top ignores ``pass_frame`` without ``pass_start``.
+
+``pass_start`` pulses must be at least 1,150 cycles apart. Pass ``p`` must
+start before its marker reaches any slice's pins, and no more than two passes
+may be started and not yet closed by a marker.
+
+Configuration
+~~~~~~~~~~~~~
+
+The register ring writes shadow registers. A write to ``COMMIT`` copies the
+whole shadow set into the active set in one cycle, and every later pass start
+sends the active set. A pass is therefore never processed with half of a
+change. A commit in the same cycle as a pass start takes effect from the next
+pass start.
+
+Slice control
+~~~~~~~~~~~~~
+
+Each slice has a stop gate on its ``core_clk`` and a soft reset. Bit ``i`` of
+``SLICE_RUN`` asks for slice ``i`` to run. After chip reset all bits are one
+and every gate is open.
+
+- Clearing the bit raises ``stop_req``. The slice finishes the pass that is
+  open at its next marker, scans it and hands over its records. Once the top
+  sees ``stat_idle``, it closes the gate and asserts the soft reset, which
+  then stays asserted.
+- If ``stat_idle`` does not come within ``16 * ABORT_TIMEOUT`` cycles, the
+  stop becomes an abort. The top asserts the soft reset at once, which abandons
+  the open pass and any pass not yet scanned, and closes the gate. ``ABORTS``
+  counts it.
+- Setting the bit again restarts the slice. The top opens the gate, holds the
+  soft reset for 16 more cycles and releases it. The slice then clears its
+  banks and raises ``stat_ready``, and the top includes it from the next pass
+  start on.
+
+The top masks the slice's outputs from the cycle in which it asserts the soft
+reset, and it qualifies every handshake with the slice by the slice's gate
+enable, so no record is taken twice.
+
+Record receivers and merger
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slice has a record receiver that registers one record and writes the
+slice number into column bits 5:4. The merger takes one record at
+a time, in round-robin order, and writes it as two 64-bit words into the
+filling line buffer at ``{row[0], column[5:0], half}``. Half 0 is record bits
+63:0. The order in which the four receivers are served is free, because every
+zone has its own address.
+
+The filling buffer belongs to one band. Its band is the band of the first pass
+started after it became the filling buffer. A record of that band is written.
+A record of the next band waits in its receiver until the band changes. Any
+other record is dropped and counted in ``DROPPED``.
+
+The band closes when its pass with column pair 7 has been started, or when a
+pass of another band has been started, and every slice has handed over the
+last record of every pass of the band that was sent to it. An aborted slice
+owes nothing. The merger then writes a no-data record into every zone of the
+band that has no record yet, which ``NODATA`` counts. The buffer becomes the
+draining buffer as soon as the other buffer is drained, and the other one
+becomes the filling buffer. A band that starts while the previous one is still
+closing closes the previous one at once.
+
+Output
+~~~~~~
+
+The output unit reads the draining buffer in address order, which is raster
+order: row ``2*band`` from column 0 to 63, then row ``2*band+1``, each record
+as two words, low half first. Each word is offered on ``out_data`` with
+``out_valid`` and is taken when ``out_ready`` is high. ``out_frame_start`` is
+high with the first word of band 0 and ``out_line_end`` with the last word of
+each row. A band of 256 words takes 256 cycles when ``out_ready`` stays high.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring node delays ``ring_in`` by exactly one ``ring_clk`` cycle onto
+``ring_out`` and decodes the frames that pass. The line idles low. A frame is
+36 bits, sent first bit first:
+
+=========  ============  ==================================================
+bits       field         meaning
+=========  ============  ==================================================
+0          start         1
+1          write         1 for a write, 0 for a read
+2 to 5     node          node number, most significant bit first.
+                         Balaka-HPU is node 1
+6 to 11    address       register address, most significant bit first
+12 to 19   turnaround    sent as 0, passed unchanged
+20 to 35   data          most significant bit first
+=========  ============  ==================================================
+
+A frame for another node passes unchanged. For a read addressed to this node,
+the node replaces the data bits with the register's value. A write addressed to
+this node writes the register after the last data bit. Frames must be separated
+by at least two idle bits. Each access crosses to ``core_clk`` by one
+request/acknowledge handshake, so a read returns the register's value at some
+cycle inside its turnaround bits.
+
+Clocks and resets
+-----------------
+
+=============  =======  ==================================================
+clock          period   reaches
+=============  =======  ==================================================
+core_clk       7.30 ns  top registers, both line buffers, the four stop
+                        gates, and through each gate the slice
+tdc_clk0..3    8.00 ns  the capture registers and FIFO write side of slice
+                        N only. Stops whenever its TDC group is off
+ring_clk       50 ns    the ring node only
+=============  =======  ==================================================
+
+The three kinds of clock are asynchronous. Every crossing is a two-stage
+synchroniser, the event FIFO or the ring handshake.
+
+Resets
+~~~~~~
+
+``rst_n`` asserts asynchronously and must stay low for at least three
+``core_clk`` periods (21.9 ns). The soft reset of a slice is held for at least
+16 ``core_clk`` cycles by the top. A slice's ``rst_n`` port is the chip reset
+combined with its soft reset.
+
+Every clock domain has its own reset synchroniser at its own level: two stages
+and a distribution register, which drives a buffered reset tree. A flop is
+released only on an edge of its own clock.
+
+============================  ===========================  ===================
+domain                        released                     against 6 cycles
+============================  ===========================  ===================
+core_clk, top and slices      3rd edge after release,      met
+                              4th with metastability
+tdc_clkN, clock running       4th ``tdc_clk`` edge         met
+                              (32 ns, 4.4 core cycles)
+tdc_clkN, clock stopped       4th edge after it starts     not met
+ring_clk                      3rd edge, up to 150 ns       not met
+                              (200 ns with metastability)
+============================  ===========================  ===================
+
+The last two cases cannot meet the bound without releasing a flop on another
+clock's edge, which would make the release unsafe. They stay listed as misses.
+
+A reset of one domain alone leaves the others running:
+
+- While a slice's ``core_clk`` side is in reset, or has not finished clearing
+  its banks, its FIFO write side ignores events, so its event port accepts no
+  transfer. The ready flag reaches ``tdc_clk`` through a two-stage
+  synchroniser.
+- While a slice's ``tdc_clk`` side is in reset, or its clock is stopped, the
+  FIFO stays empty and the ``core_clk`` side sees no events.
+- While the ring node is in reset, it passes nothing and requests nothing.
+  While the register file is in reset, the node's request waits.
+- A slice in reset drives ``rec_valid``, ``stat_ready`` and ``stat_idle`` low,
+  and the top masks it from the cycle it asserts the soft reset.
+
+Modes
+-----
+
+``func`` is the functional mode. In ``shift`` all six clock pins carry 25 MHz
+in phase, ``test_mode`` opens every stop gate, forces every soft reset inactive
+where it joins ``rst_n`` and bypasses every reset synchroniser, and
+``scan_en`` selects shift. Every reset then follows the ``rst_n`` pin alone.
+Each chain stays inside one clock domain. Each slice has four chains (three
+``core_clk``, one ``tdc_clk``) and the top four more (three ``core_clk``, one
+``ring_clk``), 20 in all on ``scan_in[19:0]`` and ``scan_out[19:0]``. Slice
+``i`` uses bits ``4*i`` to ``4*i+3``, and the top bits 16 to 19.
