@@ -15,7 +15,7 @@ port                   dir  width  clock       meaning
 core_clk               in   1                  core clock, 137 MHz
 rst_n                  in   1      async       chip reset, asserted low
 ring_clk               in   1                  register ring clock, 20 MHz
-tdc_clk0..3            in   1                  TDC group clocks, 125 MHz, may stop
+tdc_clk0..3            in   1                  TDC group clocks, 125 MHz, stop and start in whole cycles
 evN_valid              in   2      tdc_clkN    bit L: lane L has an event
 evN_zone               in   2      tdc_clkN    bit L: zone bit of lane L's event
 evN_bin                in   16     tdc_clkN    bits 8L+7:8L: bin of lane L's event
@@ -68,7 +68,7 @@ rec_data               out  128          core_clk    record
 rec_valid              out  1            core_clk    rec_data holds a record
 rec_ready              in   1            core_clk    the top takes the record
 stat_ready             out  1            core_clk    banks cleared after reset
-stat_idle              out  1            core_clk    no pass queued or in progress
+stat_idle              out  1            core_clk    ready, nothing queued, scanned or held
 stat_lost              out  16           core_clk    dropped lane events and markers
 stat_discarded         out  16           core_clk    discarded passes
 test_mode              in   1            static      1 in shift mode
@@ -79,7 +79,7 @@ scan_out               out  4            all         chain outputs
 
 ``pass_index`` and ``cfg_*`` are taken in the cycle where ``pass_start`` is
 high. ``stat_lost`` and ``stat_discarded`` saturate at 65535 and clear on reset.
-``stat_lost`` is exact once the FIFO has drained. ``TAPS`` is the slice's
+``stat_lost`` is exact once the FIFO has drained while ``tdc_clk`` runs. ``rec_valid`` is high for single cycles, with at least one low cycle after each. ``TAPS`` is the slice's
 parameter, 8 by default.
 
 Registers
@@ -95,7 +95,7 @@ address  name            type  reset    meaning
 0x00     ID              RO    0x4850   block identity
 0x01     SLICE_RUN       RW    0x000F   bit i: slice i runs
 0x02     COMMIT          WO             any write copies the shadow set to the
-                                        active set
+                                        active set. Reads 0
 0x03     ABORT_TIMEOUT   RW    0x0100   stop time-out in units of 16 cycles
 0x04+k   TAPk            RWS   0        tap k, bits 5:0, k = 0 to 11. Taps
                                         k >= TAPS read 0 and ignore writes
@@ -112,8 +112,8 @@ address  name            type  reset    meaning
 =======  ==============  ====  =======  =========================================
 
 RWS registers are shadow registers: a read returns the shadow value, and the
-value takes effect only through ``COMMIT``. The counters saturate at 65535.
-A slice's LOST and DISCARDED read 0 while it is in reset.
+value takes effect only through ``COMMIT``. The counters saturate at 65535 and are cleared only by the chip reset. A ring read that the register file does not answer within the turnaround bits returns 0.
+A slice's LOST and DISCARDED read 0 while its gate is closed or its soft reset is held.
 
 Requests that meet
 ------------------
@@ -130,8 +130,9 @@ a marker against a running scan      the swap waits until the scan is done and
                                      its records are taken; the FIFO stalls
 the scan's clear against the next    the scan starts three cycles after the
 pass's accumulation                  swap, in the other set
-pass_start against a marker in one   the pass_start is queued first, so the
-slice cycle                          marker can close that pass
+pass_start against a marker in one   both take effect: the marker pops the head
+slice cycle                          of the queue, or the new entry if the
+                                     queue was empty
 a ring write against a commit        the ring is serial, so they are ordered as
                                      sent
 a commit against a pass start in     the pass start takes the old active set

@@ -104,8 +104,9 @@ registered into port B at edge k, the read data is registered at edge k+1, and
 the incremented count is written through port A at edge k+2. Two later events
 to the same bin would otherwise read a stale count, so the accumulator forwards
 its own write data to them. Every event carries its pass-set bit through the
-pipeline, and both the bank select of port A and the forwarding compare use
-{set, word, half}. An event of the new pass therefore never takes the count of
+pipeline. The bank select of port A uses {set, word}, and so does the
+forwarding compare, which forwards the whole word because a write to the other
+half on the read's own edge also leaves the read data undefined. An event of the new pass therefore never takes the count of
 an event of the old pass, even when both go to the same word across a swap.
 The design never relies on the macro for a read and a write of one word on one
 edge.
@@ -123,7 +124,8 @@ The top announces each pass with a one-cycle ``pass_start``, which carries
 the pass index and the configuration on ``pass_index`` and ``cfg_*``. The
 slice queues both, two entries deep. A ``pass_start`` that finds the queue full
 is ignored and counted in ``stat_discarded``. The slice also ignores
-``pass_start`` while ``stop_req`` is high or ``stat_ready`` is low.
+``pass_start``, without counting it, while ``stop_req`` is high or
+``stat_ready`` is low.
 
 The FIFO entry that holds a marker is taken only once the scan of the previous
 closed set has finished and all its records have been taken by the top. Its
@@ -133,11 +135,13 @@ configuration of the closed pass. A marker that finds the queue empty still
 swaps. Its pass is scanned and cleared with its records suppressed, and
 ``stat_discarded`` counts it.
 
-The scan of the closed set starts three cycles after the swap, once the last
-writes of the old pass are done.
+The swap is the edge at which the marker's FIFO entry is taken. The scan of the
+closed set starts three cycles later, once the last writes of the old pass are
+done: its first read is registered into port B at the third edge after the
+swap.
 
-Markers must be at least 1,150 ``core_clk`` cycles apart (8.40 us) at the
-``ev_pass_end`` pin, and each record must be taken within 32 cycles of being
+Markers must be at least 8.40 us apart at the ``ev_pass_end`` pin (1,150
+``core_clk`` cycles, 1,050 ``tdc_clk`` cycles), and each record must be taken within 32 cycles of being
 offered. Passes at that spacing never stall the FIFO. A closer marker stalls it
 until the scan is done, and events that then find it full are dropped as
 above.
@@ -198,7 +202,7 @@ Interpolation. For a kept bin ``n`` with ``0 < n < 255``, ``L = c(n-1)``,
 
     num   = 64 * (R - L)
     den   = 2 * (2*C - L - R)          (always > 0 for a candidate)
-    delta = sign(num) * floor(|num| / den)      (-32 .. 32)
+    delta = sign(num) * floor(|num| / den)      (-31 .. 32)
 
 and ``delta = 0`` at bins 0 and 255. The peak fields are::
 
@@ -212,8 +216,8 @@ reads 65535.
 Implementation note. The detector tests candidates in the stream for bins
 ``H+1`` to ``254-(T-1-H)``, where ``c`` and ``y`` differ by a constant, and
 keeps the best three of those by ``y``. It holds ``y`` of bins ``0`` to
-``H+1`` and ``254-(T-1-H)`` to 255 and decides those bins at the end of the
-zone, once ``a`` is known. It then merges both sets by ``c``. This gives
+``H+1`` and ``254-(T-1-H)`` to 255, and at the end of the zone, once ``a`` is
+known, it decides bins ``0`` to ``H`` and ``255-(T-1-H)`` to 255. It then merges both sets by ``c``. This gives
 exactly the result defined above.
 
 Record unit
@@ -221,7 +225,11 @@ Record unit
 
 The record unit holds up to four records, one pass, and offers them on
 ``rec_data`` with ``rec_valid`` in zone-slot order. A record is taken in a
-cycle where ``rec_valid`` and ``rec_ready`` are both high. The scan of a pass
+cycle where ``rec_valid`` and ``rec_ready`` are both high. Because
+``rec_ready`` is registered on both sides of the boundary, ``rec_valid`` is
+high for single cycles only, and after each such cycle it stays low for at
+least one cycle. A record that was not taken is offered again. The top can
+therefore hold ``rec_ready`` high whenever it has room for one record. The scan of a pass
 never starts before the records of the previous pass are taken, so the unit
 never overflows.
 
@@ -229,8 +237,10 @@ Stop
 ~~~~
 
 The slice itself only reports. While ``stop_req`` is high it takes no new pass,
-and ``stat_idle`` is high when the index queue is empty, no scan is running,
-the record unit is empty and no marker is waiting in the FIFO. The top then
+and ``stat_idle`` is high when the slice is ready, the index queue is empty,
+no ``pass_start`` was captured in the previous cycle, no scan is running, the
+record unit is empty and no marker is waiting in the FIFO. A marker is seen by
+the ``core_clk`` side about four cycles after it reaches the capture register. The top then
 closes the slice's clock gate.
 
 Record format
@@ -267,9 +277,11 @@ reset the previous index is 191. The pass is sent to every slice that is
 running and ready, with the active configuration, two cycles after the pin.
 The top ignores ``pass_frame`` without ``pass_start``.
 
-``pass_start`` pulses must be at least 1,150 cycles apart. Pass ``p`` must
-start before its marker reaches any slice's pins, and no more than two passes
-may be started and not yet closed by a marker.
+``pass_start`` pulses must be at least 1,150 cycles apart. The ``pass_start``
+of pass ``p`` must be sampled at least 8 ``core_clk`` cycles before the
+``tdc_clk`` edge that captures its marker at any ``evN_pass_end`` pin, and the
+``pass_start`` of pass ``p+2`` at least 8 cycles after marker ``p``, so that no
+more than two passes are started and not yet closed.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -277,8 +289,8 @@ Configuration
 The register ring writes shadow registers. A write to ``COMMIT`` copies the
 whole shadow set into the active set in one cycle, and every later pass start
 sends the active set. A pass is therefore never processed with half of a
-change. A commit in the same cycle as a pass start takes effect from the next
-pass start.
+change. A commit that the register file performs in the cycle in which
+``pass_start`` is sampled takes effect from the next pass start.
 
 Slice control
 ~~~~~~~~~~~~~
@@ -287,18 +299,23 @@ Each slice has a stop gate on its ``core_clk`` and a soft reset. Bit ``i`` of
 ``SLICE_RUN`` asks for slice ``i`` to run. After chip reset all bits are one
 and every gate is open.
 
-- Clearing the bit raises ``stop_req``. The slice finishes the pass that is
-  open at its next marker, scans it and hands over its records. Once the top
-  sees ``stat_idle``, it closes the gate and asserts the soft reset, which
+- Clearing the bit raises ``stop_req``. The slice finishes each pass in its
+  index queue at its marker, scans it and hands over its records. The top
+  trusts ``stat_idle`` only from the 16th cycle after raising ``stop_req``,
+  which covers a pass sent just before the stop. Once it sees ``stat_idle``,
+  it closes the gate and asserts the soft reset, which
   then stays asserted.
 - If ``stat_idle`` does not come within ``16 * ABORT_TIMEOUT`` cycles, the
   stop becomes an abort. The top asserts the soft reset at once, which abandons
   the open pass and any pass not yet scanned, and closes the gate. ``ABORTS``
-  counts it.
+  counts it. An ``ABORT_TIMEOUT`` of 0 makes every stop an abort in the next
+  cycle.
 - Setting the bit again restarts the slice. The top opens the gate, holds the
   soft reset for 16 more cycles and releases it. The slice then clears its
   banks and raises ``stat_ready``, and the top includes it from the next pass
   start on.
+- Setting the bit while a stop is still pending does not cancel the stop. The
+  stop completes and the restart follows at once.
 
 The top masks the slice's outputs from the cycle in which it asserts the soft
 reset, and it qualifies every handshake with the slice by the slice's gate
@@ -314,19 +331,23 @@ filling line buffer at ``{row[0], column[5:0], half}``. Half 0 is record bits
 63:0. The order in which the four receivers are served is free, because every
 zone has its own address.
 
-The filling buffer belongs to one band. Its band is the band of the first pass
-started after it became the filling buffer. A record of that band is written.
-A record of the next band waits in its receiver until the band changes. Any
-other record is dropped and counted in ``DROPPED``.
+The filling buffer belongs to one band. Its band is the band that followed the
+closed band in pass-start order, or, if no pass of another band has started
+yet, the band of the next pass started. A record of that band is written. A
+record of the next band waits in its receiver until the band changes. Any other
+record is dropped and counted in ``DROPPED``. Such a wait can last until the
+slowest slice has handed over its last record of the band, and it delays the
+waiting slice's next swap.
 
 The band closes when its pass with column pair 7 has been started, or when a
 pass of another band has been started, and every slice has handed over the
 last record of every pass of the band that was sent to it. An aborted slice
-owes nothing. The merger then writes a no-data record into every zone of the
-band that has no record yet, which ``NODATA`` counts. The buffer becomes the
-draining buffer as soon as the other buffer is drained, and the other one
-becomes the filling buffer. A band that starts while the previous one is still
-closing closes the previous one at once.
+owes nothing. If a pass of a third band starts before the filling band has
+closed, the filling band closes at once and the passes that it still waits for
+are abandoned. Every zone of a closed band that has no record is sent as a
+no-data record, and ``NODATA`` counts those zones when the band closes. The
+buffer becomes the draining buffer as soon as the other buffer is drained, and
+the other one becomes the filling buffer.
 
 Output
 ~~~~~~
@@ -360,7 +381,8 @@ bits       field         meaning
 A frame for another node passes unchanged. For a read addressed to this node,
 the node replaces the data bits with the register's value. A write addressed to
 this node writes the register after the last data bit. Frames must be separated
-by at least two idle bits. Each access crosses to ``core_clk`` by one
+by at least two idle bits. The configuration master sends no frame until 5 ``ring_clk``
+cycles (250 ns) after ``rst_n`` rises. Each access crosses to ``core_clk`` by one
 request/acknowledge handshake, so a read returns the register's value at some
 cycle inside its turnaround bits.
 
@@ -397,8 +419,10 @@ domain                        released                     against 6 cycles
 ============================  ===========================  ===================
 core_clk, top and slices      3rd edge after release,      met
                               4th with metastability
-tdc_clkN, clock running       4th ``tdc_clk`` edge         met
-                              (32 ns, 4.4 core cycles)
+                              (at most 29.2 ns)
+tdc_clkN, clock running       3rd ``tdc_clk`` edge, 4th    met
+                              with metastability (at most
+                              32 ns, 4.4 core cycles)
 tdc_clkN, clock stopped       4th edge after it starts     not met
 ring_clk                      3rd edge, up to 150 ns       not met
                               (200 ns with metastability)
@@ -430,4 +454,5 @@ where it joins ``rst_n`` and bypasses every reset synchroniser, and
 Each chain stays inside one clock domain. Each slice has four chains (three
 ``core_clk``, one ``tdc_clk``) and the top four more (three ``core_clk``, one
 ``ring_clk``), 20 in all on ``scan_in[19:0]`` and ``scan_out[19:0]``. Slice
-``i`` uses bits ``4*i`` to ``4*i+3``, and the top bits 16 to 19.
+``i`` uses bits ``4*i`` to ``4*i+3`` (bit ``4*i+3`` on ``tdc_clk``), and the
+top bits 16 to 19 (bit 19 on ``ring_clk``).

@@ -2,7 +2,7 @@
 package hpu_pkg;
 
   // SLICE SIZING
-  localparam int TAPS = 8;       // matched-filter taps, 6 to 12
+  localparam int TAPS = 6;       // matched-filter taps, 6 to 12, nearest 17,000 cells
   localparam int TAPS_MAX = 12;  // register map holds this many
 
   // ZONES AND PASSES
