@@ -213,12 +213,13 @@ and ``delta = 0`` at bins 0 and 255. The peak fields are::
 Saturation. The record's ``saturated`` flag is set when any bin of the zone
 reads 65535.
 
-Implementation note. The detector tests candidates in the stream for bins
-``H+1`` to ``254-(T-1-H)``, where ``c`` and ``y`` differ by a constant, and
-keeps the best three of those by ``y``. It holds ``y`` of bins ``0`` to
-``H+1`` and ``254-(T-1-H)`` to 255, and at the end of the zone, once ``a`` is
-known, it decides bins ``0`` to ``H`` and ``255-(T-1-H)`` to 255. It then merges both sets by ``c``. This gives
-exactly the result defined above.
+Implementation note. The detector may rank bins ``H+1`` to ``254-(T-1-H)`` by
+``y`` as they stream, because ``c`` and ``y`` differ there by a constant, and
+it must rank every other bin after correcting it by ``a*S(n)``. The threshold
+test may be made on the three kept candidates after the merge, which is exact
+because the test rises with ``c``. The configuration of the closed pass is
+held from the swap until its fourth record is offered, and each zone's result
+leaves the detector at most 40 cycles after its bin 255.
 
 Record unit
 ~~~~~~~~~~~
