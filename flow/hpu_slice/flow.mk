@@ -1,0 +1,112 @@
+# HPU_SLICE FLOW
+# Each stage reruns only when the content of its inputs changes: flow/scripts/stamp.sh rewrites a stage's
+# stamp only then, and make compares the stamp's time with the stage's database.
+SLICE_BUILD := build/hpu_slice
+SLICE_STAMPS := $(SLICE_BUILD)/stamps
+SLICE_LOGS := $(SLICE_BUILD)/logs
+SLICE_CONFIG := flow/hpu_slice/config.mk
+SLICE_ORFS := $(SLICE_BUILD)/orfs
+SLICE_ORFS_RESULTS := $(SLICE_ORFS)/results/ihp-sg13g2/hpu_slice/base
+SLICE_VARS := $(SLICE_ORFS)/objects/ihp-sg13g2/hpu_slice/base/vars
+SLICE_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(SLICE_CONFIG) WORK_HOME=$(CURDIR)/$(SLICE_ORFS)
+SLICE_THREADS ?= 6
+
+SLICE_RTL := rtl/common/hpu_pkg.sv rtl/common/hpu_sync.sv rtl/common/hpu_reset_sync.sv \
+  rtl/common/hpu_clock_gate.sv rtl/common/hpu_bank.sv $(sort $(wildcard rtl/slice/*.sv))
+SLICE_SDC := constraints/hpu_slice.sdc constraints/hpu_slice_flow.sdc constraints/hpu_slice_shift.sdc
+SLICE_COMMON := flow/scripts/load.tcl $(SLICE_SDC)
+
+.PHONY: slice-synth slice-floorplan slice-place slice-check slice-ci slice-force
+slice-force:
+
+# ORFS writes its settings afresh for every stage; its generator appends, so the old copy goes first.
+define slice_vars
+	mkdir -p $(SLICE_LOGS)
+	rm -f $(SLICE_VARS).sh $(SLICE_VARS).tcl $(SLICE_VARS).gdb
+	$(SLICE_ORFS_MAKE) vars > /dev/null
+endef
+
+define slice_openroad
+	$(slice_vars)
+	FLOW_VARS=$(SLICE_VARS).tcl $(2) openroad -no_init -threads $(SLICE_THREADS) -exit $(1) \
+	  > $(SLICE_LOGS)/$(notdir $(basename $@)).log 2>&1 \
+	  || { tail -n 30 $(SLICE_LOGS)/$(notdir $(basename $@)).log; exit 1; }
+endef
+
+# SYNTHESIS
+$(SLICE_STAMPS)/synth.sum: slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_RTL) constraints/hpu_slice.sdc $(SLICE_CONFIG):DESIGN,SYNTHESIS
+
+$(SLICE_BUILD)/1_synth.v: $(SLICE_STAMPS)/synth.sum
+	mkdir -p $(SLICE_LOGS)
+	$(SLICE_ORFS_MAKE) clean_synth > /dev/null
+	$(SLICE_ORFS_MAKE) synth > $(SLICE_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/1_synth.log; exit 1; }
+	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
+
+slice-synth: $(SLICE_BUILD)/1_synth.v
+
+# FLOORPLAN, SCAN AND POWER GRID
+$(SLICE_STAMPS)/floorplan.sum: $(SLICE_BUILD)/1_synth.v slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/1_synth.v flow/hpu_slice/floorplan.tcl $(SLICE_COMMON) \
+	  $(SLICE_CONFIG):DESIGN,FLOORPLAN
+
+$(SLICE_BUILD)/2_floorplan.odb: $(SLICE_STAMPS)/floorplan.sum
+	$(call slice_openroad,flow/hpu_slice/floorplan.tcl)
+
+$(SLICE_STAMPS)/scan.sum: $(SLICE_BUILD)/2_floorplan.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/2_floorplan.odb flow/hpu_slice/scan.tcl $(SLICE_COMMON) \
+	  $(SLICE_CONFIG):DESIGN,SCAN
+
+$(SLICE_BUILD)/3_scan.odb: $(SLICE_STAMPS)/scan.sum
+	$(call slice_openroad,flow/hpu_slice/scan.tcl)
+
+$(SLICE_STAMPS)/pdn.sum: $(SLICE_BUILD)/3_scan.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/3_scan.odb flow/hpu_slice/pdn.tcl $(SLICE_COMMON) \
+	  $(SLICE_CONFIG):DESIGN,POWER
+
+$(SLICE_BUILD)/4_pdn.odb: $(SLICE_STAMPS)/pdn.sum
+	$(call slice_openroad,flow/hpu_slice/pdn.tcl)
+
+slice-floorplan: $(SLICE_BUILD)/4_pdn.odb
+
+# PLACEMENT
+$(SLICE_STAMPS)/global_place.sum: $(SLICE_BUILD)/4_pdn.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/4_pdn.odb flow/hpu_slice/global_place.tcl $(SLICE_COMMON) \
+	  $(SLICE_CONFIG):DESIGN,PLACEMENT
+
+$(SLICE_BUILD)/5_1_global_place.odb: $(SLICE_STAMPS)/global_place.sum
+	$(call slice_openroad,flow/hpu_slice/global_place.tcl)
+
+$(SLICE_STAMPS)/detail_place.sum: $(SLICE_BUILD)/5_1_global_place.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/5_1_global_place.odb flow/hpu_slice/detail_place.tcl \
+	  flow/hpu_slice/picture.py $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,PLACEMENT
+
+$(SLICE_BUILD)/5_place.odb: $(SLICE_STAMPS)/detail_place.sum
+	$(call slice_openroad,flow/hpu_slice/detail_place.tcl)
+
+slice-place: $(SLICE_BUILD)/5_place.odb
+
+# CHECKS
+# slice-check holds the placed slice to its floorplan. slice-ci runs the flow through placement, since the
+# supply check needs cells on their rows, and fails on an SDC that names something missing, an unconstrained endpoint, an illegal bank, an unconnected
+# supply, a floorplan miss or a failed early sign-off.
+slice-check: $(SLICE_BUILD)/5_place.odb
+	$(slice_vars)
+	FLOW_VARS=$(SLICE_VARS).tcl CHECK_DB=$< openroad -no_init -threads $(SLICE_THREADS) \
+	  -exit scripts/check_floorplan.tcl > $(SLICE_LOGS)/check_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|MISS|scan|floorplan|Error)' $(SLICE_LOGS)/check_floorplan.log; exit $$status
+
+slice-ci: $(SLICE_BUILD)/5_place.odb
+	$(slice_vars)
+	for sdc in $(SLICE_SDC); do \
+	  log=$(SLICE_LOGS)/ci_$$(basename $$sdc .sdc).log; \
+	  FLOW_VARS=$(SLICE_VARS).tcl CHECK_DB=$< CHECK_SDC=$$sdc openroad -no_init -threads $(SLICE_THREADS) \
+	    -exit flow/hpu_slice/ci_check.tcl > $$log 2>&1; status=$$?; \
+	  grep -E '^(FAIL|Error|ci check)' $$log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+	FLOW_VARS=$(SLICE_VARS).tcl CHECK_DB=$< openroad -no_init -threads $(SLICE_THREADS) \
+	  -exit scripts/check_floorplan.tcl > $(SLICE_LOGS)/ci_floorplan.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|MISS|scan|floorplan|Error)' $(SLICE_LOGS)/ci_floorplan.log; exit $$status
+	signoff run signoff/hpu_slice.toml --early $<
