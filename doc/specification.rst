@@ -118,7 +118,8 @@ Pass control
 ~~~~~~~~~~~~
 
 After reset the slice writes zero to all 256 words of all four banks, which
-takes 256 cycles, and then raises ``stat_ready``. Set A accumulates first.
+takes 256 cycles, and then raises ``stat_ready``, at most 270 cycles after the
+release of its ``core_clk`` reset. Set A accumulates first.
 
 The top announces each pass with a one-cycle ``pass_start``, which carries
 the pass index and the configuration on ``pass_index`` and ``cfg_*``. The
@@ -142,7 +143,7 @@ swap.
 
 Markers must be at least 8.40 us apart at the ``ev_pass_end`` pin (1,150
 ``core_clk`` cycles, 1,050 ``tdc_clk`` cycles), and each record must be taken within 32 cycles of being
-offered. Passes at that spacing never stall the FIFO. A closer marker stalls it
+first offered. Passes at that spacing never stall the FIFO. A closer marker stalls it
 until the scan is done, and events that then find it full are dropped as
 above.
 
@@ -238,7 +239,7 @@ Stop
 ~~~~
 
 The slice itself only reports. While ``stop_req`` is high it takes no new pass,
-and ``stat_idle`` is high when the slice is ready, the index queue is empty,
+and once ``stop_req`` falls it takes passes again. ``stat_idle`` is high when the slice is ready, the index queue is empty,
 no ``pass_start`` was captured in the previous cycle, no scan is running, the
 record unit is empty and no marker is waiting in the FIFO. A marker is seen by
 the ``core_clk`` side about four cycles after it reaches the capture register. The top then
@@ -276,7 +277,8 @@ Pass sequencer
 high, and otherwise the previous index plus one, wrapping from 191 to 0. After
 reset the previous index is 191. The pass is sent to every slice that is
 running and ready, with the active configuration, two cycles after the pin.
-The top ignores ``pass_frame`` without ``pass_start``.
+The top ignores ``pass_frame`` without ``pass_start``. The index advances for
+every pass started, also when no slice is ready to take it.
 
 ``pass_start`` pulses must be at least 1,150 cycles apart. The ``pass_start``
 of pass ``p`` must be sampled at least 8 ``core_clk`` cycles before the

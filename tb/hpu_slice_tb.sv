@@ -1,0 +1,894 @@
+`timescale 1ns/1ps
+
+module hpu_slice_tb;
+
+  localparam int TAPS = hpu_pkg::TAPS;
+
+  // CASE SIZES
+  localparam int STREAM_WORDS = 1 << 20;
+  localparam int MAX_PASSES = 4096;
+  localparam int MAX_RECORDS = 4 * MAX_PASSES;
+
+  // SPECIFICATION FIGURES
+  localparam int CLEAR_CYCLES = 256;
+  localparam int READY_LATEST = CLEAR_CYCLES + 14;  // clear, synchroniser and output registers
+  localparam int SCAN_BOUND = 1100;
+  localparam int RECORD_WAIT_MAX = 24;              // below the 32-cycle hand-over rule
+  localparam real EVENT_DELAY = 1.6;                // inside the 0.8 to 3.6 ns window
+
+  // 200 cycles of two events each meet a FIFO that can keep at most 16 entries of two
+  localparam int OVERFLOW_LOST_MIN = 368;
+  localparam int OVERFLOW_LOST_MAX = 400;
+
+  // RECORD READY PATTERNS
+  localparam int READY_HIGH = 0;
+  localparam int READY_SHORT = 1;
+  localparam int READY_LONG = 2;
+  localparam int READY_LOW = 3;
+
+  // CLOCKS AND RESET
+  logic core_clk = 1'b0;
+  logic tdc_raw = 1'b0;
+  logic tdc_gate = 1'b1;
+  logic rst_n = 1'b0;
+  wire  tdc_clk = tdc_raw & tdc_gate;
+
+  real core_period = 7.30;
+  real tdc_period = 8.00;
+  real tdc_phase = 2.71;
+  bit  clocks_set = 1'b0;
+
+  // DUT PORTS
+  logic [1:0]        ev_valid = '0;
+  logic [1:0]        ev_zone = '0;
+  logic [15:0]       ev_bin = '0;
+  logic              ev_pass_end = 1'b0;
+  logic              pass_start = 1'b0;
+  logic [7:0]        pass_index = '0;
+  logic [6*TAPS-1:0] cfg_taps = '0;
+  logic [7:0]        cfg_amb_start = '0;
+  logic [2:0]        cfg_amb_log2 = '0;
+  logic [15:0]       cfg_threshold = '0;
+  logic [3:0]        cfg_conf_shift = '0;
+  logic              stop_req = 1'b0;
+  logic [127:0]      rec_data;
+  logic              rec_valid;
+  logic              rec_ready = 1'b0;
+  logic              stat_ready;
+  logic              stat_idle;
+  logic [15:0]       stat_lost;
+  logic [15:0]       stat_discarded;
+  logic [3:0]        scan_out;
+
+  hpu_slice dut (
+    .core_clk       (core_clk),
+    .tdc_clk        (tdc_clk),
+    .rst_n          (rst_n),
+    .ev_valid       (ev_valid),
+    .ev_zone        (ev_zone),
+    .ev_bin         (ev_bin),
+    .ev_pass_end    (ev_pass_end),
+    .pass_start     (pass_start),
+    .pass_index     (pass_index),
+    .cfg_taps       (cfg_taps),
+    .cfg_amb_start  (cfg_amb_start),
+    .cfg_amb_log2   (cfg_amb_log2),
+    .cfg_threshold  (cfg_threshold),
+    .cfg_conf_shift (cfg_conf_shift),
+    .stop_req       (stop_req),
+    .rec_data       (rec_data),
+    .rec_valid      (rec_valid),
+    .rec_ready      (rec_ready),
+    .stat_ready     (stat_ready),
+    .stat_idle      (stat_idle),
+    .stat_lost      (stat_lost),
+    .stat_discarded (stat_discarded),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (4'b0000),
+    .scan_out       (scan_out)
+  );
+
+  // CASE DATA
+  logic [31:0]  stream [STREAM_WORDS];
+  logic [127:0] passes [MAX_PASSES];
+  logic [127:0] records [MAX_RECORDS];
+  logic [31:0]  expect_words [4];
+  int           stream_length;
+  int           pass_count;
+  int           record_count;
+  string        case_name;
+
+  // RESULTS
+  string test;
+  int    errors = 0;
+  int    scan_cycles_max = 0;
+  int    scans_measured = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns [%s] %s", $realtime, test, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endfunction
+
+  // WATCHDOG
+  real watchdog_ns = 4.0e6;
+
+  initial begin
+    wait (clocks_set);
+    #(watchdog_ns);
+    $display("ERROR %0.1f ns [%s] watchdog expired", $realtime, test);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // CLOCK GENERATION
+  initial begin
+    wait (clocks_set);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_set);
+    #(tdc_phase);
+    forever begin
+      #(tdc_period / 2.0);
+      tdc_raw = ~tdc_raw;
+    end
+  end
+
+  // The gate only changes while the raw clock is low, so the slice never sees a short pulse.
+  task automatic stop_tdc();
+    @(negedge tdc_raw);
+    tdc_gate = 1'b0;
+  endtask
+
+  task automatic start_tdc();
+    @(negedge tdc_raw);
+    tdc_gate = 1'b1;
+  endtask
+
+  // CORE SIDE STATE
+  int unsigned cycle = 0;
+  int unsigned since_release = 0;
+  real         reset_fall_time = 0.0;
+  bit          ready_checked = 1'b1;       // no stat_ready window open
+  int          stop_cmd = 0;
+  int          stop_at_line = -1;
+  int          ready_mode = READY_HIGH;
+  int          low_left = 0;
+  int          high_left = 0;
+
+  // pass starts
+  int          ps_pending [$];
+  int          ps_issued = 0;              // stream pass lines issued, in order
+  int          ps_gap = 0;
+  int          passes_accepted = 0;
+  int          ignored_lines [$];
+  int unsigned last_accept_cycle = 0;
+  bit          bogus_request = 1'b0;
+  int          bogus_sent = 0;
+
+  // records
+  bit          check_records = 1'b1;
+  int          rec_taken = 0;
+  int          rec_expected = 0;           // records the case predicts for this stretch
+  bit          check_idle_owed = 1'b0;     // four records for each accepted pass
+  bit          measure_scan = 1'b0;
+  bit          prev_valid = 1'b0;
+
+  // TDC SIDE STATE
+  bit          stream_run = 1'b0;
+  bit          junk_run = 1'b0;
+  int          stream_pos = 0;
+  int          idle_left = 0;
+  bit          barrier_wait = 1'b0;
+  int          barrier_line = 0;
+  bit          stream_done = 1'b0;
+  int          markers_sent = 0;
+  int unsigned marker_cycle [MAX_PASSES];
+  bit          pause_after_marker = 1'b0;
+  int          pause_target = 0;
+  int          event_words = 0;            // event words since the last marker
+
+  // CASE LOADING
+  function automatic void require_file(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("ERROR case file %s is missing", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(fd);
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    case_name = name;
+    dir = {"tests/cases/slice/", name};
+    require_file({dir, "/stream.hex"});
+    require_file({dir, "/passes.hex"});
+    require_file({dir, "/records.hex"});
+    require_file({dir, "/expect.hex"});
+    foreach (stream[i]) stream[i] = 32'hFFFF_FFFF;
+    foreach (expect_words[i]) expect_words[i] = 32'hDEAD_0000;
+    $readmemh({dir, "/stream.hex"}, stream);
+    $readmemh({dir, "/passes.hex"}, passes);
+    $readmemh({dir, "/records.hex"}, records);
+    $readmemh({dir, "/expect.hex"}, expect_words);
+
+    stream_length = -1;
+    pass_count = 0;
+    for (int i = 0; i < STREAM_WORDS; i++) begin
+      if (stream[i][31:30] == 2'b01)
+        pass_count++;
+      if (stream[i][31:30] == 2'b11) begin
+        stream_length = i;
+        break;
+      end
+    end
+    record_count = int'(expect_words[0]);
+    if (stream_length < 0 || expect_words[2] == 32'hDEAD_0000 || record_count > MAX_RECORDS
+        || pass_count > MAX_PASSES) begin
+      $display("ERROR case %s cannot be read", name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $display("case %s: %0d stream words, %0d passes, %0d records", name, stream_length,
+             pass_count, record_count);
+  endtask
+
+  // Cases that stand for ordinary traffic must give four records for each pass, in pass order.
+  function automatic void require_plain_case();
+    if (record_count != 4 * pass_count
+        || expect_words[1] != 32'd0 || expect_words[2] != 32'd0) begin
+      $display("ERROR case %s is not plain traffic (%0d passes, %0d records)", case_name,
+               pass_count, record_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    for (int r = 0; r < record_count; r++) begin
+      logic [7:0] index;
+      index = {records[r][125:121], records[r][117:115]};
+      if (index != passes[r / 4][7:0]) begin
+        $display("ERROR case %s: record %0d is not of pass line %0d", case_name, r, r / 4);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  endfunction
+
+  function automatic string record_text(input logic [127:0] value);
+    return $sformatf("nodata %0d sat %0d row %0d col %0d p0 %h p1 %h p2 %h", value[127],
+                     value[126], value[125:120], value[119:114], value[113:76], value[75:38],
+                     value[37:0]);
+  endfunction
+
+  // CORE CLOCK PROCESS
+  always @(posedge core_clk) begin
+    logic [127:0] pass_line;
+    bit           ready_next;
+    bit           accepted;
+    int           line;
+
+    cycle = cycle + 1;
+
+    // RESET STATE
+    if (!rst_n && $realtime > reset_fall_time) begin
+      since_release = 0;
+      ready_checked = 1'b0;
+      if (rec_valid || stat_ready || stat_idle)
+        fail($sformatf("in reset: rec_valid %0b stat_ready %0b stat_idle %0b", rec_valid,
+                       stat_ready, stat_idle));
+      if (stat_lost != 16'd0 || stat_discarded != 16'd0)
+        fail($sformatf("in reset: stat_lost %0d stat_discarded %0d", stat_lost, stat_discarded));
+    end else if (rst_n) begin
+      since_release = since_release + 1;
+    end
+
+    // READY AFTER THE BANK CLEAR
+    if (rst_n && !ready_checked) begin
+      if (stat_ready && since_release <= CLEAR_CYCLES)
+        fail($sformatf("stat_ready %0d cycles after release, before the bank clear",
+                       since_release));
+      if (stat_ready)
+        ready_checked = 1'b1;
+      else if (since_release > READY_LATEST) begin
+        fail($sformatf("stat_ready still low %0d cycles after release", since_release));
+        ready_checked = 1'b1;
+      end
+    end
+
+    // RECORDS
+    if (rst_n && rec_valid && stat_idle)
+      fail("stat_idle high while a record is offered");
+    if (rst_n && stat_idle && !stat_ready)
+      fail("stat_idle high before stat_ready");
+    if (rst_n && rec_valid && prev_valid)
+      fail("rec_valid high in two cycles in a row");
+    if (rst_n && rec_valid && rec_ready) begin
+      if (!check_records || rec_taken >= rec_expected)
+        fail($sformatf("unexpected record %s", record_text(rec_data)));
+      else if (rec_data !== records[rec_taken])
+        fail($sformatf("record %0d of case %s:\n  got      %s\n  expected %s", rec_taken,
+                       case_name, record_text(rec_data), record_text(records[rec_taken])));
+      rec_taken++;
+      if (measure_scan && rec_taken % 4 == 0) begin
+        int pass_number;
+        int scan_length;
+        pass_number = rec_taken / 4 - 1;
+        if (pass_number < markers_sent) begin
+          scan_length = int'(cycle) - int'(marker_cycle[pass_number]) - 1;
+          scans_measured++;
+          if (scan_length > scan_cycles_max)
+            scan_cycles_max = scan_length;
+          if (scan_length > SCAN_BOUND)
+            fail($sformatf("pass %0d took %0d cycles from its marker to its last record",
+                           pass_number, scan_length));
+        end else begin
+          fail($sformatf("records of pass %0d before its marker", pass_number));
+        end
+      end
+    end
+    if (rst_n && check_idle_owed && stat_idle && rec_taken < 4 * passes_accepted
+        && cycle > last_accept_cycle + 5)
+      fail($sformatf("stat_idle high with %0d records owed", 4 * passes_accepted - rec_taken));
+    prev_valid = rst_n && rec_valid;
+
+    // PASS START
+    pass_start <= 1'b0;
+    if (ps_gap > 0) begin
+      ps_gap--;
+    end else if (bogus_request) begin
+      // a pass that the slice must ignore
+      bogus_request = 1'b0;
+      bogus_sent++;
+      pass_start <= 1'b1;
+      pass_index <= 8'($urandom);
+      cfg_taps <= {(6 * TAPS) {1'b1}} ^ (6 * TAPS)'($urandom);
+      cfg_amb_start <= 8'($urandom);
+      cfg_amb_log2 <= 3'($urandom);
+      cfg_threshold <= 16'd0;
+      cfg_conf_shift <= 4'($urandom);
+      ps_gap = 1;
+    end else if (ps_pending.size() > 0 && rst_n && stat_ready) begin
+      line = ps_pending.pop_front();
+      pass_line = passes[line];
+      if (line == stop_at_line) begin
+        stop_cmd = 1;
+        stop_at_line = -1;
+      end
+      accepted = stop_cmd == 0;
+      pass_start <= 1'b1;
+      pass_index <= pass_line[7:0];
+      cfg_amb_start <= pass_line[15:8];
+      cfg_amb_log2 <= pass_line[18:16];
+      cfg_threshold <= pass_line[35:20];
+      cfg_conf_shift <= pass_line[39:36];
+      cfg_taps <= pass_line[40 +: 6 * TAPS];
+      if (line >= ps_issued)
+        ps_issued = line + 1;
+      if (accepted) begin
+        passes_accepted++;
+        last_accept_cycle = cycle;
+      end else begin
+        ignored_lines.push_back(line);
+      end
+      ps_gap = 1;
+    end
+    stop_req <= (stop_cmd != 0);
+
+    // RECORD READY
+    case (ready_mode)
+      READY_HIGH: ready_next = 1'b1;
+      READY_LOW: ready_next = 1'b0;
+      READY_SHORT: begin
+        if (low_left > 0) begin
+          low_left--;
+          ready_next = 1'b0;
+        end else if ($urandom_range(3) == 0) begin
+          low_left = $urandom_range(RECORD_WAIT_MAX - 1);
+          ready_next = 1'b0;
+        end else begin
+          ready_next = 1'b1;
+        end
+      end
+      default: begin
+        if (low_left > 0) begin
+          low_left--;
+          ready_next = 1'b0;
+        end else if (high_left > 0) begin
+          high_left--;
+          ready_next = 1'b1;
+        end else begin
+          case ($urandom_range(3))
+            0: low_left = $urandom_range(3000, 100);
+            1: low_left = $urandom_range(4);
+            2: high_left = $urandom_range(6);
+            default: high_left = $urandom_range(400, 50);
+          endcase
+          ready_next = low_left == 0;
+        end
+      end
+    endcase
+    rec_ready <= ready_next;
+  end
+
+  // TDC CLOCK PROCESS
+  task automatic drive_events(input logic [31:0] word);
+    ev_valid = word[19:18];
+    ev_zone = word[17:16];
+    ev_bin = word[15:0];
+    ev_pass_end = word[20];
+  endtask
+
+  function automatic bit stream_held();
+    if (stop_cmd != 0 && markers_sent >= passes_accepted)
+      return 1'b1;
+    if (pause_after_marker && rec_taken < pause_target)
+      return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic stream_step();
+    logic [31:0] word;
+    drive_events(32'd0);
+    if (junk_run) begin
+      word = $urandom;
+      word[31:21] = '0;
+      word[20] = $urandom_range(40) == 0;
+      if ($urandom_range(2) == 0)
+        word[19:18] = 2'b00;
+      drive_events(word);
+      return;
+    end
+    if (!stream_run || stream_done)
+      return;
+    forever begin
+      if (idle_left > 0) begin
+        idle_left--;
+        return;
+      end
+      if (stream_held())
+        return;
+      word = stream[stream_pos];
+      case (word[31:30])
+        2'b00: begin
+          drive_events(word);
+          stream_pos++;
+          event_words++;
+          if (word[20]) begin
+            marker_cycle[markers_sent] = cycle;
+            markers_sent++;
+            event_words = 0;
+            if (pause_after_marker)
+              pause_target = 4 * (markers_sent - 1);
+          end
+          return;
+        end
+        2'b10: begin
+          idle_left = int'(word[15:0]);
+          stream_pos++;
+        end
+        2'b01: begin
+          if (!barrier_wait) begin
+            if (ps_issued <= barrier_line)
+              ps_pending.push_back(barrier_line);
+            barrier_wait = 1'b1;
+          end
+          if (ps_issued > barrier_line) begin
+            barrier_wait = 1'b0;
+            barrier_line++;
+            stream_pos++;
+          end else begin
+            return;
+          end
+        end
+        default: begin
+          stream_done = 1'b1;
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  initial begin
+    wait (clocks_set);
+    forever begin
+      @(posedge tdc_clk);
+      #(EVENT_DELAY);
+      stream_step();
+    end
+  end
+
+  // SEQUENCES
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ready(input int limit);
+    int waited;
+    waited = 0;
+    while (!(rst_n && stat_ready)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("stat_ready never rose");
+        return;
+      end
+    end
+  endtask
+
+  task automatic reset_slice(input int length);
+    reset_fall_time = $realtime;
+    rst_n = 1'b0;
+    #(length * core_period);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic clear_stream_state();
+    stream_run = 1'b0;
+    junk_run = 1'b0;
+    stream_pos = 0;
+    idle_left = 0;
+    barrier_wait = 1'b0;
+    barrier_line = 0;
+    stream_done = 1'b0;
+    markers_sent = 0;
+    event_words = 0;
+    pause_target = 0;
+    ps_pending.delete();
+    ignored_lines.delete();
+    ps_issued = 0;
+    passes_accepted = 0;
+    rec_taken = 0;
+  endtask
+
+  task automatic wait_records(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (rec_taken < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("case %s: %0d of %0d records after %0d cycles", case_name, rec_taken,
+                       count, limit));
+        return;
+      end
+    end
+  endtask
+
+  // Longest time a case may take: its tdc cycles, generous slack, and the final scan.
+  function automatic int case_cycles();
+    longint total;
+    total = 0;
+    for (int i = 0; i < stream_length; i++) begin
+      if (stream[i][31:30] == 2'b00)
+        total++;
+      else if (stream[i][31:30] == 2'b10)
+        total += stream[i][15:0];
+    end
+    return int'((total * 12) / 10 + 200 * pass_count + 5000);
+  endfunction
+
+  task automatic check_counters(input int lost_min, input int lost_bound, input int discarded_bound);
+    if (expect_words[1] != 32'hFFFF_FFFF) begin
+      if (stat_lost != expect_words[1][15:0])
+        fail($sformatf("case %s: stat_lost %0d, expected %0d", case_name, stat_lost,
+                       expect_words[1]));
+    end else if (lost_bound < 0) begin
+      fail($sformatf("case %s: no bound for stat_lost", case_name));
+    end else if (stat_lost > lost_bound || stat_lost < lost_min) begin
+      fail($sformatf("case %s: stat_lost %0d outside %0d to %0d", case_name, stat_lost,
+                     lost_min, lost_bound));
+    end
+    if (expect_words[2] != 32'hFFFF_FFFF) begin
+      if (stat_discarded != expect_words[2][15:0])
+        fail($sformatf("case %s: stat_discarded %0d, expected %0d", case_name, stat_discarded,
+                       expect_words[2]));
+    end else if (discarded_bound < 0) begin
+      fail($sformatf("case %s: no bound for stat_discarded", case_name));
+    end else if (stat_discarded > discarded_bound) begin
+      fail($sformatf("case %s: stat_discarded %0d above the bound %0d", case_name,
+                     stat_discarded, discarded_bound));
+    end
+    $display("case %s: stat_lost %0d stat_discarded %0d", case_name, stat_lost, stat_discarded);
+  endtask
+
+  // Runs one case from reset to its last record, then looks for stray records.
+  task automatic run_case(input string name, input int lost_min, input int lost_bound,
+                          input int discarded_bound);
+    load_case(name);
+    clear_stream_state();
+    rec_expected = record_count;
+    reset_slice(10);
+    wait_ready(READY_LATEST + 10);
+    stream_run = 1'b1;
+    wait_records(record_count, case_cycles());
+    wait (stream_done);
+    core_cycles(2 * SCAN_BOUND);
+    check_counters(lost_min, lost_bound, discarded_bound);
+    if (passes_accepted == markers_sent && ignored_lines.size() == 0 && !stat_idle)
+      fail($sformatf("case %s: stat_idle low after the last pass", case_name));
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    load_case("workload");
+    require_plain_case();
+    measure_scan = 1'b1;
+    check_idle_owed = 1'b1;
+    run_case("workload", 0, -1, -1);
+    if (scans_measured != pass_count)
+      fail($sformatf("measured %0d of %0d scans", scans_measured, pass_count));
+    $display("FIGURE scan_cycles %0d", scan_cycles_max);
+  endtask
+
+  // CLOSE MARKERS AND OVERFLOW
+  task automatic test_close_markers();
+    run_case("close_markers", 0, -1, -1);
+    run_case("overflow", OVERFLOW_LOST_MIN, OVERFLOW_LOST_MAX, -1);
+  endtask
+
+  // STOP
+  // Waits for the records of every accepted pass, then for stat_idle, then holds the stop.
+  task automatic finish_stop(input bit stop_clock);
+    int waited;
+    wait_records(4 * passes_accepted, 4 * SCAN_BOUND + 2000);
+    waited = 0;
+    while (!stat_idle) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > 16) begin
+        fail("stat_idle did not rise after the last owed record");
+        break;
+      end
+    end
+    if (stop_clock)
+      stop_tdc();
+    for (int i = 0; i < 400; i++) begin
+      @(posedge core_clk);
+      if (i % 97 == 13)
+        bogus_request = 1'b1;
+      if (!stat_idle) begin
+        fail("stat_idle fell while the slice was stopped");
+        break;
+      end
+    end
+    if (stop_clock)
+      start_tdc();
+    core_cycles(8);
+
+    // resume, then repeat the pass starts that the stop refused
+    stop_cmd = 0;
+    core_cycles(2);
+    while (ignored_lines.size() > 0)
+      ps_pending.push_front(ignored_lines.pop_back());
+  endtask
+
+  task automatic test_stop();
+    int point;
+    load_case("workload");
+    require_plain_case();
+    if (pass_count < 10)
+      fail("workload too short for the stop run");
+    clear_stream_state();
+    rec_expected = record_count;
+    check_idle_owed = 1'b1;
+    reset_slice(10);
+    wait_ready(READY_LATEST + 10);
+    stream_run = 1'b1;
+
+    // stop with the pass start of line 2
+    stop_at_line = 2;
+    wait (stop_cmd != 0);
+    finish_stop(1'b0);
+
+    // stop as the marker of pass 3 reaches the pins, then stop tdc_clk
+    wait (markers_sent == 4);
+    @(posedge core_clk);
+    stop_cmd = 1;
+    finish_stop(1'b1);
+
+    // stop in the middle of the scan of pass 5
+    wait (markers_sent == 6);
+    point = $urandom_range(700, 400);
+    core_cycles(point);
+    stop_cmd = 1;
+    finish_stop(1'b0);
+
+    // stop while a record of pass 7 waits for rec_ready
+    wait (rec_taken >= 4 * 7);
+    ready_mode = READY_LOW;
+    while (!rec_valid)
+      @(posedge core_clk);
+    core_cycles(2);
+    stop_cmd = 1;
+    core_cycles(5);
+    ready_mode = READY_HIGH;
+    finish_stop(1'b0);
+
+    wait_records(record_count, case_cycles());
+    wait (stream_done);
+    core_cycles(2 * SCAN_BOUND);
+    check_counters(0, -1, -1);
+    if (!stat_idle)
+      fail("stat_idle low after the last pass");
+    if (bogus_sent == 0)
+      fail("no pass start was refused during the stops");
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    load_case("workload");
+    require_plain_case();
+    clear_stream_state();
+    rec_expected = record_count;
+    check_idle_owed = 1'b1;
+    ready_mode = READY_SHORT;
+    reset_slice(10);
+    wait_ready(READY_LATEST + 10);
+    stream_run = 1'b1;
+
+    // first half keeps the hand-over rule, so the FIFO never stalls and nothing is lost
+    wait (markers_sent >= pass_count / 2);
+    if (stat_lost != 16'd0)
+      fail($sformatf("stat_lost %0d with records taken inside the rule", stat_lost));
+
+    // long stretches with the stream held after each marker until the previous pass is out
+    pause_after_marker = 1'b1;
+    ready_mode = READY_LONG;
+    wait_records(record_count, 2 * case_cycles() + 3000 * pass_count);
+    wait (stream_done);
+    ready_mode = READY_HIGH;
+    core_cycles(2 * SCAN_BOUND);
+    check_counters(0, -1, -1);
+  endtask
+
+  // RESETS
+  task automatic restart_after_reset(input bit clock_stopped);
+    real release_time;
+    clear_stream_state();
+    rec_expected = 4;
+    release_time = $realtime;
+
+    // early pass starts must be ignored while the banks clear
+    fork
+      begin
+        for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+          @(posedge core_clk);
+          if (edge_number % 2 == 1)
+            bogus_request = 1'b1;
+        end
+        core_cycles($urandom_range(200, 20));
+        bogus_request = 1'b1;
+      end
+    join_none
+
+    // events from the first tdc_clk edge after release until shortly before ready
+    junk_run = 1'b1;
+    if (clock_stopped) begin
+      #(40.0 + $urandom_range(100));
+      start_tdc();
+    end
+    ps_pending.push_back(0);
+    while ($realtime < release_time + (CLEAR_CYCLES - 12) * core_period)
+      @(posedge core_clk);
+    junk_run = 1'b0;
+    wait_ready(READY_LATEST);
+
+    // the pass start of line 0 goes out on the first ready edge, and events follow the ready synchroniser
+    repeat (4) @(posedge tdc_clk);
+    stream_run = 1'b1;
+    wait_records(4, 3 * SCAN_BOUND + 2000);
+    if (stat_lost != 16'd0)
+      fail($sformatf("stat_lost %0d after events sent before ready", stat_lost));
+    rec_expected = record_count;
+  endtask
+
+  task automatic test_resets();
+    int kind;
+    int word_target;
+    real offset;
+    load_case("workload");
+    require_plain_case();
+    check_idle_owed = 1'b1;
+    reset_slice(10);
+    restart_after_reset(1'b0);
+
+    for (int iteration = 0; iteration < 26; iteration++) begin
+      bit clock_stopped;
+      clock_stopped = 1'b0;
+      if (iteration < 16) begin
+        // sweep across the crossing of one event word
+        word_target = 4 + $urandom_range(30);
+        wait (markers_sent >= 1 && event_words >= word_target);
+        offset = (tdc_period - EVENT_DELAY) - 4.0 + 2.6 * iteration;
+        #(offset);
+      end else begin
+        kind = iteration % 5;
+        case (kind)
+          0: begin
+            // during the scan of pass 0
+            core_cycles($urandom_range(1000, 20));
+          end
+          1: begin
+            // while a record waits for rec_ready
+            ready_mode = READY_LOW;
+            while (!rec_valid)
+              @(posedge core_clk);
+            core_cycles($urandom_range(6));
+            #(core_period * ($urandom_range(90) + 5) / 100.0);
+          end
+          2: begin
+            // during the bank clear after a reset
+            reset_slice(3);
+            core_cycles($urandom_range(240, 5));
+          end
+          3: begin
+            // with tdc_clk stopped through the release
+            wait (markers_sent >= 1 && event_words >= 3);
+            stop_tdc();
+            clock_stopped = 1'b1;
+          end
+          default: begin
+            // in the middle of accumulation of pass 1
+            wait (markers_sent >= 1);
+            core_cycles($urandom_range(900, 300));
+            #(core_period * $urandom_range(99) / 100.0);
+          end
+        endcase
+      end
+      $display("%0.1f ns: reset %0d", $realtime, iteration);
+      reset_slice(3);
+      ready_mode = READY_HIGH;
+      restart_after_reset(clock_stopped);
+    end
+    core_cycles(2 * SCAN_BOUND);
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.30;
+
+    // the tdc clock drifts against core_clk in some runs, always slower so that marker spacing holds
+    case (test)
+      "stop": tdc_period = 8.05;
+      "backpressure": tdc_period = 8.03;
+      "resets": tdc_period = 8.07;
+      "edges": tdc_period = 8.02;
+      default: tdc_period = 8.00;
+    endcase
+    clocks_set = 1'b1;
+    $display("test %s: core_clk %0.3f ns, tdc_clk %0.3f ns", test, core_period, tdc_period);
+
+    case (test)
+      "workload": test_workload();
+      "swap_hazard": run_case("swap_hazard", 0, -1, -1);
+      "close_markers": test_close_markers();
+      "edges": run_case("edges", 0, -1, -1);
+      "stop": test_stop();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      default: fail({"unknown test ", test});
+    endcase
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule

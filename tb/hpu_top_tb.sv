@@ -1,0 +1,1277 @@
+`timescale 1ns/1ps
+
+module hpu_top_tb;
+
+  localparam int TAPS = hpu_pkg::TAPS;
+  localparam int SLICES = 4;
+
+  // CASE SIZES
+  localparam int STREAM_WORDS = 1 << 18;
+  localparam int MAX_PASSES = 1024;
+  localparam int MAX_WORDS = 8192;
+  localparam int MAX_RING = 1024;
+
+  // SPECIFICATION FIGURES
+  localparam int PASS_SPACING = 1150;
+  localparam int BAND_WORDS = 256;
+  localparam int SOFT_RESET_CYCLES = 16;
+  localparam int CLEAR_CYCLES = 256;
+  localparam int ID_VALUE = 16'h4850;
+  localparam real EVENT_DELAY = 1.6;    // inside the 0.8 to 3.6 ns window
+  localparam real RING_DELAY = 10.0;    // inside the 20 ns input budget
+  localparam real RING_PERIOD = 50.0;
+  localparam real RING_QUIET = 250.0;   // no frame this soon after rst_n rises
+
+  // Cycles from a restart write to a slice that the top includes again: soft reset hold,
+  // synchronisers, bank clear and margin.
+  localparam int RESTART_CYCLES = SOFT_RESET_CYCLES + CLEAR_CYCLES + 80;
+
+  // REGISTERS
+  localparam logic [5:0] REG_ID = 6'h00;
+  localparam logic [5:0] REG_SLICE_RUN = 6'h01;
+  localparam logic [5:0] REG_COMMIT = 6'h02;
+  localparam logic [5:0] REG_ABORT_TIMEOUT = 6'h03;
+  localparam logic [5:0] REG_TAP0 = 6'h04;
+  localparam logic [5:0] REG_AMB_WINDOW = 6'h10;
+  localparam logic [5:0] REG_THRESHOLD = 6'h11;
+  localparam logic [5:0] REG_CONF_SHIFT = 6'h12;
+  localparam logic [5:0] REG_STATUS = 6'h13;
+  localparam logic [5:0] REG_LOST0 = 6'h14;
+  localparam logic [5:0] REG_DISCARDED0 = 6'h18;
+  localparam logic [5:0] REG_DROPPED = 6'h1C;
+  localparam logic [5:0] REG_ABORTS = 6'h1D;
+  localparam logic [5:0] REG_NODATA = 6'h1E;
+  localparam logic [3:0] NODE = 4'd1;
+
+  // STREAM MODES
+  localparam int REAL = 0;
+  localparam int SKIP = 1;
+
+  // OUTPUT READY PATTERNS
+  localparam int READY_HIGH = 0;
+  localparam int READY_MOSTLY = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_LOW = 3;
+
+  // CLOCKS AND RESET
+  logic       core_clk = 1'b0;
+  logic       ring_clk = 1'b0;
+  logic [3:0] tdc_raw = '0;
+  logic [3:0] tdc_gate = '1;
+  logic       rst_n = 1'b0;
+  wire  [3:0] tdc_clk = tdc_raw & tdc_gate;
+
+  real core_period = 7.30;
+  real tdc_period [SLICES];
+  real tdc_phase [SLICES];
+  bit  clocks_set = 1'b0;
+
+  // DUT PORTS
+  logic [31:0] ev_word [SLICES];
+  logic        pass_start = 1'b0;
+  logic        pass_frame = 1'b0;
+  logic [63:0] out_data;
+  logic        out_valid;
+  logic        out_frame_start;
+  logic        out_line_end;
+  logic        out_ready = 1'b0;
+  logic        ring_in = 1'b0;
+  logic        ring_out;
+  logic [19:0] scan_out;
+
+  hpu_top dut (
+    .core_clk        (core_clk),
+    .rst_n           (rst_n),
+    .ring_clk        (ring_clk),
+    .tdc_clk0        (tdc_clk[0]),
+    .tdc_clk1        (tdc_clk[1]),
+    .tdc_clk2        (tdc_clk[2]),
+    .tdc_clk3        (tdc_clk[3]),
+    .ev0_valid       (ev_word[0][19:18]),
+    .ev0_zone        (ev_word[0][17:16]),
+    .ev0_bin         (ev_word[0][15:0]),
+    .ev0_pass_end    (ev_word[0][20]),
+    .ev1_valid       (ev_word[1][19:18]),
+    .ev1_zone        (ev_word[1][17:16]),
+    .ev1_bin         (ev_word[1][15:0]),
+    .ev1_pass_end    (ev_word[1][20]),
+    .ev2_valid       (ev_word[2][19:18]),
+    .ev2_zone        (ev_word[2][17:16]),
+    .ev2_bin         (ev_word[2][15:0]),
+    .ev2_pass_end    (ev_word[2][20]),
+    .ev3_valid       (ev_word[3][19:18]),
+    .ev3_zone        (ev_word[3][17:16]),
+    .ev3_bin         (ev_word[3][15:0]),
+    .ev3_pass_end    (ev_word[3][20]),
+    .pass_start      (pass_start),
+    .pass_frame      (pass_frame),
+    .out_data        (out_data),
+    .out_valid       (out_valid),
+    .out_frame_start (out_frame_start),
+    .out_line_end    (out_line_end),
+    .out_ready       (out_ready),
+    .ring_in         (ring_in),
+    .ring_out        (ring_out),
+    .test_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (20'd0),
+    .scan_out        (scan_out)
+  );
+
+  // CASE DATA
+  logic [31:0] stream0 [STREAM_WORDS];
+  logic [31:0] stream1 [STREAM_WORDS];
+  logic [31:0] stream2 [STREAM_WORDS];
+  logic [31:0] stream3 [STREAM_WORDS];
+  logic [7:0]  passes [MAX_PASSES];
+  logic [47:0] ring_writes [MAX_RING];
+  logic [67:0] case_out [MAX_WORDS];
+  logic [67:0] expected_out [MAX_WORDS];
+  logic [31:0] expect_words [4];
+  int          pass_count;
+  int          ring_count;
+  int          word_count;
+  string       case_name;
+
+  // RESULTS
+  string test;
+  int    errors = 0;
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("ERROR %0.1f ns [%s] %s", $realtime, test, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endfunction
+
+  // WATCHDOG
+  real watchdog_ns = 3.0e6;
+
+  initial begin
+    wait (clocks_set);
+    #(watchdog_ns);
+    $display("ERROR %0.1f ns [%s] watchdog expired", $realtime, test);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // CLOCK GENERATION
+  initial begin
+    wait (clocks_set);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    wait (clocks_set);
+    #(13.0);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_tdc
+    initial begin
+      wait (clocks_set);
+      #(tdc_phase[k]);
+      forever begin
+        #(tdc_period[k] / 2.0);
+        tdc_raw[k] = ~tdc_raw[k];
+      end
+    end
+  end
+
+  // The gate only changes while the raw clock is low, so the slice never sees a short pulse.
+  task automatic stop_tdc(input int k);
+    @(negedge tdc_raw[k]);
+    tdc_gate[k] = 1'b0;
+  endtask
+
+  task automatic start_tdc(input int k);
+    @(negedge tdc_raw[k]);
+    tdc_gate[k] = 1'b1;
+  endtask
+
+  // CORE SIDE STATE
+  int unsigned cycle = 0;
+  int unsigned since_release = 0;
+  real         reset_fall_time = 0.0;
+  int          ready_mode = READY_HIGH;
+  int          low_left = 0;
+  bit          frame_noise = 1'b0;         // pass_frame toggles without pass_start
+
+  // pass sequencing
+  bit          ps_request = 1'b0;
+  bit          ps_early = 1'b0;            // a pass start that no slice can take
+  int          ps_line = 0;
+  int          sequence_epoch = 0;
+  int          ps_hold = 0;
+  int unsigned last_pass_cycle = 0;
+  bit          spacing_from_reset = 1'b1;
+  int          barrier_count = 0;          // pass starts given since the streams began
+  int          passes_since_reset = 0;
+
+  // slice membership, as the top must see it
+  bit          member [SLICES];
+  bit          stopping [SLICES];
+  int          owed [SLICES];              // passes sent and not yet closed by a driven marker
+  int          join_pass [SLICES];
+  bit          sent [SLICES][MAX_PASSES];
+  int          run_mask = 4'hF;
+
+  // output
+  bit          check_out = 1'b1;
+  bit          check_full_band = 1'b0;
+  int          out_taken = 0;
+  int          out_limit = 0;
+  bit          prev_valid = 1'b0;
+  bit          prev_ready = 1'b0;
+  logic [65:0] prev_word = '0;
+
+  // TDC SIDE STATE
+  bit          stream_run = 1'b0;
+  int          stream_pos [SLICES];
+  int          idle_left [SLICES];
+  bit          stream_done [SLICES];
+  int          stream_mode [SLICES];
+  int          barriers_seen [SLICES];
+  bit          at_barrier [SLICES];
+  int          markers_seen [SLICES];
+  int          event_words [SLICES];
+
+  // RING STATE
+  bit          ring_busy = 1'b0;
+  bit          ring_cut_ok = 1'b0;
+  int unsigned ring_epoch = 0;
+  int unsigned posedge_epoch = 0;
+  int          ring_since_release = 0;
+  bit          ring_expect = 1'b0;
+  int          ring_kind = 0;              // 0 compare, 1 read data
+  int          ring_drive_kind = 0;
+  logic [15:0] ring_capture = '0;
+
+  // CASE LOADING
+  function automatic void require_file(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      $display("ERROR case file %s is missing", path);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    $fclose(fd);
+  endfunction
+
+  function automatic logic [31:0] stream_word(input int k, input int position);
+    case (k)
+      0: return stream0[position];
+      1: return stream1[position];
+      2: return stream2[position];
+      default: return stream3[position];
+    endcase
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    int    index;
+    case_name = name;
+    dir = {"tests/cases/top/", name};
+    require_file({dir, "/stream0.hex"});
+    require_file({dir, "/stream1.hex"});
+    require_file({dir, "/stream2.hex"});
+    require_file({dir, "/stream3.hex"});
+    require_file({dir, "/passes.hex"});
+    require_file({dir, "/ring.hex"});
+    require_file({dir, "/out.hex"});
+    require_file({dir, "/expect.hex"});
+    foreach (stream0[i]) begin
+      stream0[i] = 32'hFFFF_FFFF;
+      stream1[i] = 32'hFFFF_FFFF;
+      stream2[i] = 32'hFFFF_FFFF;
+      stream3[i] = 32'hFFFF_FFFF;
+    end
+    foreach (ring_writes[i]) ring_writes[i] = 48'hFFFF_FFFF_FFFF;
+    foreach (expect_words[i]) expect_words[i] = 32'hDEAD_0000;
+    foreach (passes[i]) passes[i] = 8'hFF;
+    $readmemh({dir, "/stream0.hex"}, stream0);
+    $readmemh({dir, "/stream1.hex"}, stream1);
+    $readmemh({dir, "/stream2.hex"}, stream2);
+    $readmemh({dir, "/stream3.hex"}, stream3);
+    $readmemh({dir, "/passes.hex"}, passes);
+    $readmemh({dir, "/ring.hex"}, ring_writes);
+    $readmemh({dir, "/out.hex"}, case_out);
+    $readmemh({dir, "/expect.hex"}, expect_words);
+
+    pass_count = 0;
+    while (pass_count < MAX_PASSES && passes[pass_count] != 8'hFF)
+      pass_count++;
+    ring_count = 0;
+    while (ring_count < MAX_RING && ring_writes[ring_count] != 48'hFFFF_FFFF_FFFF)
+      ring_count++;
+    word_count = int'(expect_words[0]);
+    if (expect_words[2] == 32'hDEAD_0000 || word_count > MAX_WORDS || pass_count == 0) begin
+      $display("ERROR case %s cannot be read", name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+
+    // every case starts a frame and covers whole bands in order, so pass p fills band p / 8
+    index = 191;
+    for (int p = 0; p < pass_count; p++) begin
+      index = (passes[p][0] || index == 191) ? 0 : index + 1;
+      if (index != p % 192) begin
+        $display("ERROR case %s: pass %0d has index %0d", name, p, index);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+    if (pass_count % 8 != 0 || word_count != BAND_WORDS * pass_count / 8) begin
+      $display("ERROR case %s: %0d passes and %0d words are not whole bands", name, pass_count,
+               word_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    foreach (expected_out[i]) expected_out[i] = case_out[i];
+    $display("case %s: %0d passes, %0d ring writes, %0d output words", name, pass_count,
+             ring_count, word_count);
+  endtask
+
+  // NO-DATA RECORDS
+  function automatic void expect_nodata(input int k, input int p);
+    int band;
+    int pair;
+    int base;
+    band = (p % 192) / 8;
+    pair = p % 8;
+    base = (p / 8) * BAND_WORDS;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int zone = 0; zone < 2; zone++) begin
+        logic [5:0] row;
+        logic [5:0] column;
+        int         position;
+        row = 6'(2 * band + lane);
+        column = 6'(16 * k + 2 * pair + zone);
+        position = base + lane * 128 + 2 * column;
+        expected_out[position][63:0] = 64'd0;
+        expected_out[position + 1][63:0] = {1'b1, 1'b0, row, column, 50'd0};
+      end
+    end
+  endfunction
+
+  function automatic int expected_nodata_count(input int words);
+    int count;
+    count = 0;
+    for (int i = 1; i < words; i += 2)
+      if (expected_out[i][63])
+        count++;
+    return count;
+  endfunction
+
+  function automatic string word_text(input logic [67:0] word);
+    return $sformatf("frame %0d line %0d data %h", word[65], word[64], word[63:0]);
+  endfunction
+
+  // CORE CLOCK PROCESS
+  always @(posedge core_clk) begin
+    logic [67:0] word;
+    bit          ready_next;
+
+    cycle = cycle + 1;
+    word = {2'b00, out_frame_start, out_line_end, out_data};
+
+    // RESET STATE
+    if (!rst_n) begin
+      since_release = 0;
+      if (out_valid && $realtime > reset_fall_time)
+        fail("out_valid high in reset");
+    end else begin
+      since_release = since_release + 1;
+    end
+
+    // OUTPUT STREAM
+    if (rst_n && prev_valid && !prev_ready) begin
+      if (!out_valid)
+        fail("out_valid withdrawn before the word was taken");
+      else if (word[65:0] != prev_word)
+        fail("output word or marks changed while the word waited");
+    end
+    if (rst_n && out_valid && check_full_band && passes_since_reset < 8)
+      fail($sformatf("output word after only %0d passes since reset", passes_since_reset));
+    if (rst_n && out_valid && out_ready) begin
+      if (!check_out || out_taken >= out_limit)
+        fail($sformatf("unexpected output word %s", word_text(word)));
+      else if (word !== expected_out[out_taken])
+        fail($sformatf("word %0d (band %0d, row %0d, column %0d, half %0d) of case %s:\n  got      %s\n  expected %s",
+                       out_taken, out_taken / BAND_WORDS, 2 * (out_taken / BAND_WORDS) + (out_taken % BAND_WORDS) / 128,
+                       (out_taken % 128) / 2, out_taken % 2, case_name, word_text(word),
+                       word_text(expected_out[out_taken])));
+      out_taken++;
+    end
+    prev_valid = rst_n && out_valid;
+    prev_ready = out_ready;
+    prev_word = word[65:0];
+
+    // PASS START
+    pass_start <= 1'b0;
+    pass_frame <= frame_noise ? 1'($urandom) : 1'b0;
+    if (ps_request && ps_hold == 0 && rst_n
+        && (spacing_from_reset || cycle >= last_pass_cycle + PASS_SPACING)) begin
+      ps_request = 1'b0;
+      spacing_from_reset = 1'b0;
+      pass_start <= 1'b1;
+      pass_frame <= passes[ps_line][0];
+      last_pass_cycle = cycle;
+      if (ps_early) begin
+        ps_early = 1'b0;
+      end else begin
+        passes_since_reset++;
+        for (int k = 0; k < SLICES; k++) begin
+          sent[k][ps_line] = member[k];
+          if (member[k])
+            owed[k]++;
+          else
+            expect_nodata(k, ps_line);
+        end
+        barrier_count++;
+      end
+    end
+
+    // OUTPUT READY
+    case (ready_mode)
+      READY_HIGH: ready_next = 1'b1;
+      READY_LOW: ready_next = 1'b0;
+      READY_MOSTLY: ready_next = $urandom_range(15) != 0;
+      default: begin
+        if (low_left > 0) begin
+          low_left--;
+          ready_next = 1'b0;
+        end else if ($urandom_range(3) == 0) begin
+          low_left = $urandom_range(40);
+          ready_next = 1'b0;
+        end else begin
+          ready_next = 1'($urandom);
+        end
+      end
+    endcase
+    out_ready <= ready_next;
+  end
+
+  // TDC CLOCK PROCESSES
+  task automatic stream_step(input int k);
+    logic [31:0] word;
+    ev_word[k] = 32'd0;
+    if (!stream_run || stream_done[k])
+      return;
+    forever begin
+      if (idle_left[k] > 0) begin
+        idle_left[k]--;
+        return;
+      end
+
+      // a stopping slice gets nothing after the last marker it owes
+      if (stream_mode[k] == REAL && stopping[k] && owed[k] <= 0)
+        stream_mode[k] = SKIP;
+      if (stream_mode[k] == SKIP && join_pass[k] >= 0 && markers_seen[k] >= join_pass[k]) begin
+        stream_mode[k] = REAL;
+        join_pass[k] = -1;
+      end
+
+      word = stream_word(k, stream_pos[k]);
+      case (word[31:30])
+        2'b00: begin
+          if (stream_mode[k] == REAL) begin
+            ev_word[k] = word;
+            event_words[k]++;
+            if (word[20]) begin
+              owed[k]--;
+              event_words[k] = 0;
+            end
+          end
+          if (word[20])
+            markers_seen[k]++;
+          stream_pos[k]++;
+          return;
+        end
+        2'b10: begin
+          idle_left[k] = int'(word[15:0]);
+          stream_pos[k]++;
+        end
+        2'b01: begin
+          if (barrier_count > barriers_seen[k]) begin
+            at_barrier[k] = 1'b0;
+            barriers_seen[k]++;
+            stream_pos[k]++;
+          end else begin
+            at_barrier[k] = 1'b1;
+            return;
+          end
+        end
+        default: begin
+          stream_done[k] = 1'b1;
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  for (genvar k = 0; k < SLICES; k++) begin : g_stream
+    initial begin
+      ev_word[k] = 32'd0;
+      wait (clocks_set);
+      forever begin
+        @(posedge tdc_raw[k]);
+        #(EVENT_DELAY);
+        stream_step(k);
+      end
+    end
+  end
+
+  // RING
+  // ring_out must repeat ring_in one ring_clk cycle later, apart from the data of a read of this
+  // node, and must stay low from reset until the node is released on its third edge.
+  always @(negedge rst_n) begin
+    ring_epoch++;
+    ring_since_release = 0;
+  end
+
+  always @(posedge ring_clk) begin
+    posedge_epoch = ring_epoch;
+    if (!rst_n)
+      ring_since_release = 0;
+    else
+      ring_since_release++;
+    if (!rst_n || ring_since_release <= 3) begin
+      ring_expect = 1'b0;
+      ring_kind = 0;
+    end else begin
+      ring_expect = ring_in;
+      ring_kind = ring_drive_kind;
+    end
+  end
+
+  always @(negedge ring_clk) begin
+    if (!rst_n || ring_epoch != posedge_epoch) begin
+      if (ring_out !== 1'b0)
+        fail("ring_out high while the ring node is in reset");
+    end else if (ring_kind == 1) begin
+      ring_capture = {ring_capture[14:0], ring_out};
+    end else if (ring_out !== ring_expect) begin
+      fail($sformatf("ring_out %0b, expected %0b", ring_out, ring_expect));
+    end
+  end
+
+  task automatic ring_lock();
+    while (ring_busy)
+      @(posedge ring_clk);
+    ring_busy = 1'b1;
+  endtask
+
+  // Sends one frame and returns the data seen on ring_out. A reset during the frame abandons it.
+  task automatic ring_frame(input bit write, input logic [3:0] node, input logic [5:0] address,
+                            input logic [15:0] data, output logic [15:0] read_data,
+                            output bit done);
+    logic [35:0] frame;
+    int unsigned epoch;
+    bit          read_here;
+    frame = {1'b1, write, node, address, 8'd0, data};
+    read_here = !write && node == NODE;
+    epoch = ring_epoch;
+    done = 1'b1;
+    read_data = 16'd0;
+    for (int i = 35; i >= -3; i--) begin
+      @(posedge ring_clk);
+      #(RING_DELAY);
+      if (ring_epoch != epoch) begin
+        done = 1'b0;
+        return;
+      end
+      ring_in = i >= 0 ? frame[i] : 1'b0;
+      ring_drive_kind = (read_here && i >= 0 && i < 16) ? 1 : 0;
+    end
+    read_data = ring_capture;
+  endtask
+
+  // A frame cut by reset leaves the lock to the reset, which clears it.
+  task automatic ring_unlock(input bit done);
+    if (done)
+      ring_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(input logic [5:0] address, input logic [15:0] data);
+    logic [15:0] unused;
+    bit          done;
+    ring_lock();
+    ring_frame(1'b1, NODE, address, data, unused, done);
+    ring_unlock(done);
+    if (!done && !ring_cut_ok)
+      fail($sformatf("ring write to 0x%02h cut by reset", address));
+  endtask
+
+  task automatic reg_read(input logic [5:0] address, output logic [15:0] data);
+    bit done;
+    ring_lock();
+    ring_frame(1'b0, NODE, address, 16'd0, data, done);
+    ring_unlock(done);
+    if (!done && !ring_cut_ok)
+      fail($sformatf("ring read of 0x%02h cut by reset", address));
+  endtask
+
+  task automatic reg_expect(input logic [5:0] address, input logic [15:0] value,
+                            input logic [15:0] mask);
+    logic [15:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register 0x%02h reads 0x%04h, expected 0x%04h (mask 0x%04h)", address,
+                     data, value, mask));
+  endtask
+
+  // Ring writes of a case that go before pass p.
+  int ring_next = 0;
+
+  task automatic case_writes(input int p, input bit read_back);
+    while (ring_next < ring_count && int'(ring_writes[ring_next][47:32]) <= p) begin
+      logic [5:0]  address;
+      logic [15:0] data;
+      address = ring_writes[ring_next][29:24];
+      data = ring_writes[ring_next][15:0];
+      reg_write(address, data);
+      if (read_back && address >= REG_TAP0 && address <= REG_CONF_SHIFT)
+        reg_expect(address, shadow_value(address, data), 16'hFFFF);
+      ring_next++;
+    end
+  endtask
+
+  // What a shadow register reads after a write of data.
+  function automatic logic [15:0] shadow_value(input logic [5:0] address, input logic [15:0] data);
+    if (address >= REG_TAP0 && address < REG_TAP0 + 12)
+      return (int'(address - REG_TAP0) < TAPS) ? {10'd0, data[5:0]} : 16'd0;
+    if (address == REG_AMB_WINDOW)
+      return {5'd0, data[10:0]};
+    if (address == REG_CONF_SHIFT)
+      return {12'd0, data[3:0]};
+    return data;
+  endfunction
+
+  // SEQUENCING
+  task automatic core_cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic clear_streams();
+    stream_run = 1'b0;
+    for (int k = 0; k < SLICES; k++) begin
+      stream_pos[k] = 0;
+      idle_left[k] = 0;
+      stream_done[k] = 1'b0;
+      stream_mode[k] = REAL;
+      barriers_seen[k] = 0;
+      at_barrier[k] = 1'b0;
+      markers_seen[k] = 0;
+      event_words[k] = 0;
+      member[k] = 1'b1;
+      stopping[k] = 1'b0;
+      owed[k] = 0;
+      join_pass[k] = -1;
+    end
+    barrier_count = 0;
+    ring_next = 0;
+    out_taken = 0;
+    foreach (expected_out[i]) expected_out[i] = case_out[i];
+    run_mask = 4'hF;
+  endtask
+
+  function automatic bit streams_at(input int p);
+    for (int k = 0; k < SLICES; k++)
+      if (!(stream_done[k] || (at_barrier[k] && barriers_seen[k] == p)))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Gives pass p its ring writes and its pass start once every stream waits at its barrier.
+  // A chip reset ends the sequence that was running.
+  task automatic start_pass(input int p, input bit read_back, input int epoch);
+    int waited;
+    waited = 0;
+    while (!streams_at(p)) begin
+      @(posedge core_clk);
+      if (epoch != sequence_epoch)
+        return;
+      waited++;
+      if (waited > 20 * PASS_SPACING) begin
+        fail($sformatf("streams never reached the start of pass %0d", p));
+        return;
+      end
+    end
+    case_writes(p, read_back);
+
+    // let the last write cross into core_clk
+    core_cycles(30);
+    if (epoch != sequence_epoch)
+      return;
+    ps_line = p;
+    ps_request = 1'b1;
+    while (ps_request)
+      @(posedge core_clk);
+  endtask
+
+  task automatic run_passes(input int first, input int last, input bit read_back);
+    int epoch;
+    epoch = sequence_epoch;
+    for (int p = first; p <= last; p++) begin
+      if (epoch != sequence_epoch)
+        return;
+      start_pass(p, read_back, epoch);
+    end
+  endtask
+
+  task automatic wait_output(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (out_taken < count) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("case %s: %0d of %0d output words after %0d cycles", case_name,
+                       out_taken, count, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic chip_reset(input int length);
+    sequence_epoch++;
+    reset_fall_time = $realtime;
+    rst_n = 1'b0;
+    ring_in = 1'b0;
+    ring_drive_kind = 0;
+    ring_busy = 1'b0;
+    ps_request = 1'b0;
+    ps_early = 1'b0;
+    #(length * core_period);
+    rst_n = 1'b1;
+  endtask
+
+  // Starts a case from reset: streams at their first barrier, output checked from its first word.
+  task automatic begin_case(input string name);
+    load_case(name);
+    clear_streams();
+    out_limit = word_count;
+    chip_reset(10);
+    spacing_from_reset = 1'b1;
+    passes_since_reset = 0;
+    #(RING_QUIET);
+    stream_run = 1'b1;
+  endtask
+
+  task automatic finish_case(input int extra_nodata);
+    int dropped;
+    int nodata;
+    wait_output(word_count, 6 * PASS_SPACING + 4 * BAND_WORDS * 50);
+    for (int k = 0; k < SLICES; k++)
+      if (!stream_done[k])
+        fail($sformatf("stream %0d did not reach its end", k));
+    core_cycles(2 * PASS_SPACING);
+    dropped = expect_words[1] == 32'hFFFF_FFFF ? -1 : int'(expect_words[1]);
+    nodata = expected_nodata_count(word_count);
+    if (expect_words[2] != 32'hFFFF_FFFF && nodata != int'(expect_words[2]) + extra_nodata)
+      fail($sformatf("bench expects %0d no-data records, case %0d plus %0d", nodata,
+                     expect_words[2], extra_nodata));
+    if (dropped >= 0)
+      reg_expect(REG_DROPPED, 16'(dropped), 16'hFFFF);
+    reg_expect(REG_NODATA, 16'(nodata), 16'hFFFF);
+    $display("case %s: %0d words checked, %0d no-data records", case_name, out_taken, nodata);
+  endtask
+
+  task automatic check_slice_counters_zero();
+    for (int k = 0; k < SLICES; k++) begin
+      reg_expect(6'(REG_LOST0 + k), 16'd0, 16'hFFFF);
+      reg_expect(6'(REG_DISCARDED0 + k), 16'd0, 16'hFFFF);
+    end
+  endtask
+
+  // SLICE STOP AND RESTART
+  // Pass starts wait while a SLICE_RUN write is in flight, so every pass has one clear membership.
+
+  task automatic write_run_mask(input int mask);
+    run_mask = mask;
+    reg_write(REG_SLICE_RUN, 16'(mask));
+  endtask
+
+  task automatic stop_slice(input int k);
+    ps_hold++;
+    core_cycles(2);
+    member[k] = 1'b0;
+    stopping[k] = 1'b1;
+    $display("%0.1f ns: slice %0d stops after pass %0d", $realtime, k, barrier_count - 1);
+    write_run_mask(run_mask & ~(1 << k));
+    core_cycles(40);
+    ps_hold--;
+  endtask
+
+  // The read right after the write samples STATUS inside the soft reset hold and the bank clear.
+  task automatic restart_slice(input int k);
+    ps_hold++;
+    core_cycles(2);
+    write_run_mask(run_mask | (1 << k));
+    reg_expect(REG_STATUS, 16'(1 << (4 + k)), 16'((1 << k) | (1 << (4 + k))));
+    core_cycles(RESTART_CYCLES);
+    stopping[k] = 1'b0;
+    owed[k] = 0;
+    join_pass[k] = barrier_count;
+    if (markers_seen[k] >= join_pass[k])
+      fail($sformatf("bench: slice %0d joins pass %0d after its marker", k, join_pass[k]));
+    member[k] = 1'b1;
+    $display("%0.1f ns: slice %0d joins at pass %0d", $realtime, k, join_pass[k]);
+    ps_hold--;
+  endtask
+
+  // Abandons the passes that slice k owes, as an abort does.
+  task automatic abandon_passes(input int k);
+    int p;
+    p = barrier_count - 1;
+    while (owed[k] > 0 && p >= 0) begin
+      if (sent[k][p]) begin
+        expect_nodata(k, p);
+        owed[k]--;
+      end
+      p--;
+    end
+    owed[k] = 0;
+    stream_mode[k] = SKIP;
+  endtask
+
+  // Stops the slice about `delay` cycles after its next marker reaches the pins.
+  task automatic stop_after_marker(input int k, input int delay);
+    int   seen;
+    real  frame_ns;
+    seen = markers_seen[k];
+    wait (markers_seen[k] > seen);
+
+    // a write lands about 39 ring cycles after it starts
+    frame_ns = 39 * RING_PERIOD;
+    if (delay * core_period > frame_ns)
+      #(delay * core_period - frame_ns);
+    stop_slice(k);
+  endtask
+
+  // A stopped slice is in soft reset behind a closed gate.
+  task automatic check_status_stopped(input int k);
+    logic [15:0] mask;
+    mask = 16'((1 << k) | (1 << (4 + k)) | (1 << (8 + k)));
+    reg_expect(REG_STATUS, 16'd0, mask);
+    reg_expect(6'(REG_LOST0 + k), 16'd0, 16'hFFFF);
+    reg_expect(6'(REG_DISCARDED0 + k), 16'd0, 16'hFFFF);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    begin_case("workload");
+    ready_mode = READY_MOSTLY;
+    run_passes(0, pass_count - 1, 1'b0);
+    finish_case(0);
+    check_slice_counters_zero();
+    reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
+  endtask
+
+  // RASTER
+  task automatic test_raster();
+    begin_case("raster");
+    ready_mode = READY_RANDOM;
+    frame_noise = 1'b1;
+    run_passes(0, pass_count - 1, 1'b0);
+    finish_case(0);
+  endtask
+
+  // COMMIT AND REGISTER READS
+  task automatic test_commit();
+    logic [15:0] data;
+    begin_case("commit");
+    ready_mode = READY_MOSTLY;
+
+    // reset values and the register map
+    reg_expect(REG_ID, ID_VALUE, 16'hFFFF);
+    reg_expect(REG_SLICE_RUN, 16'h000F, 16'hFFFF);
+    reg_expect(REG_ABORT_TIMEOUT, 16'h0100, 16'hFFFF);
+    for (int t = 0; t < 12; t++)
+      reg_expect(6'(REG_TAP0 + t), 16'd0, 16'hFFFF);
+    reg_expect(REG_AMB_WINDOW, 16'd0, 16'hFFFF);
+    reg_expect(REG_THRESHOLD, 16'd0, 16'hFFFF);
+    reg_expect(REG_CONF_SHIFT, 16'd0, 16'hFFFF);
+    reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
+    reg_expect(REG_DROPPED, 16'd0, 16'hFFFF);
+    reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
+    reg_expect(REG_NODATA, 16'd0, 16'hFFFF);
+    check_slice_counters_zero();
+    reg_expect(6'h1F, 16'd0, 16'hFFFF);
+    reg_expect(6'h3F, 16'd0, 16'hFFFF);
+    reg_expect(REG_COMMIT, 16'd0, 16'hFFFF);
+
+    // shadow registers keep only their bits, read-only and unused addresses ignore writes
+    for (int t = 0; t < 12; t++) begin
+      reg_write(6'(REG_TAP0 + t), 16'hFFC0 | 16'(t + 17));
+      reg_expect(6'(REG_TAP0 + t), shadow_value(6'(REG_TAP0 + t), 16'hFFC0 | 16'(t + 17)),
+                 16'hFFFF);
+    end
+    reg_write(REG_AMB_WINDOW, 16'hFDA5);
+    reg_expect(REG_AMB_WINDOW, 16'h05A5, 16'hFFFF);
+    reg_write(REG_THRESHOLD, 16'hBEEF);
+    reg_expect(REG_THRESHOLD, 16'hBEEF, 16'hFFFF);
+    reg_write(REG_CONF_SHIFT, 16'hFFF9);
+    reg_expect(REG_CONF_SHIFT, 16'h0009, 16'hFFFF);
+    reg_write(REG_ID, 16'h1234);
+    reg_expect(REG_ID, ID_VALUE, 16'hFFFF);
+    reg_write(REG_STATUS, 16'h0000);
+    reg_write(REG_NODATA, 16'h0055);
+    reg_expect(REG_NODATA, 16'd0, 16'hFFFF);
+    reg_write(6'h1F, 16'hFFFF);
+    reg_expect(6'h1F, 16'd0, 16'hFFFF);
+    reg_write(REG_ABORT_TIMEOUT, 16'h0123);
+    reg_expect(REG_ABORT_TIMEOUT, 16'h0123, 16'hFFFF);
+    reg_write(REG_ABORT_TIMEOUT, 16'h0100);
+
+    // frames for other nodes pass unchanged and change nothing here
+    begin
+      bit done;
+      ring_lock();
+      ring_frame(1'b1, 4'd2, REG_SLICE_RUN, 16'h0000, data, done);
+      ring_frame(1'b0, 4'd0, REG_ID, 16'hA5C3, data, done);
+      ring_frame(1'b1, 4'd15, REG_THRESHOLD, 16'h0001, data, done);
+      ring_unlock(done);
+    end
+    reg_expect(REG_SLICE_RUN, 16'h000F, 16'hFFFF);
+    reg_expect(REG_THRESHOLD, 16'hBEEF, 16'hFFFF);
+
+    // the case overwrites every shadow register before its first commit
+    run_passes(0, pass_count - 1, 1'b1);
+    reg_expect(REG_ID, ID_VALUE, 16'hFFFF);
+    reg_expect(REG_COMMIT, 16'd0, 16'hFFFF);
+    finish_case(0);
+    check_slice_counters_zero();
+    reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
+    reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
+  endtask
+
+  // STOP AND RESTART
+  task automatic test_stop_restart();
+    begin_case("raster");
+    ready_mode = READY_MOSTLY;
+    if (pass_count < 24)
+      fail("raster case too short for the stop run");
+
+    fork
+      // slice 1 stops during accumulation of pass 1 with tdc_clk1 running
+      begin
+        wait (barrier_count == 2);
+        core_cycles(300);
+        stop_slice(1);
+        wait (barrier_count == 5);
+        check_status_stopped(1);
+        core_cycles(60);
+        restart_slice(1);
+      end
+
+      // slice 2 stops during accumulation of pass 3, tdc_clk2 stops after its last marker and
+      // is still stopped when the restart releases the slice
+      begin
+        wait (barrier_count == 4);
+        core_cycles(200);
+        stop_slice(2);
+        wait (owed[2] == 0);
+        #(20 * tdc_period[2]);
+        stop_tdc(2);
+        wait (barrier_count == 8);
+        core_cycles(60);
+        restart_slice(2);
+        start_tdc(2);
+      end
+
+      // slice 3 stops in the middle of a scan, slice 0 near the end of one
+      begin
+        wait (barrier_count == 9);
+        stop_after_marker(3, 600);
+        wait (barrier_count == 12);
+        core_cycles(60);
+        restart_slice(3);
+      end
+      begin
+        wait (barrier_count == 10);
+        stop_after_marker(0, 1070);
+        wait (barrier_count == 14);
+        core_cycles(60);
+        restart_slice(0);
+      end
+
+      // slice 1 again, as its first record is handed over
+      begin
+        wait (barrier_count == 16);
+        stop_after_marker(1, 285);
+        wait (barrier_count == 19);
+        core_cycles(60);
+        restart_slice(1);
+      end
+    join_none
+
+    run_passes(0, pass_count - 1, 1'b0);
+    finish_case(expected_nodata_count(word_count) - int'(expect_words[2]));
+    reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
+    reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
+  endtask
+
+  // ABORT
+  task automatic test_abort();
+    begin_case("raster");
+    ready_mode = READY_MOSTLY;
+    reg_write(REG_ABORT_TIMEOUT, 16'h0040);
+    reg_expect(REG_ABORT_TIMEOUT, 16'h0040, 16'hFFFF);
+
+    fork
+      // slice 0: tdc_clk0 stops in the middle of pass 9, so its marker never comes
+      begin
+        wait (barrier_count == 10);
+        wait (markers_seen[0] == 9);
+        core_cycles(300);
+        stop_tdc(0);
+        abandon_passes(0);
+        stop_slice(0);
+
+        // no abort before the time-out, one after it
+        core_cycles(700);
+        reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
+        core_cycles(16 * 64 - 700);
+        check_status_stopped(0);
+        reg_expect(REG_ABORTS, 16'd1, 16'hFFFF);
+        wait (barrier_count == 13);
+        core_cycles(100);
+        start_tdc(0);
+        restart_slice(0);
+      end
+
+      // slice 1: tdc_clk1 keeps running but its stream stops before the marker of pass 17
+      begin
+        wait (barrier_count == 18);
+        wait (markers_seen[1] == 17);
+        core_cycles(250);
+        abandon_passes(1);
+        stop_slice(1);
+        core_cycles(700);
+        reg_expect(REG_ABORTS, 16'd1, 16'hFFFF);
+        core_cycles(16 * 64 - 700);
+        check_status_stopped(1);
+        reg_expect(REG_ABORTS, 16'd2, 16'hFFFF);
+        wait (barrier_count == 20);
+        core_cycles(60);
+        restart_slice(1);
+      end
+
+      // slice 2 with a time-out of 0: the stop lands after the records of pass 20 have gone
+      // and before the marker of pass 21, so it abandons pass 21 alone
+      begin
+        wait (barrier_count == 21);
+        reg_write(REG_ABORT_TIMEOUT, 16'h0000);
+        wait (markers_seen[2] == 21);
+        core_cycles(1120 - 39 * 7);
+        abandon_passes(2);
+        stop_slice(2);
+        core_cycles(200);
+        check_status_stopped(2);
+        reg_expect(REG_ABORTS, 16'd3, 16'hFFFF);
+      end
+    join_none
+
+    run_passes(0, pass_count - 1, 1'b0);
+    finish_case(expected_nodata_count(word_count) - int'(expect_words[2]));
+    reg_expect(REG_ABORTS, 16'd3, 16'hFFFF);
+
+    // slice 2 stays stopped
+    reg_expect(REG_SLICE_RUN, 16'h000B, 16'hFFFF);
+    reg_expect(REG_STATUS, 16'h0BBB, 16'hFFFF);
+  endtask
+
+  // RESETS
+  // After each reset: the ring answers from the node's first cycle, registers read their reset
+  // values, a pass start goes out on the first core_clk cycle after the reset ends, and no word
+  // leaves before a full band.
+  task automatic after_reset_checks();
+    logic [15:0] data;
+    bit          done;
+
+    fork
+      begin
+        core_cycles(3);
+        ps_line = 0;
+        ps_early = 1'b1;
+        ps_request = 1'b1;
+      end
+    join_none
+
+    // the first frame starts on the first ring_clk edge that the master is allowed to use
+    ring_lock();
+    #(RING_QUIET);
+    ring_frame(1'b0, NODE, REG_ID, 16'd0, data, done);
+    ring_unlock(done);
+    if (!done || data != ID_VALUE)
+      fail($sformatf("first ring read after reset gave 0x%04h", data));
+    reg_expect(REG_SLICE_RUN, 16'h000F, 16'hFFFF);
+    reg_expect(REG_THRESHOLD, 16'd0, 16'hFFFF);
+    reg_expect(REG_ABORT_TIMEOUT, 16'h0100, 16'hFFFF);
+    reg_expect(REG_STATUS, 16'h00FF, 16'h00FF);
+    reg_expect(REG_NODATA, 16'd0, 16'hFFFF);
+  endtask
+
+  task automatic reset_iteration(input bit full);
+    chip_reset(3);
+    clear_streams();
+    check_full_band = 1'b1;
+    passes_since_reset = 0;
+    spacing_from_reset = 1'b1;
+    out_limit = word_count;
+    after_reset_checks();
+    if (full) begin
+      // the early pass start went to no slice, so band 0 fills from the case's own passes
+      // band 0 closes on the marker of pass 7, which follows the start of pass 8
+      stream_run = 1'b1;
+      passes_since_reset = 0;
+      run_passes(0, 8, 1'b0);
+      wait_output(BAND_WORDS, 4 * PASS_SPACING);
+    end
+  endtask
+
+  logic [15:0] fork_data;
+  bit          fork_done;
+
+  task automatic fork_frame(input bit write, input logic [5:0] address, input logic [15:0] data);
+    fork
+      begin
+        ring_lock();
+        ring_frame(write, NODE, address, data, fork_data, fork_done);
+        ring_unlock(fork_done);
+      end
+    join_none
+  endtask
+
+  task automatic test_resets();
+    int word_target;
+    ring_cut_ok = 1'b1;
+    begin_case("workload");
+    ready_mode = READY_MOSTLY;
+    check_full_band = 1'b1;
+    run_passes(0, 8, 1'b0);
+    wait_output(BAND_WORDS, 4 * PASS_SPACING);
+
+    // traffic of band 1 runs on while the resets below land
+    fork
+      run_passes(9, 17, 1'b0);
+    join_none
+
+    // reset during the bits of a ring write
+    core_cycles($urandom_range(2000, 200));
+    fork_frame(1'b1, REG_THRESHOLD, 16'h5A5A);
+    #(RING_PERIOD * $urandom_range(30, 5));
+    reset_iteration(1'b1);
+
+    // reset at points around the crossing of one event word into slice 1
+    for (int point = 0; point < 3; point++) begin
+      real offset;
+      fork
+        run_passes(9, 17, 1'b0);
+      join_none
+      wait (barrier_count >= 10 + point);
+      word_target = 5 + $urandom_range(20);
+      wait (event_words[1] >= word_target);
+      offset = (tdc_period[1] - EVENT_DELAY) - 3.0 + 13.0 * point;
+      #(offset);
+      reset_iteration(1'b1);
+    end
+
+    // reset together with soft resets: slice 2 stopped behind its gate, slice 3 waiting for a
+    // marker that cannot come, with tdc_clk3 still stopped when the chip reset ends
+    fork
+      run_passes(9, 17, 1'b0);
+    join_none
+    wait (barrier_count >= 11);
+    stop_slice(2);
+    wait (markers_seen[3] >= 11);
+    core_cycles(200);
+    stop_tdc(3);
+    abandon_passes(3);
+    stop_slice(3);
+    wait (barrier_count >= 13);
+    core_cycles($urandom_range(400, 50));
+    fork
+      begin
+        #(150.0 + $urandom_range(200));
+        start_tdc(3);
+      end
+    join_none
+    reset_iteration(1'b1);
+
+    // reset with output words waiting on out_ready
+    fork
+      run_passes(9, 17, 1'b0);
+    join_none
+    wait (barrier_count >= 17);
+    ready_mode = READY_LOW;
+    while (!out_valid)
+      @(posedge core_clk);
+    core_cycles($urandom_range(30));
+    ready_mode = READY_MOSTLY;
+    reset_iteration(1'b0);
+
+    // resets swept across the end of a ring write and its crossing into core_clk
+    for (int point = 0; point < 8; point++) begin
+      real last_bit;
+      fork_frame(1'b1, REG_SLICE_RUN, 16'h0005);
+      // the last data bit is sampled at the 37th ring edge after the frame starts
+      @(posedge ring_clk);
+      last_bit = $realtime + 36 * RING_PERIOD;
+      #(last_bit - $realtime - 60.0 + 23.0 * point);
+      reset_iteration(1'b0);
+      core_cycles(100);
+    end
+    core_cycles(2 * PASS_SPACING);
+  endtask
+
+  // TEST SELECTION
+  initial begin
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 7.30;
+
+    // the tdc clocks start at different phases, and drift slowly in some runs
+    for (int k = 0; k < SLICES; k++) begin
+      tdc_phase[k] = 1.3 + 1.7 * k;
+      tdc_period[k] = 8.00;
+    end
+    if (test == "raster" || test == "stop_restart" || test == "resets") begin
+      tdc_period[0] = 8.04;
+      tdc_period[1] = 8.03;
+      tdc_period[2] = 8.06;
+      tdc_period[3] = 8.01;
+    end
+    clocks_set = 1'b1;
+    $display("test %s: core_clk %0.3f ns", test, core_period);
+
+    case (test)
+      "workload": test_workload();
+      "raster": test_raster();
+      "commit": test_commit();
+      "stop_restart": test_stop_restart();
+      "abort": test_abort();
+      "resets": test_resets();
+      default: fail({"unknown test ", test});
+    endcase
+
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
