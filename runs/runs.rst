@@ -14,4 +14,5 @@ slice-p2   detailed placement   -0.011    -0.015     -0.150    0         n/a    
 slice-p3   detailed placement   +0.015    0.000      -0.124    0         n/a    380,026
 slice-p4   detailed placement   -0.234    -3.724     -0.400    0         n/a    382,851
 slice-p5   detailed placement   +0.107    0.000      -0.400    0         n/a    382,863
+top-p1     detailed placement   -0.222    -1.126     -0.522    not read  n/a    272,494
 =========  ===================  ========  =========  ========  ========  =====  ===========

@@ -1,0 +1,97 @@
+# DESIGN
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export LINE_BUFFER = RM_IHPSG13_1P_256x64_c2_bm_bist
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/hpu_top/slice
+
+export DESIGN_NAME = hpu_top
+export DESIGN_NICKNAME = hpu_top
+export PLATFORM = ihp-sg13g2
+
+export VERILOG_FILES = \
+  $(PROJECT_ROOT)/rtl/common/hpu_pkg.sv \
+  $(PROJECT_ROOT)/rtl/common/hpu_sync.sv \
+  $(PROJECT_ROOT)/rtl/common/hpu_reset_sync.sv \
+  $(PROJECT_ROOT)/rtl/common/hpu_clock_gate.sv \
+  $(PROJECT_ROOT)/rtl/common/hpu_bank.sv \
+  $(PROJECT_ROOT)/rtl/common/hpu_line_ram.sv \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/slice/*.sv)) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/hpu_top.sdc
+
+# The kit's own Liberty of the line buffer is read, because the platform's copy gives its outputs a
+# capacitance limit a thousand times too small.
+
+# The slice is a hardened block: synthesis keeps it as a black box, and later stages read the abstract
+# and timing views that the top-abstract target writes from its placed database.
+export SLICE_LEF = $(SLICE_VIEWS)/hpu_slice.lef
+export ADDITIONAL_LEFS = $(SRAM_VIEWS)/lef/$(LINE_BUFFER).lef $(SLICE_LEF)
+export ADDITIONAL_GDS = $(SRAM_VIEWS)/gds/$(LINE_BUFFER).gds
+
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/$(LINE_BUFFER)_slow_1p08V_125C.lib \
+  $(SLICE_VIEWS)/hpu_slice_slow.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(SRAM_VIEWS)/lib/$(LINE_BUFFER)_fast_1p32V_m55C.lib \
+  $(SLICE_VIEWS)/hpu_slice_fast.lib
+
+export NUM_CORES = 4
+
+# The platform's quoted default breaks the Tcl copy of these variables that the stages read.
+export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
+
+# SYNTHESIS
+# The slow corner's Liberty maps the logic, and ABC aims at the 6.0 ns of logic that a 7.30 ns stage leaves
+# after uncertainty, clock-to-output, setup and OCV.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+# The front end reads the slice's RTL for its ports, so the slice's bank needs a Liberty view as well.
+export SYNTH_BLACKBOXES = hpu_slice
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/hpu_top/synth_canonicalize.tcl
+export ADDITIONAL_LIBS = $(SRAM_VIEWS)/lib/$(LINE_BUFFER)_slow_1p08V_125C.lib \
+  $(SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_LIBS)
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 6000
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Sizes are derived in the floorplan notes from the slice's outline, which the floorplan reads from its LEF.
+export SLICE_EDGE_MARGIN = 20
+export SLICE_CHANNEL = 40
+export KEEPOUT_GAP = 40
+export KEEPOUT_SIZE = 300
+export RECEIVER_REGION_HEIGHT = 151.2
+export LINE_BUFFER_GAP = 150
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PIN_LAYER_VERTICAL = Metal2
+export PIN_LAYER_HORIZONTAL = Metal3
+export TIE_SEPARATION = 4.8
+
+# SCAN
+export SCAN_CORE_CHAINS = 3
+export SCAN_RING_CHAINS = 1
+export SCAN_FIRST_PORT = 16
+
+# POWER
+export RAIL_WIDTH = 0.44
+export TOP_STRAP_WIDTH = 2.2
+export TOP_STRAP_PITCH = 75.6
+export TOP_STRAP_OFFSET = 13.6
+export SUPPLY_STRAP_WIDTH = 5.0
+export SUPPLY_STRAP_PITCH = 50.4
+export SUPPLY_STRAP_OFFSET = 12.6
+export LINE_BUFFER_STRAP_WIDTH = 2.0
+export LINE_BUFFER_STRAP_PITCH = 36.0
+export LINE_BUFFER_STRAP_OFFSET = 9.0
+
+# PLACEMENT
+export PLACE_DENSITY = 0.35
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SETUP_SLACK_MARGIN = 0.0
+export ADJUST_METAL2 = 0.4
+export ADJUST_METAL3 = 0.3
+export ADJUST_UPPER = 0.1

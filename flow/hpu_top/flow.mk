@@ -1,0 +1,102 @@
+# HPU_TOP FLOW
+# Each stage reruns only when the content of its inputs changes: flow/scripts/stamp.sh rewrites a stage's
+# stamp only then, and make compares the stamp's time with the stage's database.
+TOP_BUILD := build/hpu_top
+TOP_STAMPS := $(TOP_BUILD)/stamps
+TOP_LOGS := $(TOP_BUILD)/logs
+TOP_CONFIG := flow/hpu_top/config.mk
+TOP_VARS := $(TOP_BUILD)/objects/vars
+TOP_THREADS ?= 4
+
+# The slice's views come from its last placed or later database.
+TOP_SLICE_DATABASE ?= $(lastword $(sort $(wildcard build/hpu_slice/[5-9]_*.odb)))
+TOP_SLICE_VIEWS ?= $(TOP_BUILD)/slice
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/hpu_slice.lef
+TOP_SLICE_LIBS := $(TOP_SLICE_VIEWS)/hpu_slice_slow.lib $(TOP_SLICE_VIEWS)/hpu_slice_typ.lib \
+  $(TOP_SLICE_VIEWS)/hpu_slice_fast.lib
+
+TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
+  RESULTS_DIR=$(CURDIR)/$(TOP_BUILD) LOG_DIR=$(CURDIR)/$(TOP_LOGS) \
+  REPORTS_DIR=$(CURDIR)/$(TOP_BUILD)/reports OBJECTS_DIR=$(CURDIR)/$(TOP_BUILD)/objects \
+  NUM_CORES=$(TOP_THREADS)
+
+TOP_RTL := rtl/common/hpu_pkg.sv rtl/common/hpu_sync.sv rtl/common/hpu_reset_sync.sv \
+  rtl/common/hpu_clock_gate.sv rtl/common/hpu_bank.sv rtl/common/hpu_line_ram.sv \
+  $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+TOP_COMMON := flow/scripts/load.tcl constraints/hpu_top.sdc
+
+.PHONY: top-abstract top-synth top-floorplan top-place top-early top-ci top-force
+top-force:
+
+# ORFS's settings generator appends, so the old copy goes first.
+define top_vars
+	mkdir -p $(TOP_LOGS)
+	rm -f $(TOP_VARS).sh $(TOP_VARS).tcl $(TOP_VARS).gdb
+	$(TOP_ORFS_MAKE) vars > /dev/null
+endef
+
+define top_openroad
+	$(top_vars)
+	FLOW_VARS=$(TOP_VARS).tcl openroad -no_init -threads $(TOP_THREADS) -exit $(1) \
+	  > $(TOP_LOGS)/$(2).log 2>&1 || { tail -n 30 $(TOP_LOGS)/$(2).log; exit 1; }
+endef
+
+# SLICE VIEWS
+# One session a corner, so that no view takes another corner's clock-to-output.
+$(TOP_STAMPS)/abstract.sum: top-force
+	@test -n "$(TOP_SLICE_DATABASE)" || { echo "no placed slice database in build/hpu_slice"; exit 1; }
+	@flow/scripts/stamp.sh $@ $(TOP_SLICE_DATABASE) constraints/hpu_slice.sdc flow/hpu_top/abstract.tcl
+
+$(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) &: $(TOP_STAMPS)/abstract.sum
+	mkdir -p $(TOP_LOGS)
+	for corner in slow typ fast; do \
+	  SLICE_CORNER=$$corner SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_DATABASE=$(TOP_SLICE_DATABASE) \
+	    SLICE_SDC=constraints/hpu_slice.sdc openroad -no_init -threads $(TOP_THREADS) -exit flow/hpu_top/abstract.tcl \
+	    > $(TOP_LOGS)/abstract_$$corner.log 2>&1 || { tail -n 30 $(TOP_LOGS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+top-abstract: $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
+
+# SYNTHESIS
+# The slice is a black box here, so synthesis does not wait for its views.
+$(TOP_STAMPS)/synth.sum: top-force
+	@flow/scripts/stamp.sh $@ $(TOP_RTL) flow/hpu_top/synth_canonicalize.tcl $(TOP_CONFIG):DESIGN,SYNTHESIS
+
+$(TOP_BUILD)/1_2_yosys.v: $(TOP_STAMPS)/synth.sum
+	mkdir -p $(TOP_LOGS)
+	$(TOP_ORFS_MAKE) clean_synth > /dev/null
+	$(TOP_ORFS_MAKE) $(CURDIR)/$@ > $(TOP_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }
+
+top-synth: $(TOP_BUILD)/1_2_yosys.v
+
+# FLOORPLAN, SCAN FLOPS AND POWER GRID
+$(TOP_STAMPS)/floorplan.sum: $(TOP_BUILD)/1_2_yosys.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) top-force
+	@flow/scripts/stamp.sh $@ $(TOP_BUILD)/1_2_yosys.v $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) \
+	  flow/hpu_top/floorplan.tcl flow/hpu_top/pdn.tcl $(TOP_COMMON) $(TOP_CONFIG):DESIGN,FLOORPLAN,SCAN,POWER
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sum
+	$(call top_openroad,flow/hpu_top/floorplan.tcl,2_floorplan)
+
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+
+# PLACEMENT, SCAN CHAINS AND REPAIR
+$(TOP_STAMPS)/place.sum: $(TOP_BUILD)/2_floorplan.odb top-force
+	@flow/scripts/stamp.sh $@ $(TOP_BUILD)/2_floorplan.odb $(TOP_SLICE_LIBS) flow/hpu_top/place.tcl \
+	  $(TOP_COMMON) $(TOP_CONFIG):DESIGN,SCAN,PLACEMENT
+
+$(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place.sum
+	$(call top_openroad,flow/hpu_top/place.tcl,3_place)
+
+$(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/hpu_top/picture.tcl flow/hpu_top/picture.py
+	$(call top_openroad,flow/hpu_top/picture.tcl,3_picture)
+
+top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
+
+# EARLY SIGN-OFF
+# top-early judges the placed top, top-ci the synthesized netlist, which needs no slice views.
+top-early: $(TOP_BUILD)/3_place.odb
+	signoff run signoff/hpu_top.toml --early $<
+
+top-ci: $(TOP_BUILD)/1_2_yosys.v
+	signoff run signoff/hpu_top.toml --early $<
