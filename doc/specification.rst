@@ -78,8 +78,9 @@ lost to a burst of events:
   written.
 - With no free entry, the whole entry is dropped, the marker too.
 
-Free entries are counted by the write side from its synchronised copy of the
-read pointer, so the count is pessimistic by up to three entries. Every
+A marker that waits for the swap sits in the read side's head register and no
+longer holds an entry, so all 16 entries are free behind it. Free entries are
+counted by the write side from its synchronised copy of the read pointer, so the count is pessimistic by up to three entries. Every
 dropped lane event, and every dropped marker, adds one to ``stat_lost``. A
 dropped marker merges its pass with the next one.
 

@@ -606,6 +606,11 @@ module hpu_slice_tb;
   task automatic run_case(input string name, input int lost_min, input int lost_bound,
                           input int discarded_bound);
     load_case(name);
+    run_loaded(lost_min, lost_bound, discarded_bound, 0);
+  endtask
+
+  task automatic run_loaded(input int lost_min, input int lost_bound, input int discarded_bound,
+                            input int settle_cycles);
     clear_stream_state();
     rec_expected = record_count;
     reset_slice(10);
@@ -613,10 +618,300 @@ module hpu_slice_tb;
     stream_run = 1'b1;
     wait_records(record_count, case_cycles());
     wait (stream_done);
-    core_cycles(2 * SCAN_BOUND);
+    core_cycles(2 * SCAN_BOUND + settle_cycles);
     check_counters(lost_min, lost_bound, discarded_bound);
     if (passes_accepted == markers_sent && ignored_lines.size() == 0 && !stat_idle)
       fail($sformatf("case %s: stat_idle low after the last pass", case_name));
+  endtask
+
+  // BUILT CASES
+  // A few passes are written by the bench itself, with records from the zone model below.
+  int build_length = 0;
+  int lane_bins [2][$];
+  int lane_zones [2][$];
+
+  function automatic void begin_build(input string name);
+    case_name = name;
+    foreach (stream[i]) stream[i] = 32'hFFFF_FFFF;
+    build_length = 0;
+    pass_count = 0;
+    record_count = 0;
+    expect_words[0] = 32'd0;
+    expect_words[1] = 32'd0;
+    expect_words[2] = 32'd0;
+  endfunction
+
+  function automatic void put_word(input logic [31:0] word);
+    stream[build_length] = word;
+    build_length++;
+  endfunction
+
+  function automatic void put_idle(input int cycles);
+    put_word(32'h8000_0000 | 32'(cycles));
+  endfunction
+
+  function automatic void put_entry(input logic [1:0] valid, input logic marker);
+    logic [31:0] word;
+    word = '0;
+    word[20] = marker;
+    word[19:18] = valid;
+    word[15:0] = {8'(pass_count * 37 + build_length), 8'(build_length)};
+    put_word(word);
+  endfunction
+
+  function automatic void end_build();
+    put_word(32'hC000_0000);
+    stream_length = build_length - 1;
+    expect_words[0] = 32'(record_count);
+    $display("case %s: %0d stream words, %0d passes, %0d records (built)", case_name,
+             stream_length, pass_count, record_count);
+  endfunction
+
+  // ZONE MODEL
+  int zone_counts [4][256];
+
+  function automatic void add_return(input int slot, input int bin, input int count);
+    zone_counts[slot][bin] += count;
+    for (int i = 0; i < count; i++) begin
+      lane_bins[slot / 2].push_back(bin);
+      lane_zones[slot / 2].push_back(slot % 2);
+    end
+  endfunction
+
+  function automatic logic [114:0] zone_result(input int slot, input logic [127:0] line);
+    longint      c [256];
+    longint      tap [12];
+    longint      ambient;
+    longint      total;
+    int          last;
+    int          amb_start;
+    int          amb_log2;
+    longint      threshold;
+    int          conf_shift;
+    int          kept [3];
+    int          kept_count;
+    logic [114:0] result;
+
+    amb_start = int'(line[15:8]);
+    amb_log2 = int'(line[18:16]);
+    threshold = longint'(line[35:20]);
+    conf_shift = int'(line[39:36]);
+    for (int k = 0; k < TAPS; k++)
+      tap[k] = longint'(line[40 + 6 * k +: 6]);
+
+    // ambient over the window, cut at bin 255
+    total = 0;
+    last = amb_start + (1 << amb_log2) - 1;
+    if (last > 255)
+      last = 255;
+    for (int m = amb_start; m <= last; m++)
+      total += zone_counts[slot][m];
+    ambient = total >> amb_log2;
+
+    // filter with taps masked at the zone edges
+    for (int n = 0; n < 256; n++) begin
+      longint y;
+      longint tap_sum;
+      y = 0;
+      tap_sum = 0;
+      for (int k = 0; k < TAPS; k++) begin
+        int sample;
+        sample = n + k - TAPS / 2;
+        if (sample >= 0 && sample <= 255) begin
+          y += tap[k] * zone_counts[slot][sample];
+          tap_sum += tap[k];
+        end
+      end
+      c[n] = y - ambient * tap_sum;
+    end
+
+    // three strongest candidates, lower bin first on a tie
+    kept_count = 0;
+    for (int n = 0; n < 256; n++) begin
+      int position;
+      if (!((n == 0 || c[n] > c[n - 1]) && (n == 255 || c[n] >= c[n + 1]) && c[n] > 0
+            && (c[n] >> 6) >= threshold))
+        continue;
+      position = kept_count;
+      while (position > 0 && c[n] > c[kept[position - 1]])
+        position--;
+      if (position < 3) begin
+        for (int i = 2; i > position; i--)
+          kept[i] = kept[i - 1];
+        kept[position] = n;
+        if (kept_count < 3)
+          kept_count++;
+      end
+    end
+
+    result = '0;
+    for (int m = 0; m < 256; m++)
+      if (zone_counts[slot][m] >= 65535)
+        result[114] = 1'b1;
+    for (int i = 0; i < kept_count; i++) begin
+      int     n;
+      longint delta;
+      longint level;
+      longint intensity;
+      longint confidence;
+      logic [13:0] distance;
+      n = kept[i];
+      delta = 0;
+      if (n > 0 && n < 255) begin
+        longint numerator;
+        longint denominator;
+        longint quotient;
+        numerator = 64 * (c[n + 1] - c[n - 1]);
+        denominator = 2 * (2 * c[n] - c[n - 1] - c[n + 1]);
+        quotient = (numerator < 0 ? -numerator : numerator) / denominator;
+        delta = numerator < 0 ? -quotient : quotient;
+      end
+      level = c[n] >> 6;
+      intensity = level > 65535 ? 65535 : level;
+      confidence = (level >> conf_shift) > 255 ? 255 : (level >> conf_shift);
+      distance = 14'(64 * n + delta);
+      result[113 - 38 * i -: 38] = {distance, 16'(intensity), 8'(confidence)};
+    end
+    return result;
+  endfunction
+
+  // Adds one pass of the returns given to the zone model, with its pass start and marker.
+  function automatic void put_model_pass(input logic [127:0] line);
+    int length;
+    passes[pass_count] = line;
+    put_word(32'h4000_0000);
+    put_idle(20);
+    length = lane_bins[0].size() > lane_bins[1].size() ? lane_bins[0].size()
+                                                       : lane_bins[1].size();
+    for (int i = 0; i < length; i++) begin
+      logic [31:0] word;
+      word = '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        if (i < lane_bins[lane].size()) begin
+          word[18 + lane] = 1'b1;
+          word[16 + lane] = 1'(lane_zones[lane][i]);
+          word[8 * lane +: 8] = 8'(lane_bins[lane][i]);
+        end
+      end
+      put_word(word);
+    end
+    put_idle(10);
+    put_entry(2'b00, 1'b1);
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [114:0] result;
+      result = zone_result(slot, line);
+      records[record_count] = {1'b0, result[114], line[7:3], 1'(slot / 2), 2'b00, line[2:0],
+                               1'(slot % 2), result[113:0]};
+      record_count++;
+    end
+    pass_count++;
+    lane_bins[0].delete();
+    lane_bins[1].delete();
+    lane_zones[0].delete();
+    lane_zones[1].delete();
+    foreach (zone_counts[slot, bin]) zone_counts[slot][bin] = 0;
+  endfunction
+
+  // Strong, sharp returns with uneven neighbours make large curvatures and slopes in the
+  // interpolation. In slot 1 a flat ambient leaves local maxima with c exactly 0, which are
+  // not candidates.
+  task automatic test_built_peaks();
+    logic [127:0] line;
+    begin_build("built_peaks");
+    foreach (zone_counts[slot, bin]) zone_counts[slot][bin] = 0;
+    add_return(0, 40, 1700);
+    add_return(0, 41, 500);
+    add_return(0, 100, 1400);
+    add_return(0, 99, 300);
+    add_return(0, 170, 1150);
+    add_return(0, 171, 200);
+    for (int bin = 200; bin < 204; bin++)
+      add_return(1, bin, 4);
+    add_return(1, 50, 4);
+    add_return(1, 120, 30);
+    add_return(2, 60, 900);
+    add_return(2, 59, 200);
+    add_return(2, 61, 500);
+    add_return(2, 140, 700);
+    add_return(2, 141, 650);
+    add_return(2, 230, 400);
+    add_return(3, 30, 1600);
+    add_return(3, 29, 600);
+    add_return(3, 31, 100);
+    add_return(3, 90, 1500);
+    add_return(3, 91, 700);
+    add_return(3, 250, 1300);
+    add_return(3, 249, 250);
+    add_return(3, 251, 50);
+    line = '0;
+    line[7:0] = 8'h5B;
+    line[15:8] = 8'd200;
+    line[18:16] = 3'd2;
+    line[39:36] = 4'd2;
+    line[40 + 6 * (TAPS / 2) +: 6] = 6'd63;
+    put_model_pass(line);
+
+    // the same returns through a wider, uneven filter
+    add_return(0, 40, 1700);
+    add_return(0, 41, 500);
+    add_return(1, 50, 4);
+    add_return(2, 60, 900);
+    add_return(2, 61, 500);
+    add_return(3, 90, 1500);
+    add_return(3, 91, 700);
+    add_return(3, 250, 1300);
+    line = '0;
+    line[7:0] = 8'h2C;
+    line[15:8] = 8'd0;
+    line[18:16] = 3'd3;
+    line[39:36] = 4'd1;
+    for (int k = 0; k < TAPS; k++)
+      line[40 + 6 * k +: 6] = 6'(k == TAPS / 2 ? 63 : 3 * k + 1);
+    put_model_pass(line);
+    put_idle(40);
+    end_build();
+    rec_expected = record_count;
+    run_loaded(0, -1, -1, 0);
+  endtask
+
+  // Exact FIFO fill. A marker that finds the queue empty is taken at once and starts a scan,
+  // and the next marker then waits at the head of the FIFO for the whole scan (about 1,060
+  // cycles), so no entry is read while the burst below arrives. The write side's copy of the
+  // read pointer has settled by then, so the drop rules give an exact count: 15 entries are
+  // free behind the waiting marker, and an entry without a marker needs two, so 14 event
+  // entries are written and the rest lose both events. The next marker finds exactly one
+  // free entry and is written alone (its two events lost), and the marker after it finds
+  // none and is lost with its events. The specification does not say whether the waiting
+  // marker still holds its entry once the read side has it at the head, so one more event
+  // entry may be kept (two events fewer). Either way the count stays odd, and an even count
+  // means a marker was lost where it should have been written alone.
+  localparam int FILL_EVENT_ENTRIES = 20;
+  localparam int FILL_TAIL_ENTRIES = 2;
+  localparam int FILL_LOST = 2 * (FILL_EVENT_ENTRIES - 14) + 2 + 3 + 2 * FILL_TAIL_ENTRIES;
+  localparam int FILL_DISCARDED = 3;    // both early markers and the one written alone
+
+  task automatic test_fifo_fill();
+    begin_build("fifo_fill");
+    put_idle(20);
+    put_entry(2'b00, 1'b1);
+    put_idle(30);
+    put_entry(2'b00, 1'b1);
+    put_idle(20);
+    for (int i = 0; i < FILL_EVENT_ENTRIES; i++)
+      put_entry(2'b11, 1'b0);
+    put_entry(2'b11, 1'b1);
+    put_entry(2'b11, 1'b1);
+    for (int i = 0; i < FILL_TAIL_ENTRIES; i++)
+      put_entry(2'b11, 1'b0);
+    put_idle(20);
+    end_build();
+    expect_words[1] = 32'hFFFF_FFFF;
+    expect_words[2] = 32'(FILL_DISCARDED);
+    rec_expected = 0;
+    run_loaded(FILL_LOST - 2, FILL_LOST, -1, 2 * SCAN_BOUND);
+    if (stat_lost != 16'(FILL_LOST) && stat_lost != 16'(FILL_LOST - 2))
+      fail($sformatf("case fifo_fill: stat_lost %0d, expected %0d or %0d", stat_lost, FILL_LOST,
+                     FILL_LOST - 2));
   endtask
 
   // WORKLOAD
@@ -635,6 +930,7 @@ module hpu_slice_tb;
   task automatic test_close_markers();
     run_case("close_markers", 0, -1, -1);
     run_case("overflow", OVERFLOW_LOST_MIN, OVERFLOW_LOST_MAX, -1);
+    test_fifo_fill();
   endtask
 
   // STOP
@@ -877,7 +1173,10 @@ module hpu_slice_tb;
       "workload": test_workload();
       "swap_hazard": run_case("swap_hazard", 0, -1, -1);
       "close_markers": test_close_markers();
-      "edges": run_case("edges", 0, -1, -1);
+      "edges": begin
+        run_case("edges", 0, -1, -1);
+        test_built_peaks();
+      end
       "stop": test_stop();
       "backpressure": test_backpressure();
       "resets": test_resets();

@@ -243,6 +243,8 @@ module hpu_top_tb;
   bit          at_barrier [SLICES];
   int          markers_seen [SLICES];
   int          event_words [SLICES];
+  int          late_marker_cycles [SLICES];  // idle cycles before each marker of column pair 7
+  int          late_marker_done [SLICES];
 
   // RING STATE
   bit          ring_busy = 1'b0;
@@ -482,6 +484,12 @@ module hpu_top_tb;
       end
 
       word = stream_word(k, stream_pos[k]);
+      if (word[31:30] == 2'b00 && word[20] && stream_mode[k] == REAL && late_marker_cycles[k] > 0
+          && markers_seen[k] % 8 == 7 && late_marker_done[k] != markers_seen[k]) begin
+        late_marker_done[k] = markers_seen[k];
+        idle_left[k] = late_marker_cycles[k];
+        return;
+      end
       case (word[31:30])
         2'b00: begin
           if (stream_mode[k] == REAL) begin
@@ -677,6 +685,8 @@ module hpu_top_tb;
       stopping[k] = 1'b0;
       owed[k] = 0;
       join_pass[k] = -1;
+      late_marker_cycles[k] = 0;
+      late_marker_done[k] = -1;
     end
     barrier_count = 0;
     ring_next = 0;
@@ -881,8 +891,31 @@ module hpu_top_tb;
   // RASTER
   task automatic test_raster();
     begin_case("raster");
-    ready_mode = READY_RANDOM;
     frame_noise = 1'b1;
+
+    // Slice 0 closes the last pass of every band well after the others, so its receiver sees
+    // the end of the band last, and the record of zone slot 2 must not end the band early.
+    late_marker_cycles[0] = 400;
+
+    // Band 0 stays undrained until the records of pass 16 have waited in the receivers and in
+    // the slices for most of a scan. The start of pass 18 is held, so marker 17 comes after
+    // that wait and the FIFOs never stall.
+    ready_mode = READY_LOW;
+    fork
+      begin
+        wait (barrier_count >= 18);
+        ps_hold++;
+        wait (markers_seen[2] >= 17);
+        core_cycles(1000);
+        if (out_taken != 0)
+          fail("output words taken while out_ready was low");
+        ready_mode = READY_RANDOM;
+        wait (out_taken >= BAND_WORDS);
+        core_cycles(300);
+        ps_hold--;
+      end
+    join_none
+
     run_passes(0, pass_count - 1, 1'b0);
     finish_case(0);
   endtask
