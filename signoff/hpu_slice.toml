@@ -3,8 +3,9 @@ design = "designs/hpu_slice.json"
 
 [files]
 synth = "build/hpu_slice/1_synth.v"
-odb = "build/hpu_slice/6_final.odb"
-gds = "build/hpu_slice/6_final.gds"
+odb = "build/hpu_slice/8_route.odb"
+def = "build/hpu_slice/8_route.def"
+gds = "build/hpu_slice/8_route.gds"
 
 [[mode]]
 name = "func"
@@ -118,9 +119,9 @@ output_ns = [0.0, 10.0]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_out*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after synthesis and the chains are stitched in the layout"
+reason = "scan flops replace the plain flops after synthesis, and the chains are stitched by location after placement from scan_in to scan_out, which the RTL leaves unread and tied low"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

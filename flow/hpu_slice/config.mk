@@ -76,3 +76,37 @@ export BANK_STRAP_OFFSET = 3.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+
+# CHAINS
+# Chains follow a serpentine over bands of eight rows.
+export SCAN_BAND_ROWS = 8
+
+# CTS
+# The kit's fanout limit of 8 binds clock nets too, so leaves are clusters of eight and the root gets
+# repeaters every 100 um. CTS_ARGS replaces the separate settings, so it repeats them.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -repair_clock_nets
+# The banks' clock pins run this much ahead of the registers' mean arrival, for the macro's input hold.
+export BANK_CLOCK_LEAD = 0.40
+# The specification's 0.6 ns within a slice, less 100 ps, since the taps come in steps of about 0.1 ns.
+export CORE_SKEW_LIMIT = 0.50
+export BANK_CLOCK_BUFFER = sg13g2_buf_8
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.08
+
+# ROUTING
+# Metal2 carries the cells' pin access and is the first layer to crowd, so it keeps the most room at
+# global route. The adjustments are those of the placement's congestion probe.
+export ROUTE_ADJUST_METAL2 = 0.65
+export ROUTE_ADJUST_METAL3 = 0.5
+export ROUTE_ADJUST_UPPER = 0.15
+export ANTENNA_ITERATIONS = 5
+export DETAILED_ROUTE_ITERATIONS = 64
+# Filler only, since decap cells placed after routing can break spacing to the wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

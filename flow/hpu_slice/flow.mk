@@ -17,7 +17,7 @@ SLICE_RTL := rtl/common/hpu_pkg.sv rtl/common/hpu_sync.sv rtl/common/hpu_reset_s
 SLICE_SDC := constraints/hpu_slice.sdc constraints/hpu_slice_flow.sdc constraints/hpu_slice_shift.sdc
 SLICE_COMMON := flow/scripts/load.tcl $(SLICE_SDC)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-check slice-ci slice-force
+.PHONY: slice-synth slice-floorplan slice-place slice-scan slice-cts slice-route slice-gds slice-check slice-ci slice-force
 slice-force:
 
 # ORFS writes its settings afresh for every stage; its generator appends, so the old copy goes first.
@@ -110,3 +110,55 @@ slice-ci: $(SLICE_BUILD)/5_place.odb
 	  -exit scripts/check_floorplan.tcl > $(SLICE_LOGS)/ci_floorplan.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|MISS|scan|floorplan|Error)' $(SLICE_LOGS)/ci_floorplan.log; exit $$status
 	signoff run signoff/hpu_slice.toml --early $<
+
+# SCAN CHAINS
+$(SLICE_STAMPS)/scan_stitch.sum: $(SLICE_BUILD)/5_place.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/5_place.odb flow/hpu_slice/scan_stitch.tcl $(SLICE_COMMON) \
+	  $(SLICE_CONFIG):DESIGN,CHAINS
+
+$(SLICE_BUILD)/6_scan.odb: $(SLICE_STAMPS)/scan_stitch.sum
+	$(call slice_openroad,flow/hpu_slice/scan_stitch.tcl)
+
+slice-scan: $(SLICE_BUILD)/6_scan.odb
+
+# CLOCK TREES
+$(SLICE_STAMPS)/cts.sum: $(SLICE_BUILD)/6_scan.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/6_scan.odb flow/hpu_slice/cts.tcl $(SLICE_COMMON) \
+	  $(SLICE_CONFIG):DESIGN,CTS
+
+$(SLICE_BUILD)/7_cts.odb: $(SLICE_STAMPS)/cts.sum
+	$(call slice_openroad,flow/hpu_slice/cts.tcl)
+
+slice-cts: $(SLICE_BUILD)/7_cts.odb
+
+# ROUTING
+$(SLICE_STAMPS)/route.sum: $(SLICE_BUILD)/7_cts.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/7_cts.odb flow/hpu_slice/route.tcl $(SLICE_COMMON) \
+	  $(SLICE_CONFIG):DESIGN,CTS,ROUTING
+
+$(SLICE_BUILD)/8_route.odb: $(SLICE_STAMPS)/route.sum
+	$(call slice_openroad,flow/hpu_slice/route.tcl)
+
+slice-route: $(SLICE_BUILD)/8_route.odb
+
+# GDS AND PICTURE
+# The layout technology names its LEFs relative to the DEF's folder, so it is written for build/hpu_slice.
+# Without that the GDS loses its vias with only a warning.
+SLICE_GDS_INPUTS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+SLICE_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+SLICE_LYT = $(SLICE_ORFS)/objects/ihp-sg13g2/hpu_slice/base/klayout.lyt
+
+$(SLICE_BUILD)/8_route.gds: $(SLICE_BUILD)/8_route.odb
+	$(slice_vars)
+	$(SLICE_ORFS_MAKE) RESULTS_DIR=$(CURDIR)/$(SLICE_BUILD) do-klayout_tech do-klayout > $(SLICE_LOGS)/8_route_gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(SLICE_GDS_EMPTY)' klayout -zz -rd design_name=hpu_slice -rd in_def=$(SLICE_BUILD)/8_route.def \
+	  -rd in_files="$(SLICE_GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_LYT) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_LOGS)/8_route_gds.log 2>&1 \
+	  || { tail -n 30 $(SLICE_LOGS)/8_route_gds.log; exit 1; }
+	! grep -E '^\[?(ERROR|WARNING)' $(SLICE_LOGS)/8_route_gds.log | grep -v 'GDS_ALLOW_EMPTY'
+
+$(SLICE_BUILD)/8_route.png: $(SLICE_BUILD)/8_route.gds flow/hpu_slice/picture_route.py
+	$(PYTHON_EXE) flow/hpu_slice/picture_route.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ 800
+
+slice-gds: $(SLICE_BUILD)/8_route.gds $(SLICE_BUILD)/8_route.png
