@@ -14,8 +14,10 @@ placed four times under the top (`hpu_top`, two single-port line buffers).
 *The placed slice (run slice-p5): the bank column on the east side in two
 facing pairs, the logic strip on the west.*
 
-**Status: not signed off.** Both levels are synthesised and placed. Clock
-trees, routing, GDS and the full sign-off runs have not been done yet.
+**Status: not signed off.** Both levels are synthesised and placed, and the
+slice has a first clock tree and routing (run slice-r1), which still miss
+setup, one bank's input hold and the slice's skew. The top has no clock tree
+or routing yet, and no full sign-off run has been made at either level.
 
 ## Targets and measured results
 
@@ -32,11 +34,14 @@ setup uncertainty, scan flops in place and ideal clocks, unless noted.
 | top logic cells (synthesis, slices apart) | 13,000 planned, 26,000 ceiling | 9,621 | top-p1 | dfc9529 |
 | slice utilisation after placement | 52% at start, no region above 65% | 52.4%, densest region 57.3% | slice-p5 | fbc379f |
 | slice global-route overflow | 0 | 0 | slice-p5 | fbc379f |
-| scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | f95a81f |
-| mutants caught, slice bench | 85% of 30, 70% of 20 control | 90%, 90% | slice bench mutants | f95a81f |
-| mutants caught, top bench | 85% of 30, 70% of 20 control | 90%, 85% | top bench mutants | f95a81f |
-| core_clk insertion, skew | 5.1 ns, 0.8 ns block, 0.6 ns slice | not built yet | | |
-| tdc_clk insertion, skew | 2.7 ns, 0.5 ns | not built yet | | |
+| scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | 0a49fac |
+| mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 95% | slice bench mutants | 0a49fac |
+| mutants caught, top bench | 85% of 30, 70% of 20 control | 96.7%, 90% | top bench mutants | 0a49fac |
+| slice setup WNS after routing, nominal RC | >= 0 | -0.284 ns, TNS -11.569 ns | slice-r1 | 6e8f6ce |
+| slice hold after routing, fast corner | >= 0 | -0.119 ns at bank A0 A_DIN | slice-r1 | 6e8f6ce |
+| core_clk insertion and skew inside the slice | 1.5 ns planned, skew 0.6 ns | 1.264 to 1.931 ns, skew 0.667 ns (slow corner) | slice-r1 | 6e8f6ce |
+| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | top tree not built yet | | |
+| tdc_clk insertion, skew | 2.7 ns, 0.5 ns | 0.588 to 0.724 ns, skew 0.136 ns (slow corner, inside the slice) | slice-r1 | 6e8f6ce |
 | reset release after chip reset | 6 core_clk cycles | core_clk 3 to 4 edges by design; ring_clk and stopped tdc_clk miss (see specification, Resets) | | |
 | static IR drop | 1.0% slice, 2.0% top | not run | | |
 | DRC, LVS | clean | not run | | |
@@ -79,6 +84,6 @@ unconstrained endpoint, legal banks, connected supplies, the floorplan check
 and `signoff run --early`), and synthesises the top for its own early run.
 
 Single stages: `make slice-synth`, `slice-floorplan`, `slice-place`,
-`slice-check`, and `make top-abstract`, `top-synth`, `top-floorplan`,
+`slice-check`, `slice-scan`, `slice-cts`, `slice-route`, `slice-gds`, and `make top-abstract`, `top-synth`, `top-floorplan`,
 `top-place`. Results land in `build/`, and a stage reruns only when the
 content of its inputs changes.
