@@ -4,6 +4,7 @@ set tdc_period 8.0
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name tdc_clk -period $tdc_period [get_ports tdc_clk]
+# The clock gate in front of the tdc_clk flops passes tdc_clk on unchanged, so its output needs no clock of its own.
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -75,8 +76,17 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tdc_clk]
 
 # RESET
-# rst_n is asynchronous and reaches only the two reset synchronisers here. The bound keeps both domains'
-# synchronisers within half a core_clk period of the pin.
+# rst_n reaches the core_clk reset synchroniser, the enable synchroniser of the tdc_clk gate and the reset pins of
+# the flops behind that gate. The bound keeps both synchronisers within half a core_clk period of the pin.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
-# The release is synchronised, so the asynchronous input has no hold check.
+
+# The flops behind the tdc_clk gate are released by rst_n directly, while the gate is closed. The gate opens no
+# earlier than the third tdc_clk edge after the release, so a release that reaches every reset pin within one
+# tdc_clk period is a full period clear of the first gated edge. The slice testbench, built with its internal
+# monitors, asserts that no gated edge
+# comes within two tdc_clk periods of the release. The bound also covers the enable synchroniser, whose own
+# release needs none.
+set_max_delay $tdc_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks tdc_clk]
+
+# Every release is either synchronised or made while its clock is gated, so the asynchronous input has no hold check.
 set_false_path -hold -from [get_ports rst_n]

@@ -18,7 +18,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST INPUTS
-# Shift mode holds both test inputs high: every flop takes its scan input and every reset follows rst_n.
+# Shift mode holds both test inputs high: every flop takes its scan input, the tdc_clk gate is held open and every
+# reset follows rst_n.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -7,18 +7,17 @@ create_clock -name core_clk -period $core_period [get_ports core_clk]
 foreach group {0 1 2 3} {
   create_clock -name tdc_clk$group -period $tdc_period [get_ports tdc_clk$group]
 }
+# ring_clk reaches the ring node's flops through a clock gate and keeps its name past it, so every ring_clk
+# constraint below covers the gated flops as well.
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 
 # SLICE CLOCKS
 # Each stop gate's output is named as a clock of its own, so that a path into a slice shows which slice it
-# reaches. The gate is found back from the slice's clock pin, which still holds once the tree is built.
+# reaches. Slice n's gate is the clock gate cell inside its control unit.
 foreach slice {0 1 2 3} {
-  foreach cell [get_fanin -flat -only_cells -to [get_pins u_slice$slice/core_clk]] {
-    if {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} continue
-    set gate [get_full_name $cell]
-    # Generated clock on the stop gate of slice $slice, with core_clk as its master.
-    create_generated_clock -name slice_clk$slice -combinational -source [get_ports core_clk] [get_pins $gate/GCLK]
-  }
+  set gate [get_full_name [get_cells -filter "ref_name == sg13g2_slgcp_1" u_control$slice.*]]
+  # Generated clock on slice n's stop gate, with core_clk as its master.
+  create_generated_clock -name slice_clk$slice -combinational -source [get_ports core_clk] [get_pins $gate/GCLK]
 }
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
@@ -123,11 +122,21 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # RESETS
-# rst_n is asynchronous and reaches the top's reset synchronisers and, combined with each soft reset, the
-# slices' own synchronisers. One core_clk period bounds the assertion across the die.
+# rst_n is asynchronous and reaches the top's reset synchronisers, the ring clock gate's enable stages and,
+# combined with each soft reset, the slices' own synchronisers. One core_clk period bounds the assertion
+# across the die.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-# The release is synchronised, so the asynchronous input has no hold check.
+# The release is synchronised or reaches gated flops whose gate is closed, so the asynchronous input has no
+# hold check.
 set_false_path -hold -from [get_ports rst_n]
+
+# The ring node's flops take rst_n directly, and its release reaches them while the ring clock gate is closed.
+# The gate's enable is cleared by the same reset and set through two ungated ring_clk stages, so it opens no
+# earlier than the third ring_clk edge after the release, and the top bench, built with its internal monitors,
+# asserts that. A release that
+# arrives within one ring_clk period therefore meets every gated edge with more than a period to spare.
+set ring_reset_pins [get_pins u_ring_node.*/RESET_B]
+set_max_delay $ring_period -ignore_clock_latency -from [get_ports rst_n] -to $ring_reset_pins
 
 # A slice's rst_n pin is asynchronous to its clocks, and its soft reset comes from a core_clk register.
 set_max_delay $core_period -ignore_clock_latency -to [get_pins u_slice*/rst_n]

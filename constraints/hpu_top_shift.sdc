@@ -8,15 +8,12 @@ foreach clock {core_clk tdc_clk0 tdc_clk1 tdc_clk2 tdc_clk3 ring_clk} {
 }
 
 # SLICE CLOCKS
-# Each stop gate's output is named as a clock of its own, as in functional mode. The gate is found back from
-# the slice's clock pin.
+# Each stop gate's output is named as a clock of its own, so that a path into a slice shows which slice it
+# reaches. Slice n's gate is the clock gate cell inside its control unit.
 foreach slice {0 1 2 3} {
-  foreach cell [get_fanin -flat -only_cells -to [get_pins u_slice$slice/core_clk]] {
-    if {[get_property $cell ref_name] ne "sg13g2_slgcp_1"} continue
-    set gate [get_full_name $cell]
-    # Generated clock on the stop gate of slice $slice, with core_clk as its master.
-    create_generated_clock -name slice_clk$slice -combinational -source [get_ports core_clk] [get_pins $gate/GCLK]
-  }
+  set gate [get_full_name [get_cells -filter "ref_name == sg13g2_slgcp_1" u_control$slice.*]]
+  # Generated clock on slice n's stop gate, with core_clk as its master.
+  create_generated_clock -name slice_clk$slice -combinational -source [get_ports core_clk] [get_pins $gate/GCLK]
 }
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
@@ -33,8 +30,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST INPUTS
-# Shift mode holds both test inputs high: every stop gate is open, every flop takes its scan input and every
-# reset follows rst_n.
+# Shift mode holds both test inputs high: every stop gate and the ring clock gate are open, every flop takes
+# its scan input and every reset follows rst_n.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

@@ -28,7 +28,11 @@
       "+test=edges",
       "+test=stop",
       "+test=backpressure",
-      "+test=resets"
+      "+test=resets",
+      "+test=rejoin",
+      "+test=missing_marker",
+      "+test=near_return",
+      "+test=freeze"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,8 +63,9 @@
       "+test=workload",
       "+test=raster",
       "+test=commit",
+      "+test=late_slice",
       "+test=stop_restart",
-      "+test=abort",
+      "+test=soft_reset",
       "+test=resets"
     ]
   },

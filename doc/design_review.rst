@@ -124,8 +124,9 @@ correcting.
        about 25,000 um² of the 287,000 um² of cells, and the 300 um strip had
        to take the rest.
      - serious
-     - The slice grows to about 1,055 × 890 um, which leaves about
-       553,900 um² free and puts the cells at 52%. The bank channels take the
+     - The slice grows, first to about 1,055 × 890 um and after the first
+       synthesis to 1,154.88 × 1,005.48 um, so that the cells start at about
+       52%. The bank channels take the
        accumulators, read registers, port muxes, SRAM hold cells and the scan
        read paths. The floorplan check reports each region's density, and no
        region starts above 65%.
@@ -190,5 +191,77 @@ correcting.
        of the mean.
      - sign-off's port budgets and port register skew in func at both corners
 
-None of the tests and runs in the last column has run yet. A later change to
-the architecture is reviewed in the same way before its design work starts.
+A later change to the architecture is reviewed in the same way before its
+design work starts.
+
+Second review
+-------------
+
+A second review read the architecture and the requirements again and worked
+cases through them. The four findings below held for the architecture, and
+their fixes replace the fixes of findings 2, 3, 4 and 6 above where the two
+differ. The slice and top benches' runs named in the last column are part of
+the benches that sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 38 8 32 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 13
+     - A stop that waits for a marker cannot meet the soak. Slice 2 holds 100
+       events of an open pass when its TDC group turns off and tdc_clk stops.
+       No marker comes, the stop becomes an abort and the soft reset discards
+       the events. A stop that does get its marker waits for the scan, and a
+       restarted slice must join and scan a pass before its gate can close
+       again, which allows about 75 stops in 40,000 cycles against the 200
+       required.
+     - serious
+     - A stop freezes the slice. The top lowers rec_ready with stop_req and
+       closes the gate 8 cycles later, when no handshake can be in flight.
+       Banks, FIFO, index queue, scan and records keep their state, and a
+       restart resumes them. The soft reset has its own register
+       (SLICE_RESET) and no longer follows a stop.
+     - slice bench ``test=freeze``, top benches ``test=stop_restart`` and
+       ``test=soft_reset``, soak (200 stops and restarts)
+   * - 14
+     - An old marker shifts every later record after a restart. A slice
+       restarts in pass 10 and joins at pass_start 11 while marker 10 is still
+       in its FIFO. Marker 10 pops index 11, marker 11 pops 12, and every
+       later record of the slice carries the next pass's zones.
+     - serious
+     - Each queued pass carries its start position in the FIFO, taken when
+       its pass_start is captured, and opens only when the read side reaches
+       it. Entries taken while no pass is open are dropped and counted. A
+       pass whose marker never comes closes at the next pass's start
+       position. This needs a quiet window of 8 cycles before and after each
+       pass start at the event pins, so that no entry straddles it.
+     - slice bench ``test=rejoin`` and ``test=missing_marker``
+   * - 15
+     - The merger drops good records while one slice is late. Slice 1 stops
+       just before the last pass of band 5 ends. Slices 0, 2 and 3 deliver
+       records of band 6 from about 1,470 cycles later, while band 5 still
+       waits for slice 1, and the merger drops at least six of them.
+     - serious
+     - Two bands may fill at once, each in its own line buffer. A band gets
+       the next buffer that has drained, in pass-start order, a record of a
+       started band without a buffer waits in its receiver, and only records
+       of closed bands are dropped.
+     - top bench ``test=late_slice``
+   * - 16
+     - The reset structure misses the six-cycle bound by design. ring_clk
+       flops release on their third edge, up to 150 ns (200 ns with
+       metastability), and a stopped tdc_clk releases its flops only after it
+       restarts, so the block could never be signed off.
+     - serious
+     - ring_clk and each tdc_clk reach their flops through a clock gate. The
+       reset releases those flops directly while the gate is closed, and a
+       two-stage synchroniser on the ungated clock opens the gate on the third
+       edge at the earliest, so no gated edge comes near the release.
+       test_mode holds the gates open.
+     - slice and top benches ``test=resets``, reset release report for each
+       domain at both corners

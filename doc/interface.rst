@@ -63,7 +63,7 @@ cfg_amb_start          in   8            core_clk    first bin of the ambient wi
 cfg_amb_log2           in   3            core_clk    log2 of the window length
 cfg_threshold          in   16           core_clk    peak threshold
 cfg_conf_shift         in   4            core_clk    confidence shift
-stop_req               in   1            core_clk    take no new pass, report idle
+stop_req               in   1            core_clk    take no new pass
 rec_data               out  128          core_clk    record
 rec_valid              out  1            core_clk    rec_data holds a record
 rec_ready              in   1            core_clk    the top takes the record
@@ -80,7 +80,7 @@ scan_out               out  4            all         chain outputs
 ``pass_index`` and ``cfg_*`` are taken in the cycle where ``pass_start`` is
 high. ``stat_lost`` and ``stat_discarded`` saturate at 65535 and clear on reset.
 ``stat_lost`` is exact once the FIFO has drained while ``tdc_clk`` runs. ``rec_valid`` is high for single cycles, with at least one low cycle after each. ``TAPS`` is the slice's
-parameter, 8 by default.
+parameter, 6 by default.
 
 Registers
 ---------
@@ -96,7 +96,7 @@ address  name            type  reset    meaning
 0x01     SLICE_RUN       RW    0x000F   bit i: slice i runs
 0x02     COMMIT          WO             any write copies the shadow set to the
                                         active set. Reads 0
-0x03     ABORT_TIMEOUT   RW    0x0100   stop time-out in units of 16 cycles
+0x03     SLICE_RESET     RW    0x0000   bit i: slice i is held in soft reset
 0x04+k   TAPk            RWS   0        tap k, bits 5:0, k = 0 to 11. Taps
                                         k >= TAPS read 0 and ignore writes
 0x10     AMB_WINDOW      RWS   0        bits 7:0 amb_start, bits 10:8 amb_log2
@@ -107,7 +107,6 @@ address  name            type  reset    meaning
 0x14+i   LOSTi           RO    0        stat_lost of slice i
 0x18+i   DISCARDEDi      RO    0        stat_discarded of slice i
 0x1C     DROPPED         RO    0        records dropped by the merger
-0x1D     ABORTS          RO    0        stops that became aborts
 0x1E     NODATA          RO    0        no-data records written
 =======  ==============  ====  =======  =========================================
 
@@ -128,24 +127,35 @@ an event of pass p and one of pass   each is counted in its own pass, whatever
 p+1 to one word across a swap        the word
 a marker against a running scan      the swap waits until the scan is done and
                                      its records are taken; the FIFO stalls
+a marker or event while no pass is   dropped and counted in stat_discarded or
+open                                 stat_lost; no swap
+the next pass's start position       the open pass closes there as if at its
+before the open pass's marker        marker
 the scan's clear against the next    the scan starts three cycles after the
 pass's accumulation                  swap, in the other set
-pass_start against a marker in one   both take effect: the marker pops the head
-slice cycle                          of the queue, or the new entry if the
-                                     queue was empty
+pass_start against a marker in one   excluded by the quiet window around each
+slice cycle                          pass start at the pins; if it happens, the
+                                     marker's entry lies before the new pass's
+                                     start position
 a ring write against a commit        the ring is serial, so they are ordered as
                                      sent
 a commit against a pass start in     the pass start takes the old active set
 one cycle
 four receivers against the merger    order is free: round-robin, and every zone
                                      has its own address
-a record of the next band against    the record waits in its receiver
-the filling band
-a record of any other band           dropped and counted in DROPPED
-line buffer fill against drain       always in different buffers; a full
-                                     buffer waits until the other is drained
+a record of a started band that has  the record waits in its receiver
+no buffer yet
+a record of a closed band            dropped and counted in DROPPED
+line buffer fill against drain       always in different buffers; a band
+                                     waits for a buffer until one is drained
 a stop request against a pass start  the slice takes no pass while stop_req is
 in one cycle                         high; the top sends none to a stopping slice
-an abort against a record handshake  the record is not taken; the top masks the
-                                     slice from the cycle of the soft reset
+a stop against a record handshake    rec_ready falls with stop_req and the gate
+                                     closes 8 cycles later, so a record in
+                                     flight is taken once, before the gate
+                                     closes, or offered again after the restart
+a soft reset against a record        the record is not taken; the top masks the
+handshake                            slice from the cycle of the soft reset
+a stop against a soft reset          both hold: the gate stays closed and the
+                                     reset asserted until the bits change
 ===================================  ===========================================

@@ -124,20 +124,31 @@ release of its ``core_clk`` reset. Set A accumulates first.
 
 The top announces each pass with a one-cycle ``pass_start``, which carries
 the pass index and the configuration on ``pass_index`` and ``cfg_*``. The
-slice queues both, two entries deep. A ``pass_start`` that finds the queue full
-is ignored and counted in ``stat_discarded``. The slice also ignores
+slice queues both, two entries deep, with the pass's start position: the
+number of FIFO entries written so far, as the read side sees it in the cycle
+that captures ``pass_start``. A ``pass_start`` that finds the queue full is
+ignored and counted in ``stat_discarded``. The slice also ignores
 ``pass_start``, without counting it, while ``stop_req`` is high or
 ``stat_ready`` is low.
 
-The FIFO entry that holds a marker is taken only once the scan of the previous
+FIFO entries are taken in order, and every entry belongs to the pass whose
+start position it has reached. The head of the queue opens when the read side
+reaches its start position, and its events then go to the accumulating set. The
+open pass closes at its marker. If the read side reaches the start position of
+the next queued pass first, the open pass closes there as if its marker had
+come, so a pass whose marker never comes (its TDC group turned off) still
+reports its events. An entry taken while no pass is open belongs to no pass
+that the slice was given: its events are dropped and counted in ``stat_lost``,
+and its marker is dropped and counted in ``stat_discarded``. No swap follows
+such a marker, since nothing was written to the set.
+
+The FIFO entry that closes a pass is taken only once the scan of the previous
 closed set has finished and all its records have been taken by the top. Its
 events go to the old set, and the sets then swap. This is the only stall of the
-event path. The marker pops the head of the queue, which becomes the index and
-configuration of the closed pass. A marker that finds the queue empty still
-swaps. Its pass is scanned and cleared with its records suppressed, and
-``stat_discarded`` counts it.
+event path. The closed pass takes the index and configuration of the head of
+the queue, which is then popped.
 
-The swap is the edge at which the marker's FIFO entry is taken. The scan of the
+The swap is the edge at which the closing entry is taken. The scan of the
 closed set starts three cycles later, once the last writes of the old pass are
 done: its first read is registered into port B at the third edge after the
 swap.
@@ -146,7 +157,9 @@ Markers must be at least 8.40 us apart at the ``ev_pass_end`` pin (1,150
 ``core_clk`` cycles, 1,050 ``tdc_clk`` cycles), and each record must be taken within 32 cycles of being
 first offered. Passes at that spacing never stall the FIFO. A closer marker stalls it
 until the scan is done, and events that then find it full are dropped as
-above.
+above. The start positions rely on the quiet window around each pass start
+(see `Pass sequencer`_), which orders every entry against every
+``pass_start``.
 
 Scan
 ~~~~
@@ -239,12 +252,17 @@ never overflows.
 Stop
 ~~~~
 
-The slice itself only reports. While ``stop_req`` is high it takes no new pass,
-and once ``stop_req`` falls it takes passes again. ``stat_idle`` is high when the slice is ready, the index queue is empty,
-no ``pass_start`` was captured in the previous cycle, no scan is running, the
-record unit is empty and no marker is waiting in the FIFO. A marker is seen by
-the ``core_clk`` side about four cycles after it reaches the capture register. The top then
-closes the slice's clock gate.
+While ``stop_req`` is high the slice takes no new pass. The top stops a slice
+by closing its clock gate (see `Slice control`_), which freezes it: the banks,
+the FIFO's read side, the index queue, a running scan and the record unit keep
+their state, and the slice continues where it stopped once the gate opens
+again. The FIFO's write side keeps running on ``tdc_clk``, so entries that
+arrive during a stop wait in the FIFO, and events that find it full are
+dropped and counted as above.
+
+``stat_idle`` is high when the slice is ready, the index queue is empty, no
+``pass_start`` was captured in the previous cycle, no scan is running, the
+record unit is empty and no marker is waiting in the FIFO. It is status only.
 
 Record format
 -------------
@@ -281,11 +299,15 @@ running and ready, with the active configuration, two cycles after the pin.
 The top ignores ``pass_frame`` without ``pass_start``. The index advances for
 every pass started, also when no slice is ready to take it.
 
-``pass_start`` pulses must be at least 1,150 cycles apart. The ``pass_start``
-of pass ``p`` must be sampled at least 8 ``core_clk`` cycles before the
-``tdc_clk`` edge that captures its marker at any ``evN_pass_end`` pin, and the
-``pass_start`` of pass ``p+2`` at least 8 cycles after marker ``p``, so that no
-more than two passes are started and not yet closed.
+``pass_start`` pulses must be at least 1,150 cycles apart. Every pass start
+has a quiet window: no event and no marker may be captured at any ``evN_*``
+pin from 8 ``core_clk`` cycles before to 8 cycles after the cycle in which
+``pass_start`` is sampled. The marker of pass ``p``, if it comes, must be
+captured after the window of pass ``p`` and before that of pass ``p+1``, and the
+events of pass ``p`` between the two windows. At most one pass is therefore
+started and not closed at the pins. The window orders every FIFO entry against
+the pass start in every slice, whatever the delay of the FIFO or of a stopped
+slice.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -300,30 +322,32 @@ Slice control
 ~~~~~~~~~~~~~
 
 Each slice has a stop gate on its ``core_clk`` and a soft reset. Bit ``i`` of
-``SLICE_RUN`` asks for slice ``i`` to run. After chip reset all bits are one
-and every gate is open.
+``SLICE_RUN`` asks for slice ``i`` to run, and bit ``i`` of ``SLICE_RESET``
+holds it in soft reset. After chip reset every slice runs, no soft reset is
+held and every gate is open.
 
-- Clearing the bit raises ``stop_req``. The slice finishes each pass in its
-  index queue at its marker, scans it and hands over its records. The top
-  trusts ``stat_idle`` only from the 16th cycle after raising ``stop_req``,
-  which covers a pass sent just before the stop. Once it sees ``stat_idle``,
-  it closes the gate and asserts the soft reset, which
-  then stays asserted.
-- If ``stat_idle`` does not come within ``16 * ABORT_TIMEOUT`` cycles, the
-  stop becomes an abort. The top asserts the soft reset at once, which abandons
-  the open pass and any pass not yet scanned, and closes the gate. ``ABORTS``
-  counts it. An ``ABORT_TIMEOUT`` of 0 makes every stop an abort in the next
-  cycle.
-- Setting the bit again restarts the slice. The top opens the gate, holds the
-  soft reset for 16 more cycles and releases it. The slice then clears its
-  banks and raises ``stat_ready``, and the top includes it from the next pass
-  start on.
-- Setting the bit while a stop is still pending does not cancel the stop. The
-  stop completes and the restart follows at once.
+- Clearing the ``SLICE_RUN`` bit stops the slice. The top raises
+  ``stop_req``, sends the slice no further pass, holds ``rec_ready`` low from
+  the same cycle and closes the gate 8 cycles later, when no record handshake
+  and no ``pass_start`` can still be in flight across the boundary. The slice
+  loses nothing (see `Stop`_).
+- Setting the bit again restarts the slice. The top opens the gate, lowers
+  ``stop_req`` and releases ``rec_ready`` 2 cycles later, and sends the slice
+  every pass started from then on.
+  Setting it before the gate has closed cancels the stop: the gate stays open
+  and ``stop_req`` falls 2 cycles later.
+- Setting a ``SLICE_RESET`` bit asserts the slice's soft reset at once and
+  masks the slice's outputs from that cycle. Clearing it releases the soft
+  reset once it has been held for at least 16 cycles. The slice then clears
+  its banks, empties its queue and FIFO and raises ``stat_ready``, and the top
+  includes it from the next pass start on. The gate of a slice in soft reset is
+  open while its ``SLICE_RUN`` bit is set.
 
-The top masks the slice's outputs from the cycle in which it asserts the soft
-reset, and it qualifies every handshake with the slice by the slice's gate
-enable, so no record is taken twice.
+A TDC group must send its slice no events while the slice is stopped. Its
+markers may come, and wait in the FIFO.
+
+The top qualifies every handshake with a slice by the slice's gate enable and
+by its soft reset, so no record is taken twice or lost across a stop.
 
 Record receivers and merger
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,27 +355,32 @@ Record receivers and merger
 Each slice has a record receiver that registers one record and writes the
 slice number into column bits 5:4. The merger takes one record at
 a time, in round-robin order, and writes it as two 64-bit words into the
-filling line buffer at ``{row[0], column[5:0], half}``. Half 0 is record bits
-63:0. The order in which the four receivers are served is free, because every
-zone has its own address.
+line buffer of the record's band, at ``{row[0], column[5:0], half}``. Half 0
+is record bits 63:0. The order in which the four receivers are served is free,
+because every zone has its own address.
 
-The filling buffer belongs to one band. Its band is the band that followed the
-closed band in pass-start order, or, if no pass of another band has started
-yet, the band of the next pass started. A record of that band is written. A
-record of the next band waits in its receiver until the band changes. Any other
-record is dropped and counted in ``DROPPED``. Such a wait can last until the
-slowest slice has handed over its last record of the band, and it delays the
-waiting slice's next swap.
+Each band is filled in one line buffer, and up to two bands fill at once. Bands
+are given buffers in pass-start order: a free buffer is given to the oldest
+band that has started and has no buffer, or else to the band of the next pass
+started. A buffer is free after reset and once it has been drained. A record of
+a band that is filling is written at once. A record of a band that has started
+but has no buffer yet waits in its receiver, which holds ``rec_ready`` low,
+until a buffer is given to that band. Any other record belongs to a band that
+has already closed, and it is dropped and counted in ``DROPPED``. At most two
+started bands wait for a buffer. A pass of a third such band abandons the
+oldest waiting band: its records are dropped and counted, and its zones are
+not sent. A pass of a band number that has already closed starts that band
+again.
 
-The band closes when its pass with column pair 7 has been started, or when a
+A band closes when its pass with column pair 7 has been started, or when a
 pass of another band has been started, and every slice has handed over the
-last record of every pass of the band that was sent to it. An aborted slice
-owes nothing. If a pass of a third band starts before the filling band has
-closed, the filling band closes at once and the passes that it still waits for
-are abandoned. Every zone of a closed band that has no record is sent as a
-no-data record, and ``NODATA`` counts those zones when the band closes. The
-buffer becomes the draining buffer as soon as the other buffer is drained, and
-the other one becomes the filling buffer.
+last record of every pass of the band that was sent to it. A slice in soft
+reset owes nothing, and a stopped slice owes what it holds. If a pass of a band
+two or more bands after a filling band starts before that band has closed, the
+band closes at once and the passes that it still waits for are abandoned.
+Every zone of a closed band that has no record is sent as a no-data record,
+and ``NODATA`` counts those zones when the band closes. The bands are drained
+in the order in which they close, one buffer at a time.
 
 Output
 ~~~~~~
@@ -414,9 +443,18 @@ Resets
 16 ``core_clk`` cycles by the top. A slice's ``rst_n`` port is the chip reset
 combined with its soft reset.
 
-Every clock domain has its own reset synchroniser at its own level: two stages
-and a distribution register, which drives a buffered reset tree. A flop is
-released only on an edge of its own clock.
+The ``core_clk`` domains of the top and of each slice have their own reset
+synchroniser: two stages and a distribution register, which drives a buffered
+reset tree. Their flops are released on an edge of ``core_clk``.
+
+``ring_clk`` and each ``tdc_clk`` reach their flops through a clock gate of
+their own. The domain's reset releases those flops directly, with no
+synchroniser, while the gate is closed. The gate's enable comes from a
+two-stage synchroniser on the domain's ungated clock, which the reset clears
+asynchronously, so the gate opens on the third edge after the release at the
+earliest. No gated edge can reach a flop within two periods of its release,
+so recovery and removal hold by construction. A stopped clock does not delay
+the release, and the gate opens once the clock runs.
 
 ============================  ===========================  ===================
 domain                        released                     against 6 cycles
@@ -424,16 +462,11 @@ domain                        released                     against 6 cycles
 core_clk, top and slices      3rd edge after release,      met
                               4th with metastability
                               (at most 29.2 ns)
-tdc_clkN, clock running       3rd ``tdc_clk`` edge, 4th    met
-                              with metastability (at most
-                              32 ns, 4.4 core cycles)
-tdc_clkN, clock stopped       4th edge after it starts     not met
-ring_clk                      3rd edge, up to 150 ns       not met
-                              (200 ns with metastability)
+tdc_clkN, running or stopped  at the release, through the  met
+                              reset tree only
+ring_clk                      at the release, through the  met
+                              reset tree only
 ============================  ===========================  ===================
-
-The last two cases cannot meet the bound without releasing a flop on another
-clock's edge, which would make the release unsafe. They stay listed as misses.
 
 A reset of one domain alone leaves the others running:
 
@@ -441,8 +474,8 @@ A reset of one domain alone leaves the others running:
   its banks, its FIFO write side ignores events, so its event port accepts no
   transfer. The ready flag reaches ``tdc_clk`` through a two-stage
   synchroniser.
-- While a slice's ``tdc_clk`` side is in reset, or its clock is stopped, the
-  FIFO stays empty and the ``core_clk`` side sees no events.
+- While a slice's ``tdc_clk`` side is in reset, or its clock is stopped, no
+  entry is written and the ``core_clk`` side sees no new events.
 - While the ring node is in reset, it passes nothing and requests nothing.
   While the register file is in reset, the node's request waits.
 - A slice in reset drives ``rec_valid``, ``stat_ready`` and ``stat_idle`` low,
@@ -454,7 +487,8 @@ Modes
 ``func`` is the functional mode. In ``shift`` all six clock pins carry 25 MHz
 in phase, ``test_mode`` opens every stop gate, forces every soft reset inactive
 where it joins ``rst_n`` and bypasses every reset synchroniser, and
-``scan_en`` selects shift. Every reset then follows the ``rst_n`` pin alone.
+``scan_en`` selects shift. ``test_mode`` also holds the ``ring_clk`` and
+``tdc_clk`` gates open. Every reset then follows the ``rst_n`` pin alone.
 Each chain stays inside one clock domain. Each slice has four chains (three
 ``core_clk``, one ``tdc_clk``) and the top four more (three ``core_clk``, one
 ``ring_clk``), 20 in all on ``scan_in[19:0]`` and ``scan_out[19:0]``. Slice

@@ -249,21 +249,6 @@ def check_spacing(name, words, allowed_close):
                          f"expected {allowed_close}")
 
 
-def check_start_spacing(name, words):
-    cycle = 0
-    starts = []
-    for word in words:
-        kind = word >> 30
-        if kind == hm.KIND_PASS_START:
-            starts.append(cycle)
-        elif kind == hm.KIND_EVENTS:
-            cycle += 1
-        elif kind == hm.KIND_IDLE:
-            cycle += word & 0xFFFF
-    if any(later - earlier < TOP_PASS_CYCLES for earlier, later in zip(starts, starts[1:])):
-        raise SystemExit(f"{name}: pass_start words closer than {TOP_PASS_CYCLES} cycles")
-
-
 def write_slice_case(name, writer, configs, lost=None, discarded=None, allowed_close=0):
     """Write a slice case. configs holds (index, Config) per pass-start word."""
     folder = CASES / "slice" / name
@@ -283,27 +268,22 @@ def write_slice_case(name, writer, configs, lost=None, discarded=None, allowed_c
     return model
 
 
-def write_top_case(name, writers, frames, ring):
-    folder = CASES / "top" / name
-    folder.mkdir(parents=True, exist_ok=True)
-    for number, writer in enumerate(writers):
-        writer.end()
-        check_spacing(f"{name} stream{number}", writer.words, 0)
-        check_start_spacing(f"{name} stream{number}", writer.words)
-        write_hex(folder / f"stream{number}.hex", writer.words, 8)
-    write_hex(folder / "passes.hex", frames, 2)
-    write_hex(folder / "ring.hex", [hm.encode_ring(*write) for write in ring] + [hm.RING_END], 12)
-
-    streams = [read_hex(folder / f"stream{number}.hex") for number in range(hm.SLICES)]
-    top = hm.run_top_case(streams, read_hex(folder / "passes.hex"),
-                          read_hex(folder / "ring.hex"), TAPS)
-    words, dropped, nodata = top.output()
-    write_hex(folder / "out.hex", words, 17)
-    write_hex(folder / "expect.hex", [len(words), dropped, nodata], 8)
-    return top
-
-
 # SLICE CASES
+# Every pass-start word has QUIET idle tdc_clk cycles on each side. At 8.00 ns
+# that is 80 ns, which holds the 8 core_clk cycles of the quiet window at the
+# pins and the two cycles that the top takes to pass pass_start on.
+QUIET = 10
+PASS_CYCLES = MARKER_SPACING - 2 * QUIET  # one pass between two quiet windows
+
+# A close marker comes 500 cycles after a marker that was taken at once, so it
+# waits for that scan. The scan ends at most 1,000 tdc_clk cycles after that
+# marker (1,080 core_clk cycles and the crossing), and the stream leaves 100
+# more. The next marker then comes 1,600 cycles after the close one.
+HAZARD_MARKER = 500
+HAZARD_SCAN_END = 1100
+HAZARD_NEXT_MARKER = 1600
+HAZARD_WAITING = 6
+
 
 def standard_config(rng):
     return hm.Config(taps=BASE_TAPS, amb_start=rng.choice((0, 8, 224, 232)),
@@ -311,20 +291,39 @@ def standard_config(rng):
                      conf_shift=rng.randint(1, 3))
 
 
+def slice_pass(writer, cycles, marker=True):
+    """Write a pass-start word, its quiet window, the pass and the quiet window after it."""
+    writer.pass_start()
+    writer.idle(QUIET)
+    for number, lanes in enumerate(cycles):
+        writer.cycle(lanes, marker=marker and number == len(cycles) - 1)
+    writer.idle(QUIET)
+
+
+def events_to_the_end(cycles):
+    """Move each lane's last event onto the marker cycle, so events run up to the swap."""
+    for lane in range(2):
+        if cycles[-1][lane] is not None:
+            continue
+        last = max(number for number, lanes in enumerate(cycles) if lanes[lane] is not None)
+        cycles[-1][lane], cycles[last][lane] = cycles[last][lane], None
+
+
 def slice_workload():
     rng = random.Random(1101)
     writer = StreamWriter()
     configs = []
-    passes = 10
-    first_index = 60
-    writer.pass_start()
-    for number in range(passes):
-        configs.append((first_index + number, standard_config(rng)))
+    for number in range(10):
+        configs.append((60 + number, standard_config(rng)))
         histograms = [realistic_zone(rng, (0.4, 1.0), (5, 35)) for _ in range(hm.ZONE_SLOTS)]
-        histograms = fit_histograms(rng, histograms, MARKER_SPACING - 40)
-        cycles = place(rng, histograms, MARKER_SPACING)
-        starts = (MARKER_SPACING - NEXT_START_LEAD,) if number < passes - 1 else ()
-        writer.emit_pass(cycles, starts)
+        histograms = fit_histograms(rng, histograms, PASS_CYCLES - 40)
+        # odd passes end on a marker alone, which the freeze run sends to a stopped slice
+        if number % 2:
+            cycles = place(rng, histograms, PASS_CYCLES, slots=range(PASS_CYCLES - 1))
+        else:
+            cycles = place(rng, histograms, PASS_CYCLES)
+            events_to_the_end(cycles)
+        slice_pass(writer, cycles)
     write_slice_case("workload", writer, configs)
 
 
@@ -346,35 +345,54 @@ def slice_swap_hazard():
     rng = random.Random(1202)
     writer = StreamWriter()
     configs = []
-    normal_passes = 4
     saturating = 65540
     saturating_length = 66600
-    close_length = 260
-    stall_quiet = 1000
-    recovery_length = 2000
+
+    # N a pass at the minimum spacing, H a close marker with the next pass's
+    # entries waiting behind it, S the saturating pass. Close markers fall on
+    # swaps 1, 4, 6 and 9, so both set directions are covered.
+    plan = "NHNNHNHNSHN"
+    indices = (3, 11, 19, 27, 35, 43, 51, 59, 190, 191, 0)
 
     histograms_of = []
-    for number in range(8):
+    for kind in plan:
+        limit = HAZARD_MARKER - 2 * QUIET - 60 if kind == "H" else 700
         histograms = [realistic_zone(rng, (0.3, 0.7), (10, 30), (1, 3)) for _ in range(hm.ZONE_SLOTS)]
-        histograms_of.append(fit_histograms(rng, histograms, 700))
+        histograms_of.append(fit_histograms(rng, histograms, limit))
+
+    saturated = list(histograms_of[plan.index("S")])
+    saturating_bins = (strongest_bin(saturated[0]), strongest_bin(saturated[3]))
 
     # hazard bins sit on each zone's strongest return so that a lost count shows
-    hazard_bins = []
-    for number in range(8):
+    hazard_bins = {}
+    for number, kind in enumerate(plan):
+        if kind != "H":
+            continue
         zones = swap_zones(number)
-        hazard_bins.append([strongest_bin(histograms_of[number][2 * lane + zones[lane]]) & ~1
-                            for lane in range(2)])
+        if plan[number - 1] == "S":
+            hazard_bins[number] = [saturating_bins[0] & ~1, saturating_bins[1] & ~1]
+        else:
+            hazard_bins[number] = [strongest_bin(histograms_of[number][2 * lane + zones[lane]]) & ~1
+                                   for lane in range(2)]
 
     def swap_events(swap, before_length):
-        """Fixed events of the last two cycles before a swap and the first two after."""
+        """Fixed events of the last two cycles up to a marker and the first two after it."""
         before = []
         after = []
         zones = swap_zones(swap)
+        if plan[swap - 1] == "S":
+            zones = (0, 1)
         for lane in range(2):
             bins = swap_bins(swap + lane, hazard_bins[swap][lane])
+            if plan[swap - 1] == "S":
+                bins = (saturating_bins[lane],) * 2 + (saturating_bins[lane] ^ 1, saturating_bins[lane])
             for step in range(2):
                 before.append((before_length - 2 + step, lane, zones[lane], bins[step]))
                 after.append((step, lane, zones[lane], bins[2 + step]))
+        # the rest of the waiting entries go to the same words
+        for step in range(2, HAZARD_WAITING):
+            for lane in range(2):
+                after.append((step, lane, zones[lane], hazard_bins[swap][lane] | (step & 1)))
         return before, after
 
     def back_to_back(length, reserved):
@@ -392,61 +410,34 @@ def slice_swap_hazard():
                 fixed.append((start + step, 1 - lane, zone, base | (step & 1)))
         return fixed
 
-    writer.pass_start()
-    after_previous = []
-    for number in range(normal_passes):
-        configs.append((8 * number + 3, standard_config(rng)))
-        before, after = swap_events(number, MARKER_SPACING)
-        fixed = after_previous + before
-        fixed += back_to_back(MARKER_SPACING, [cycle for cycle, *_ in fixed])
-        cycles = place(rng, histograms_of[number], MARKER_SPACING,
-                       slots=range(2, MARKER_SPACING - 2), fixed=fixed)
-        writer.emit_pass(cycles, (MARKER_SPACING - NEXT_START_LEAD,))
-        after_previous = after
-
-    # SATURATION
-    # One bin of lane 0 zone 0 and one of lane 1 zone 1 go past 65535.
-    configs.append((190, standard_config(rng)))
-    histograms = [list(counts) for counts in histograms_of[4]]
-    saturating_bins = (strongest_bin(histograms[0]), strongest_bin(histograms[3]))
-    histograms[0][saturating_bins[0]] += saturating
-    histograms[3][saturating_bins[1]] += saturating
-    fixed = after_previous + [
-        (saturating_length - 2, 0, 0, saturating_bins[0]),
-        (saturating_length - 1, 0, 0, saturating_bins[0]),
-        (saturating_length - 2, 1, 1, saturating_bins[1]),
-        (saturating_length - 1, 1, 1, saturating_bins[1]),
-    ]
-    histograms[0][saturating_bins[0]] -= 2
-    histograms[3][saturating_bins[1]] -= 2
-    cycles = place(rng, histograms, saturating_length, slots=range(2, saturating_length - 2), fixed=fixed)
-    writer.emit_pass(cycles, (saturating_length - NEXT_START_LEAD,))
-
-    # CLOSE MARKER WITH EVENTS WAITING
-    # The marker comes 260 cycles after the last one and waits for the scan.
-    # Six entries queue behind it, far below the FIFO limit, and drain back to
-    # back into the new pass after the swap.
-    configs.append((191, standard_config(rng)))
-    after_saturation = [(0, 0, 0, saturating_bins[0]), (1, 0, 0, saturating_bins[0]),
-                        (0, 1, 1, saturating_bins[1]), (1, 1, 1, saturating_bins[1])]
-    histograms = fit_histograms(rng, histograms_of[5], 150)
-    cycles = place(rng, histograms, close_length, slots=range(2, 200), fixed=after_saturation)
-    writer.emit_pass(cycles, (close_length - NEXT_START_LEAD,))
-
-    configs.append((0, standard_config(rng)))
     waiting = []
-    for step in range(6):
-        waiting.append((step, 0, 0, saturating_bins[0] ^ (step & 1)))
-        waiting.append((step, 1, 1, saturating_bins[1]))
-    histograms = fit_histograms(rng, histograms_of[6], 800)
-    cycles = place(rng, histograms, recovery_length, slots=range(stall_quiet, recovery_length - 10),
-                   fixed=waiting)
-    writer.emit_pass(cycles, (recovery_length - NEXT_START_LEAD,))
-
-    configs.append((97, standard_config(rng)))
-    cycles = place(rng, histograms_of[7], MARKER_SPACING)
-    writer.emit_pass(cycles)
-    write_slice_case("swap_hazard", writer, configs, allowed_close=1)
+    for number, kind in enumerate(plan):
+        configs.append((indices[number], standard_config(rng)))
+        histograms = [list(counts) for counts in histograms_of[number]]
+        fixed = list(waiting)
+        first_slot = 0
+        if waiting:
+            length = HAZARD_NEXT_MARKER - 2 * QUIET
+            first_slot = HAZARD_SCAN_END - HAZARD_MARKER
+        elif kind == "H":
+            length = HAZARD_MARKER - 2 * QUIET
+        elif kind == "S":
+            length = saturating_length
+        else:
+            length = PASS_CYCLES
+        waiting = []
+        if kind == "H":
+            before, waiting = swap_events(number, length)
+            fixed += before
+        if kind == "S":
+            histograms[0][saturating_bins[0]] += saturating
+            histograms[3][saturating_bins[1]] += saturating
+        if kind != "H":
+            fixed += back_to_back(length, [cycle for cycle, *_ in fixed] + list(range(first_slot)))
+        slots = range(max(first_slot, 2), length - 2)
+        cycles = place(rng, histograms, length, slots=slots, fixed=fixed)
+        slice_pass(writer, cycles)
+    write_slice_case("swap_hazard", writer, configs, allowed_close=plan.count("H"))
 
 
 def slice_close_markers():
@@ -459,43 +450,33 @@ def slice_close_markers():
         return fit_histograms(rng, zones, limit)
 
     # three passes at the minimum spacing
-    writer.pass_start()
     for number in range(3):
         configs.append((24 + number, standard_config(rng)))
-        cycles = place(rng, histograms(900), MARKER_SPACING)
-        writer.emit_pass(cycles, (MARKER_SPACING - NEXT_START_LEAD,))
+        slice_pass(writer, place(rng, histograms(900), PASS_CYCLES))
 
     # CLOSE MARKER
     # 350 cycles after the last marker, so it waits for the scan. Nothing is
-    # sent until 900 cycles later, well after the scan has ended.
+    # sent for 1,200 cycles after it, well after the scan has ended.
     configs.append((27, standard_config(rng)))
-    close_length = 350
-    cycles = place(rng, histograms(250), close_length, slots=range(0, 300))
-    writer.emit_pass(cycles)
+    close_length = 350 - 2 * QUIET
+    slice_pass(writer, place(rng, histograms(250), close_length, slots=range(0, 300)))
+    writer.idle(1200)
 
-    # EMPTY QUEUE
-    # No pass_start comes before this marker, so its pass is discarded.
-    discarded_length = 1950
-    cycles = place(rng, histograms(900), discarded_length, slots=range(900, discarded_length - 20))
-    writer.emit_pass(cycles)
+    # NO OPEN PASS
+    # Events and a marker with no pass_start before them. The events are lost
+    # and the marker is discarded without a swap.
+    stray = [[(step & 1, (13 * step) & 0xFF), None if step % 3 else (1, step)] for step in range(40)]
+    for step, lanes in enumerate(stray):
+        writer.cycle(lanes, marker=step == len(stray) - 1)
+    writer.idle(400)
 
-    # FULL QUEUE
-    # Three pass starts once the discarded marker is taken. The third finds
-    # two entries queued and is discarded.
     for number in range(3):
         configs.append((28 + number, standard_config(rng)))
-    cycles = place(rng, histograms(900), MARKER_SPACING, slots=range(NEW_PASS_GAP, MARKER_SPACING))
-    writer.emit_pass(cycles, (NEW_PASS_GAP,) * 3)
-
-    cycles = place(rng, histograms(900), MARKER_SPACING)
-    writer.emit_pass(cycles, (MARKER_SPACING - NEXT_START_LEAD,))
-    configs.append((31, standard_config(rng)))
-    cycles = place(rng, histograms(900), MARKER_SPACING)
-    writer.emit_pass(cycles)
+        slice_pass(writer, place(rng, histograms(900), PASS_CYCLES))
 
     model = write_slice_case("close_markers", writer, configs, allowed_close=1)
-    if model.discarded != 2:
-        raise SystemExit("close_markers: expected two discarded passes")
+    if model.discarded != 1 or model.lost != 40 + 14:
+        raise SystemExit(f"close_markers: lost {model.lost}, discarded {model.discarded}")
 
 
 def edge_zone_designs(floor_left, floor_right):
@@ -531,7 +512,6 @@ def slice_edges():
         (FLAT_TAPS, 64, 5, 0, 7),
         (NARROW_TAPS, 255, 0, 0xFFFF, 0),
     ]
-    writer.pass_start()
     for number, (taps, amb_start, amb_log2, threshold, conf_shift) in enumerate(plans):
         designs = edge_zone_designs(1, 1)
         measured = []
@@ -545,7 +525,7 @@ def slice_edges():
         shaped = [designs[(2 * number) % 4], designs[(2 * number + 1) % 4]]
         # noise-free zones alternate between the lanes
         histograms = measured + shaped if number % 2 == 0 else shaped + measured
-        fitted = fit_histograms(rng, histograms, MARKER_SPACING - 60)
+        fitted = fit_histograms(rng, histograms, PASS_CYCLES - 40)
         shaped_lane = 1 - number % 2
         if any(fitted[slot] != histograms[slot] for slot in (2 * shaped_lane, 2 * shaped_lane + 1)):
             raise SystemExit("edges: a noise-free zone was thinned")
@@ -559,9 +539,7 @@ def slice_edges():
         cfg = hm.Config(taps=taps, amb_start=amb_start, amb_log2=amb_log2,
                         threshold=threshold, conf_shift=conf_shift)
         configs.append((EDGE_INDICES[number], cfg))
-        cycles = place(rng, histograms, MARKER_SPACING)
-        starts = (MARKER_SPACING - NEXT_START_LEAD,) if number < len(plans) - 1 else ()
-        writer.emit_pass(cycles, starts)
+        slice_pass(writer, place(rng, histograms, PASS_CYCLES))
     write_slice_case("edges", writer, configs)
 
 
@@ -577,37 +555,135 @@ def slice_overflow():
         zones = [realistic_zone(rng, (0.3, 0.8), (8, 30)) for _ in range(hm.ZONE_SLOTS)]
         return fit_histograms(rng, zones, limit)
 
-    writer.pass_start()
     for number in range(2):
         configs.append((100 + number, standard_config(rng)))
-        cycles = place(rng, histograms(900), MARKER_SPACING)
-        writer.emit_pass(cycles, (MARKER_SPACING - NEXT_START_LEAD,))
+        slice_pass(writer, place(rng, histograms(900), PASS_CYCLES))
 
     # CLOSE MARKER
     configs.append((102, standard_config(rng)))
-    cycles = place(rng, histograms(200), 300, slots=range(0, 250))
-    writer.emit_pass(cycles)
+    cycles = place(rng, histograms(200), 300 - 2 * QUIET, slots=range(0, 250))
+    writer.pass_start()
+    writer.idle(QUIET)
+    for number, lanes in enumerate(cycles):
+        writer.cycle(lanes, marker=number == len(cycles) - 1)
 
     # OVERFLOW
-    # The burst fills the FIFO behind the waiting marker. Its pass gets no
-    # pass_start, so it is discarded and its lost events change no record.
-    burst_pass = 2100
-    burst = [[(step & 1, (7 * step) & 0xFF), ((step >> 1) & 1, (11 * step) & 0xFF)]
-             for step in range(OVERFLOW_BURST)]
-    cycles = burst + [[None, None] for _ in range(burst_pass - OVERFLOW_BURST)]
-    writer.emit_pass(cycles)
+    # The burst fills the FIFO behind the waiting marker. No pass is open
+    # for it, so every event is lost, to the full FIFO or for want of a pass,
+    # and the burst's own marker is discarded once the FIFO has drained.
+    for step in range(OVERFLOW_BURST):
+        writer.cycle([(step & 1, (7 * step) & 0xFF), ((step >> 1) & 1, (11 * step) & 0xFF)])
+    writer.idle(1900)
+    writer.cycle([None, None], marker=True)
+    writer.idle(QUIET)
 
-    configs.append((103, standard_config(rng)))
-    cycles = place(rng, histograms(900), MARKER_SPACING, slots=range(NEW_PASS_GAP, MARKER_SPACING))
-    writer.emit_pass(cycles, (NEW_PASS_GAP, MARKER_SPACING - NEXT_START_LEAD))
-    configs.append((104, standard_config(rng)))
-    cycles = place(rng, histograms(900), MARKER_SPACING)
-    writer.emit_pass(cycles)
+    for number in range(2):
+        configs.append((103 + number, standard_config(rng)))
+        slice_pass(writer, place(rng, histograms(900), PASS_CYCLES))
 
-    write_slice_case("overflow", writer, configs, lost=hm.NOT_PREDICTED, allowed_close=1)
+    model = write_slice_case("overflow", writer, configs, allowed_close=1)
+    if model.lost != 2 * OVERFLOW_BURST or model.discarded != 1:
+        raise SystemExit(f"overflow: lost {model.lost}, discarded {model.discarded}")
+
+
+def slice_rejoin():
+    rng = random.Random(1606)
+    writer = StreamWriter()
+    configs = []
+
+    def histograms(limit):
+        zones = [realistic_zone(rng, (0.3, 0.8), (8, 30)) for _ in range(hm.ZONE_SLOTS)]
+        return fit_histograms(rng, zones, limit)
+
+    # STALE ENTRIES
+    # What is left of a pass that the slice was never given: events, then
+    # two markers, all ahead of the first pass start.
+    for step in range(30):
+        writer.cycle([(step & 1, (5 * step) & 0xFF), (1, 200 + step) if step % 2 else None],
+                     marker=step in (20, 29))
+    writer.idle(QUIET)
+
+    for number in range(4):
+        configs.append((120 + 9 * number, standard_config(rng)))
+        slice_pass(writer, place(rng, histograms(900), PASS_CYCLES))
+        if number == 1:
+            # marker of an unstarted pass, captured just before the next quiet window
+            writer.idle(30)
+            writer.cycle([None, None], marker=True)
+            writer.idle(QUIET)
+
+    model = write_slice_case("rejoin", writer, configs, allowed_close=2)
+    if model.discarded != 3 or model.lost != 30 + 15:
+        raise SystemExit(f"rejoin: lost {model.lost}, discarded {model.discarded}")
+
+
+MISSING_EVENTS = 100
+
+
+def slice_missing_marker():
+    rng = random.Random(1707)
+    writer = StreamWriter()
+    configs = []
+
+    def histograms(limit):
+        zones = [realistic_zone(rng, (0.3, 0.8), (8, 30)) for _ in range(hm.ZONE_SLOTS)]
+        return fit_histograms(rng, zones, limit)
+
+    configs.append((70, standard_config(rng)))
+    slice_pass(writer, place(rng, histograms(900), PASS_CYCLES))
+
+    # The TDC group goes off 300 cycles into the pass and sends no marker.
+    # The next pass start closes the pass at its start position.
+    configs.append((71, standard_config(rng)))
+    zones = [shaped_zone(0, [(40 + 50 * slot, (3, 12, 6, 2))]) for slot in range(hm.ZONE_SLOTS)]
+    zones[3] = shaped_zone(0, [(250, (4, 20, 7))])
+    if sum(map(sum, zones)) != MISSING_EVENTS:
+        raise SystemExit("missing_marker: the short pass must hold 100 events")
+    cycles = place(rng, zones, PASS_CYCLES, slots=range(0, 300))
+    slice_pass(writer, cycles, marker=False)
+
+    for number in range(2):
+        configs.append((72 + number, standard_config(rng)))
+        slice_pass(writer, place(rng, histograms(900), PASS_CYCLES))
+
+    model = write_slice_case("missing_marker", writer, configs)
+    short = [hm.unpack_record(record) for tag, record in model.records if tag == 1]
+    if len(short) != 4 or any(fields["peaks"][0]["intensity"] == 0 for fields in short):
+        raise SystemExit("missing_marker: the pass without a marker gave no returns")
+
+
+NEAR_TAPS = shaped_taps((1, 2, 4, 8, 4, 2))
+NEAR_FLOOR = 1000
+NEAR_EXTRA = 500
+
+
+def slice_near_return():
+    rng = random.Random(1808)
+    writer = StreamWriter()
+    cfg = hm.Config(taps=NEAR_TAPS, amb_start=128, amb_log2=7, threshold=0, conf_shift=0)
+
+    # slot 0 has the extra counts on bin 0 and slot 2 on bin 255, slots 1 and 3 are empty
+    lanes = []
+    for extra_bin in (0, hm.BINS - 1):
+        events = [(0, bin_number) for _ in range(NEAR_FLOOR) for bin_number in range(hm.BINS)]
+        events += [(0, extra_bin)] * NEAR_EXTRA
+        rng.shuffle(events)
+        lanes.append(events)
+    cycles = [[first, second] for first, second in zip(*lanes)]
+    slice_pass(writer, cycles)
+
+    model = write_slice_case("near_return", writer, [(33, cfg)])
+    found = [hm.unpack_record(record)["peaks"][0]["distance"] for _, record in model.records]
+    if TAPS == 6 and (found[0] != 0 or found[2] != 64 * (hm.BINS - 1)):
+        raise SystemExit(f"near_return: returns at {found[0]} and {found[2]}")
 
 
 # TOP CASES
+# A top pass is a quiet window after its start, its events with the marker
+# last, and a quiet window before the next start. The bench starts a pass only
+# once every stream waits at its start word.
+TOP_QUIET = hm.QUIET_CYCLES
+
 
 def config_writes(pass_number, cfg):
     writes = [(pass_number, hm.REG_TAP0 + k, tap) for k, tap in enumerate(cfg.taps)]
@@ -618,20 +694,146 @@ def config_writes(pass_number, cfg):
     return writes
 
 
-def top_streams(rng, passes, histograms_for, bursts):
-    """Four streams whose pass p+1 starts a little before marker p."""
-    writers = [StreamWriter() for _ in range(hm.SLICES)]
-    for writer in writers:
-        writer.pass_start()
-        # keeps the first two pass_start pulses a full pass apart
-        writer.idle(NEXT_START_LEAD)
-    for number in range(passes):
-        starts = (TOP_PASS_CYCLES - NEXT_START_LEAD,) if number < passes - 1 else ()
-        for slice_number, writer in enumerate(writers):
-            histograms = fit_histograms(rng, histograms_for(number, slice_number), TOP_PASS_CYCLES - 40)
-            cycles = place(rng, histograms, TOP_PASS_CYCLES, bursts=bursts)
-            writer.emit_pass(cycles, starts)
-    return writers
+class TopPlan:
+    """Four streams of equal passes, with ring triggers and tdc_clk stops placed on them.
+
+    Cycles are counted from the first pass start over the streams, without the
+    waits at the pass starts.
+    """
+
+    def __init__(self, rng, passes, length=TOP_PASS_CYCLES):
+        self.rng = rng
+        self.passes = passes
+        self.length = length
+        self.commands = [dict() for _ in range(hm.SLICES)]
+        self.blocked = [[] for _ in range(hm.SLICES)]   # no events
+        self.silent = [[] for _ in range(hm.SLICES)]    # tdc_clk stopped
+        self.idle_passes = [set() for _ in range(hm.SLICES)]
+        self.ring = []
+        self.tag = 0
+        self.run = 0xF
+        self.stopped_at = {}
+        self.run_before = {}  # pass number -> SLICE_RUN at its start, where a write changed it
+
+    def marker_cycle(self, number):
+        return number * self.length + self.length - TOP_QUIET - 1
+
+    def command(self, k, moment, word):
+        self.commands[k].setdefault(moment, []).append(word)
+
+    def trigger(self, moment, writes, stream=0):
+        """Start ring writes (address, data) at a cycle. Return each one's landing window."""
+        self.tag += 1
+        number = moment // self.length
+        self.command(stream, moment, hm.command_word(hm.CMD_RING, self.tag))
+        for address, data in writes:
+            self.ring.append((number + 1, address, data, self.tag))
+        return [(moment + hm.WRITE_LANDS[0] + hm.WRITE_CYCLES * j,
+                 moment + hm.WRITE_LANDS[1] + hm.WRITE_CYCLES * j) for j in range(len(writes))]
+
+    def tdc_window(self, k, first, last):
+        """Stop tdc_clk k from cycle first up to cycle last."""
+        self.command(k, first, hm.command_word(hm.CMD_TDC_STOP))
+        self.command(k, last, hm.command_word(hm.CMD_TDC_START))
+        self.silent[k].append((first, last - 1))
+
+    def write_run(self, moment, run, tdc_stops=(), stream=0):
+        """Write SLICE_RUN. Stopped slices in tdc_stops get their tdc_clk stopped too."""
+        (landing,) = self.trigger(moment, [(hm.REG_SLICE_RUN, run)], stream)
+        for k in range(hm.SLICES):
+            was, now = (self.run >> k) & 1, (run >> k) & 1
+            if was and not now:
+                self.stopped_at[k] = (landing, k in tdc_stops)
+            elif now and not was:
+                stop_landing, tdc_stopped = self.stopped_at.pop(k)
+                self.blocked[k].append((stop_landing[0] - 2, landing[1] + 12))
+                if tdc_stopped:
+                    self.tdc_window(k, stop_landing[1] + 4, moment + 60)
+        self.run = run
+        self.run_before[moment // self.length + 1] = run
+        return landing
+
+    def skip_missed_passes(self):
+        """Send no events to a slice in a pass that it was not given."""
+        run = 0xF
+        for number in range(self.passes):
+            run = self.run_before.get(number, run)
+            for k in range(hm.SLICES):
+                if not (run >> k) & 1:
+                    self.idle_passes[k].add(number)
+
+    def busy(self, k, moment):
+        return any(first <= moment <= last for first, last in self.blocked[k] + self.silent[k])
+
+    def build(self, histograms_for, bursts=False):
+        writers = []
+        for k in range(hm.SLICES):
+            writer = StreamWriter()
+            for number in range(self.passes):
+                writer.pass_start()
+                base = number * self.length
+                marker = self.length - TOP_QUIET - 1
+                free = [c for c in range(TOP_QUIET, marker + 1) if not self.busy(k, base + c)]
+                histograms = histograms_for(number, k)
+                if number in self.idle_passes[k]:
+                    free = []
+                histograms = fit_histograms(self.rng, histograms, max(0, len(free) - 40))
+                cycles = [[None, None] for _ in range(self.length)]
+                if free:
+                    placed = place(self.rng, histograms, self.length, slots=free, bursts=bursts)
+                    for c in free:
+                        cycles[c] = placed[c]
+                for c in range(self.length):
+                    for word in self.commands[k].get(base + c, []):
+                        writer._flush()
+                        writer.words.append(word)
+                    with_marker = c == marker and not any(
+                        first <= base + c <= last for first, last in self.silent[k])
+                    writer.cycle(cycles[c], marker=with_marker)
+            end = self.passes * self.length
+            for moment in sorted(m for m in self.commands[k] if m >= end):
+                writer.idle(moment - end)
+                end = moment
+                writer._flush()
+                writer.words.extend(self.commands[k][moment])
+            writers.append(writer)
+        return writers
+
+
+def check_start_spacing(name, words):
+    cycle = 0
+    starts = []
+    for word in words:
+        kind = word >> 30
+        if word == hm.PASS_START_WORD:
+            starts.append(cycle)
+        elif kind == hm.KIND_EVENTS:
+            cycle += 1
+        elif kind == hm.KIND_IDLE:
+            cycle += word & 0xFFFF
+    if any(later - earlier < TOP_PASS_CYCLES for earlier, later in zip(starts, starts[1:])):
+        raise SystemExit(f"{name}: pass_start words closer than {TOP_PASS_CYCLES} cycles")
+
+
+def write_top_case(name, writers, frames, ring):
+    folder = CASES / "top" / name
+    folder.mkdir(parents=True, exist_ok=True)
+    for number, writer in enumerate(writers):
+        writer.end()
+        check_spacing(f"{name} stream{number}", writer.words, 0)
+        check_start_spacing(f"{name} stream{number}", writer.words)
+        write_hex(folder / f"stream{number}.hex", writer.words, 8)
+    ring_lines = [hm.encode_ring(*write) for write in ring] + [hm.RING_END]
+    write_hex(folder / "ring.hex", ring_lines, 12)
+
+    streams = [read_hex(folder / f"stream{number}.hex") for number in range(hm.SLICES)]
+    case = hm.run_top_case(streams, frames, read_hex(folder / "ring.hex"), TAPS)
+    passes = [hm.encode_top_pass(frame, sent) for frame, sent in zip(frames, case.top.pass_slices)]
+    write_hex(folder / "passes.hex", passes, 2)
+    write_hex(folder / "out.hex", case.words, 17)
+    write_hex(folder / "expect.hex", [len(case.words), case.dropped, case.nodata]
+              + case.lost + case.discarded, 8)
+    return case
 
 
 def top_workload():
@@ -642,18 +844,14 @@ def top_workload():
     def histograms_for(number, slice_number):
         return [realistic_zone(rng, (0.15, 0.6), (4, 22)) for _ in range(hm.ZONE_SLOTS)]
 
-    writers = top_streams(rng, passes, histograms_for, bursts=True)
+    writers = TopPlan(rng, passes).build(histograms_for, bursts=True)
     frames = [1] + [0] * (passes - 1)
     write_top_case("workload", writers, frames, config_writes(0, cfg))
 
 
-def top_raster():
-    rng = random.Random(2202)
-    cfg = hm.Config(taps=WIDE_TAPS, amb_start=0, amb_log2=4, threshold=4, conf_shift=1)
-    passes = 24
-
+def raster_histograms(rng):
     def histograms_for(number, slice_number):
-        band, pair = number >> 3, number & 7
+        band, pair = (number % hm.PASSES_PER_FRAME) >> 3, number & 7
         histograms = []
         for slot in range(hm.ZONE_SLOTS):
             position = (slot >> 1) * 64 + 16 * slice_number + 2 * pair + (slot & 1)
@@ -661,8 +859,14 @@ def top_raster():
                        (170.0 + (position + 11 * band) % 60, 1.5, 12.0)]
             histograms.append(zone_histogram(rng, 0.3, returns))
         return histograms
+    return histograms_for
 
-    writers = top_streams(rng, passes, histograms_for, bursts=False)
+
+def top_raster():
+    rng = random.Random(2202)
+    cfg = hm.Config(taps=WIDE_TAPS, amb_start=0, amb_log2=4, threshold=4, conf_shift=1)
+    passes = 24
+    writers = TopPlan(rng, passes).build(raster_histograms(rng))
     write_top_case("raster", writers, [0] * passes, config_writes(0, cfg))
 
 
@@ -689,13 +893,163 @@ def top_commit():
     def histograms_for(number, slice_number):
         return [realistic_zone(rng, (0.2, 0.6), (10, 30), (2, 3)) for _ in range(hm.ZONE_SLOTS)]
 
-    writers = top_streams(rng, passes, histograms_for, bursts=False)
+    writers = TopPlan(rng, passes).build(histograms_for)
     frames = [1] + [0] * (passes - 1)
-    top = write_top_case("commit", writers, frames, ring)
-    configs = top.pass_configs
+    case = write_top_case("commit", writers, frames, ring)
+    configs = case.top.pass_configs
     changes = [number for number in range(1, passes) if configs[number] != configs[number - 1]]
     if changes != [4, 9, 11, 13]:
         raise SystemExit(f"commit: configuration changes at passes {changes}")
+
+
+# 1,200 core_clk cycles between pass starts
+LATE_PASS_CYCLES = 1095
+
+
+def top_late_slice():
+    rng = random.Random(2404)
+    cfg = hm.Config(taps=WIDE_TAPS, amb_start=0, amb_log2=4, threshold=4, conf_shift=1)
+    passes = 32
+    plan = TopPlan(rng, passes, LATE_PASS_CYCLES)
+    length = plan.length
+
+    # Slice 1's TDC group goes quiet 150 cycles before the marker of the last
+    # pass of band 0, so that pass stays open. Band 1 fills beside band 0, and
+    # the restart before pass 12 closes pass 7 at pass 12's start.
+    # The same before the marker of pass 15, but the restart comes after band 3
+    # has started, so band 1 closes without slice 1 and its late records drop.
+    for held, restart in ((7, 11), (15, 24)):
+        quiet = plan.marker_cycle(held) - 150
+        plan.write_run(quiet - 120, 0xD)
+        restart_moment = restart * length + 300
+        plan.tdc_window(1, quiet, restart_moment + 60)
+        plan.write_run(restart_moment, 0xF)
+        for number in range(held + 1, restart + 1):
+            plan.idle_passes[1].add(number)
+
+    writers = plan.build(raster_histograms(rng))
+    case = write_top_case("late_slice", writers, [0] * passes, config_writes(0, cfg) + plan.ring)
+    if (case.dropped, len(case.words)) != (4, 4 * hm.BAND_WORDS):
+        raise SystemExit(f"late_slice: {case.dropped} records dropped, {len(case.words)} words")
+
+
+STOP_PASS_CYCLES = 1500
+HANDSHAKE_TRIGGERS = (216, 450, 684)
+
+
+def top_stop_restart():
+    rng = random.Random(2505)
+    cfg = hm.Config(taps=BASE_TAPS, amb_start=224, amb_log2=5, threshold=5, conf_shift=2)
+    passes = 16
+    plan = TopPlan(rng, passes, STOP_PASS_CYCLES)
+    length = plan.length
+    latest = length - TOP_QUIET - 20 - 2 * hm.WRITE_CYCLES - 170
+
+    # One or two stops a pass, each with its restart in the same pass. Some
+    # writes are timed to land as the previous pass's second, third or fourth
+    # record is offered, about 454, 688 and 922 cycles after the pass start.
+    stops = 0
+    for number in range(1, passes):
+        if rng.random() < 0.5:
+            moment = number * length + rng.choice(HANDSHAKE_TRIGGERS) + rng.randint(-4, 2)
+        else:
+            moment = number * length + rng.randint(0, 200)
+        for k in rng.sample(range(hm.SLICES), 2):
+            if moment - number * length > latest or stops == 20:
+                break
+            plan.write_run(moment, 0xF & ~(1 << k), tdc_stops=(k,) if rng.random() < 0.5 else ())
+            moment += hm.WRITE_CYCLES + 10 + rng.randint(0, 150)
+            plan.write_run(moment, 0xF)
+            moment += hm.WRITE_CYCLES + 10 + rng.randint(0, 100)
+            stops += 1
+
+    def histograms_for(number, slice_number):
+        return [realistic_zone(rng, (0.2, 0.6), (8, 25)) for _ in range(hm.ZONE_SLOTS)]
+
+    writers = plan.build(histograms_for, bursts=True)
+    frames = [1] + [0] * (passes - 1)
+    case = write_top_case("stop_restart", writers, frames, config_writes(0, cfg) + plan.ring)
+    if (case.stops, case.dropped, case.nodata, sum(case.lost)) != (20, 0, 0, 0):
+        raise SystemExit(f"stop_restart: {case.stops} stops, {case.dropped} dropped, "
+                         f"{case.nodata} no-data, {sum(case.lost)} lost")
+
+
+RESET_PASS_CYCLES = 2000
+
+
+def top_soft_reset():
+    rng = random.Random(2606)
+    cfg = hm.Config(taps=BASE_TAPS, amb_start=232, amb_log2=4, threshold=4, conf_shift=1)
+    passes = 16
+    plan = TopPlan(rng, passes, RESET_PASS_CYCLES)
+    length = plan.length
+
+    # SLICE_RESET set and cleared by two writes in a row, once the records of
+    # the previous pass have gone. Slice 2 keeps sending up to the reset, and
+    # its marker comes after the release, with no pass open. Slice 0's
+    # tdc_clk stops over its reset.
+    for k, number, tdc_stopped in ((2, 5, False), (0, 11, True)):
+        moment = number * length + 1150
+        landings = plan.trigger(moment, [(hm.REG_SLICE_RESET, 1 << k), (hm.REG_SLICE_RESET, 0)])
+        plan.blocked[k].append((moment + 60, landings[1][1] + hm.READY_AFTER[1] + 20))
+        if tdc_stopped:
+            plan.tdc_window(k, moment + 20, landings[1][0] - 20)
+
+    def histograms_for(number, slice_number):
+        return [realistic_zone(rng, (0.2, 0.6), (8, 25)) for _ in range(hm.ZONE_SLOTS)]
+
+    writers = plan.build(histograms_for)
+    frames = [1] + [0] * (passes - 1)
+    case = write_top_case("soft_reset", writers, frames, config_writes(0, cfg) + plan.ring)
+    if (case.nodata, case.discarded) != (8, [1, 0, 1, 0]):
+        raise SystemExit(f"soft_reset: {case.nodata} no-data records, discarded {case.discarded}")
+
+
+# The soak keeps under 40,000 core_clk cycles: 7 configuration writes, 16
+# passes of 1,950 tdc_clk cycles and the last scan. Every SLICE_RUN write
+# stops or restarts three or four slices.
+SOAK_PASS_CYCLES = 1950
+SOAK_STOPS = 200
+
+
+def top_soak():
+    rng = random.Random(2707)
+    passes = 16
+    plan = TopPlan(rng, passes, SOAK_PASS_CYCLES)
+    length = plan.length
+    cfg = hm.Config(taps=BASE_TAPS)
+    ring = [(0, hm.REG_TAP0 + k, tap) for k, tap in enumerate(cfg.taps)] + [(0, hm.REG_COMMIT, 1)]
+
+    # A write still in flight at a pass start holds that start until it lands.
+    stops = 0
+    moment = 20
+    threes = 8
+    while stops < SOAK_STOPS:
+        size = 3 if threes and rng.random() < 0.2 else 4
+        if size == 3:
+            threes -= 1
+        stopped = set(rng.sample(range(hm.SLICES), min(size, SOAK_STOPS - stops)))
+        tdc = {k for k in stopped if rng.random() < 0.5}
+        plan.write_run(moment, 0xF & ~sum(1 << k for k in stopped), tdc_stops=tdc)
+        stops += len(stopped)
+        moment += hm.WRITE_CYCLES + 10 + rng.randint(0, 20)
+        plan.write_run(moment, 0xF)
+        moment += hm.WRITE_CYCLES + 10 + rng.randint(30, 120)
+    if moment >= passes * length:
+        raise SystemExit(f"soak: the stops run to cycle {moment}, past {passes * length}")
+
+    plan.skip_missed_passes()
+
+    def histograms_for(number, slice_number):
+        return [realistic_zone(rng, (0.2, 0.5), (8, 25)) for _ in range(hm.ZONE_SLOTS)]
+
+    writers = plan.build(histograms_for)
+    frames = [1] + [0] * (passes - 1)
+    case = write_top_case("soak", writers, frames, ring + plan.ring)
+    if case.stops != SOAK_STOPS or case.restarts != SOAK_STOPS:
+        raise SystemExit(f"soak: {case.stops} stops and {case.restarts} restarts")
+    print(f"soak: {case.stops} stops, lost {case.lost}, discarded {case.discarded}, "
+          f"dropped {case.dropped}, no-data {case.nodata}")
 
 
 def main():
@@ -709,9 +1063,16 @@ def main():
     slice_close_markers()
     slice_edges()
     slice_overflow()
+    slice_rejoin()
+    slice_missing_marker()
+    slice_near_return()
     top_workload()
     top_raster()
     top_commit()
+    top_late_slice()
+    top_stop_restart()
+    top_soft_reset()
+    top_soak()
     for folder in sorted(CASES.glob("*/*")):
         sizes = ", ".join(f"{path.name} {len(path.read_text().splitlines())}"
                           for path in sorted(folder.glob("*.hex")))

@@ -15,10 +15,9 @@ module hpu_slice_tb;
   localparam int SCAN_BOUND = 1100;
   localparam int RECORD_WAIT_MAX = 24;              // below the 32-cycle hand-over rule
   localparam real EVENT_DELAY = 1.6;                // inside the 0.8 to 3.6 ns window
-
-  // 200 cycles of two events each meet a FIFO that can keep at most 16 entries of two
-  localparam int OVERFLOW_LOST_MIN = 368;
-  localparam int OVERFLOW_LOST_MAX = 400;
+  localparam int QUIET = 10;                        // tdc_clk cycles around each pass start in the cases
+  localparam int QUIET_CORE = 12;                   // core_clk cycles after a pass start before events
+  localparam int STOP_TO_GATE = 8;                  // stop_req to the closed gate, as the top does it
 
   // RECORD READY PATTERNS
   localparam int READY_HIGH = 0;
@@ -27,7 +26,10 @@ module hpu_slice_tb;
   localparam int READY_LOW = 3;
 
   // CLOCKS AND RESET
-  logic core_clk = 1'b0;
+  // core_clk is gated like the top's stop gate, which changes its enable only while the clock is low.
+  logic core_raw = 1'b0;
+  logic core_gate = 1'b1;
+  wire  core_clk = core_raw & core_gate;
   logic tdc_raw = 1'b0;
   logic tdc_gate = 1'b1;
   logic rst_n = 1'b0;
@@ -59,6 +61,7 @@ module hpu_slice_tb;
   logic [15:0]       stat_lost;
   logic [15:0]       stat_discarded;
   logic [3:0]        scan_out;
+  logic              test_mode = 1'b0;
 
   hpu_slice dut (
     .core_clk       (core_clk),
@@ -83,7 +86,7 @@ module hpu_slice_tb;
     .stat_idle      (stat_idle),
     .stat_lost      (stat_lost),
     .stat_discarded (stat_discarded),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (4'b0000),
     .scan_out       (scan_out)
@@ -130,7 +133,7 @@ module hpu_slice_tb;
     wait (clocks_set);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_raw = ~core_raw;
     end
   end
 
@@ -196,6 +199,14 @@ module hpu_slice_tb;
   bit          pause_after_marker = 1'b0;
   int          pause_target = 0;
   int          event_words = 0;            // event words since the last marker
+
+  // FREEZE STATE
+  bit          freeze_active = 1'b0;       // no pass start goes out
+  bit          stream_hold = 1'b0;         // the TDC group sends nothing
+  bit          ready_force_low = 1'b0;
+  bit          hold_at_marker = 1'b0;      // stop before the next marker without events
+  bit          at_marker = 1'b0;
+  bit          marker_release = 1'b0;      // send that marker even while the stream is held
 
   // CASE LOADING
   function automatic void require_file(input string path);
@@ -358,7 +369,7 @@ module hpu_slice_tb;
       cfg_threshold <= 16'd0;
       cfg_conf_shift <= 4'($urandom);
       ps_gap = 1;
-    end else if (ps_pending.size() > 0 && rst_n && stat_ready) begin
+    end else if (ps_pending.size() > 0 && rst_n && stat_ready && !freeze_active) begin
       line = ps_pending.pop_front();
       pass_line = passes[line];
       if (line == stop_at_line) begin
@@ -418,7 +429,7 @@ module hpu_slice_tb;
         end
       end
     endcase
-    rec_ready <= ready_next;
+    rec_ready <= ready_next && !ready_force_low;
   end
 
   // TDC CLOCK PROCESS
@@ -430,6 +441,8 @@ module hpu_slice_tb;
   endtask
 
   function automatic bit stream_held();
+    if (stream_hold)
+      return 1'b1;
     if (stop_cmd != 0 && markers_sent >= passes_accepted)
       return 1'b1;
     if (pause_after_marker && rec_taken < pause_target)
@@ -439,6 +452,7 @@ module hpu_slice_tb;
 
   task automatic stream_step();
     logic [31:0] word;
+    bit          lone_marker;
     drive_events(32'd0);
     if (junk_run) begin
       word = $urandom;
@@ -456,9 +470,20 @@ module hpu_slice_tb;
         idle_left--;
         return;
       end
-      if (stream_held())
-        return;
       word = stream[stream_pos];
+      lone_marker = word[31:30] == 2'b00 && word[20] && word[19:18] == 2'b00;
+      if (marker_release && lone_marker) begin
+        marker_release = 1'b0;
+        hold_at_marker = 1'b0;
+        at_marker = 1'b0;
+      end else begin
+        if (stream_held())
+          return;
+        if (hold_at_marker && lone_marker) begin
+          at_marker = 1'b1;
+          return;
+        end
+      end
       case (word[31:30])
         2'b00: begin
           drive_events(word);
@@ -549,6 +574,10 @@ module hpu_slice_tb;
     ps_issued = 0;
     passes_accepted = 0;
     rec_taken = 0;
+    stream_hold = 1'b0;
+    hold_at_marker = 1'b0;
+    at_marker = 1'b0;
+    marker_release = 1'b0;
   endtask
 
   task automatic wait_records(input int count, input int limit);
@@ -797,6 +826,7 @@ module hpu_slice_tb;
     end
     put_idle(10);
     put_entry(2'b00, 1'b1);
+    put_idle(QUIET + 2);
     for (int slot = 0; slot < 4; slot++) begin
       logic [114:0] result;
       result = zone_result(slot, line);
@@ -874,29 +904,29 @@ module hpu_slice_tb;
     run_loaded(0, -1, -1, 0);
   endtask
 
-  // Exact FIFO fill. A marker that finds the queue empty is taken at once and starts a scan,
-  // and the next marker then waits at the head of the FIFO for the whole scan (about 1,060
-  // cycles), so no entry is read while the burst below arrives. The write side's copy of the
-  // read pointer has settled by then, so the drop rules give an exact count: 15 entries are
-  // free behind the waiting marker, and an entry without a marker needs two, so 14 event
-  // entries are written and the rest lose both events. The next marker finds exactly one
-  // free entry and is written alone (its two events lost), and the marker after it finds
-  // none and is lost with its events. The specification does not say whether the waiting
-  // marker still holds its entry once the read side has it at the head, so one more event
-  // entry may be kept (two events fewer). Either way the count stays odd, and an even count
-  // means a marker was lost where it should have been written alone.
+  // Exact FIFO fill. The marker of pass 1 comes about 70 cycles after that of pass 0, so it waits
+  // at the head for the whole scan (about 1,060 cycles) and no entry is read while the burst
+  // below arrives. No pass is open behind it, so every burst event is lost, either to the full
+  // FIFO or after the swap. The markers tell which: the write side's copy of the read pointer
+  // has settled, 15 entries are free behind the waiting marker, and an entry without a marker
+  // needs two, so 14 event entries are written. The next marker finds exactly one free entry
+  // and is written alone, to be discarded later, and the one after it finds none and is lost.
   localparam int FILL_EVENT_ENTRIES = 20;
   localparam int FILL_TAIL_ENTRIES = 2;
-  localparam int FILL_LOST = 2 * (FILL_EVENT_ENTRIES - 14) + 2 + 3 + 2 * FILL_TAIL_ENTRIES;
-  localparam int FILL_DISCARDED = 3;    // both early markers and the one written alone
+  localparam int FILL_LOST = 2 * FILL_EVENT_ENTRIES + 2 + 2 + 1 + 2 * FILL_TAIL_ENTRIES;
+  localparam int FILL_DISCARDED = 1;
 
   task automatic test_fifo_fill();
+    logic [127:0] line;
     begin_build("fifo_fill");
-    put_idle(20);
-    put_entry(2'b00, 1'b1);
-    put_idle(30);
-    put_entry(2'b00, 1'b1);
-    put_idle(20);
+    foreach (zone_counts[slot, bin]) zone_counts[slot][bin] = 0;
+    line = '0;
+    line[7:0] = 8'd88;
+    put_model_pass(line);
+    add_return(1, 30, 2);
+    line[7:0] = 8'd89;
+    put_model_pass(line);
+    put_idle(10);
     for (int i = 0; i < FILL_EVENT_ENTRIES; i++)
       put_entry(2'b11, 1'b0);
     put_entry(2'b11, 1'b1);
@@ -905,13 +935,10 @@ module hpu_slice_tb;
       put_entry(2'b11, 1'b0);
     put_idle(20);
     end_build();
-    expect_words[1] = 32'hFFFF_FFFF;
+    expect_words[1] = 32'(FILL_LOST);
     expect_words[2] = 32'(FILL_DISCARDED);
-    rec_expected = 0;
-    run_loaded(FILL_LOST - 2, FILL_LOST, -1, 2 * SCAN_BOUND);
-    if (stat_lost != 16'(FILL_LOST) && stat_lost != 16'(FILL_LOST - 2))
-      fail($sformatf("case fifo_fill: stat_lost %0d, expected %0d or %0d", stat_lost, FILL_LOST,
-                     FILL_LOST - 2));
+    rec_expected = record_count;
+    run_loaded(0, -1, -1, 2 * SCAN_BOUND);
   endtask
 
   // WORKLOAD
@@ -929,7 +956,7 @@ module hpu_slice_tb;
   // CLOSE MARKERS AND OVERFLOW
   task automatic test_close_markers();
     run_case("close_markers", 0, -1, -1);
-    run_case("overflow", OVERFLOW_LOST_MIN, OVERFLOW_LOST_MAX, -1);
+    run_case("overflow", 0, -1, -1);
     test_fifo_fill();
   endtask
 
@@ -962,11 +989,16 @@ module hpu_slice_tb;
       start_tdc();
     core_cycles(8);
 
-    // resume, then repeat the pass starts that the stop refused
+    // resume, then repeat the pass starts that the stop refused before any event follows them
+    stream_hold = 1'b1;
     stop_cmd = 0;
     core_cycles(2);
     while (ignored_lines.size() > 0)
       ps_pending.push_front(ignored_lines.pop_back());
+    while (ps_pending.size() > 0)
+      @(posedge core_clk);
+    core_cycles(QUIET_CORE);
+    stream_hold = 1'b0;
   endtask
 
   task automatic test_stop();
@@ -1150,6 +1182,222 @@ module hpu_slice_tb;
     core_cycles(2 * SCAN_BOUND);
   endtask
 
+  // REJOIN, MISSING MARKER AND NEAR RETURN
+  task automatic test_rejoin();
+    run_case("rejoin", 0, -1, -1);
+  endtask
+
+  // The TDC group of pass 1 goes off after its events, and its clock stops for 3 us.
+  task automatic test_missing_marker();
+    load_case("missing_marker");
+    fork
+      begin
+        wait (barrier_line >= 2 && idle_left > 500);
+        stop_tdc();
+        #(3000.0);
+        start_tdc();
+      end
+    join_none
+    run_loaded(0, -1, -1, 0);
+  endtask
+
+  task automatic test_near_return();
+    run_case("near_return", 0, -1, -1);
+  endtask
+
+  // FREEZE
+  // Stops the slice as the top does: stop_req rises and rec_ready falls in one cycle, the gate
+  // closes 8 cycles later, and on restart the gate opens 2 cycles before stop_req falls. The
+  // TDC group sends no events while the slice is stopped, but a marker may come.
+  localparam int TDC_RUNNING = 0;
+  localparam int TDC_MARKER = 1;
+  localparam int TDC_STOPPED = 2;
+
+  int freezes = 0;
+
+  task automatic freeze_slice(input int tdc_mode, input real length);
+    freeze_active = 1'b1;
+    stream_hold = 1'b1;
+    @(negedge core_raw);
+    stop_cmd = 1;
+    ready_force_low = 1'b1;
+    core_cycles(STOP_TO_GATE);
+    @(negedge core_raw);
+    core_gate = 1'b0;
+    $display("%0.1f ns: freeze %0d, tdc mode %0d, %0.0f ns", $realtime, freezes, tdc_mode, length);
+    if (tdc_mode == TDC_MARKER)
+      marker_release = 1'b1;
+    if (tdc_mode == TDC_STOPPED)
+      stop_tdc();
+    #(length);
+    if (marker_release)
+      fail("the marker was not sent during the freeze");
+    if (tdc_mode == TDC_STOPPED)
+      start_tdc();
+    @(negedge core_raw);
+    core_gate = 1'b1;
+    core_cycles(2);
+    stop_cmd = 0;
+    ready_force_low = 1'b0;
+    freeze_active = 1'b0;
+
+    // a pass start held back by the stop goes out before any event follows it
+    while (ps_pending.size() > 0)
+      @(posedge core_clk);
+    core_cycles(QUIET_CORE);
+    stream_hold = 1'b0;
+    freezes++;
+  endtask
+
+  function automatic real freeze_length();
+    return 200.0 + 10.0 * $urandom_range(600);
+  endfunction
+
+  task automatic test_freeze();
+    load_case("workload");
+    require_plain_case();
+    clear_stream_state();
+    rec_expected = record_count;
+    check_idle_owed = 1'b1;
+    reset_slice(10);
+
+    // in the bank clear after reset, with tdc_clk running and then stopped
+    core_cycles($urandom_range(120, 5));
+    freeze_slice(TDC_RUNNING, freeze_length());
+    core_cycles($urandom_range(60, 5));
+    freeze_slice(TDC_STOPPED, freeze_length());
+    wait_ready(READY_LATEST + 10);
+    stream_run = 1'b1;
+
+    // in the accumulation of pass 1
+    wait (markers_sent >= 1);
+    core_cycles($urandom_range(800, 300));
+    freeze_slice(TDC_RUNNING, freeze_length());
+
+    // in the scan of pass 2, with tdc_clk stopped
+    wait (markers_sent >= 3);
+    core_cycles($urandom_range(900, 100));
+    freeze_slice(TDC_STOPPED, freeze_length());
+
+    // the marker of pass 5 arrives while the slice is stopped
+    wait (markers_sent >= 5);
+    hold_at_marker = 1'b1;
+    wait (at_marker);
+    freeze_slice(TDC_MARKER, freeze_length());
+
+    // a record of pass 5 is offered as the gate closes
+    wait (rec_taken >= 4 * 5 + 1);
+    ready_mode = READY_LOW;
+    core_cycles(2);
+    while (!rec_valid)
+      @(posedge core_clk);
+    freeze_slice(TDC_RUNNING, freeze_length());
+    if (rec_taken != 4 * 5 + 1)
+      fail($sformatf("%0d records taken across the freeze with rec_ready low", rec_taken));
+    ready_mode = READY_HIGH;
+
+    // random points to the end
+    while (markers_sent < pass_count - 1) begin
+      core_cycles($urandom_range(1500, 50));
+      freeze_slice($urandom_range(1) == 0 ? TDC_RUNNING : TDC_STOPPED, freeze_length());
+    end
+
+    wait_records(record_count, case_cycles() + 2000 * freezes);
+    wait (stream_done);
+    core_cycles(2 * SCAN_BOUND);
+    check_counters(0, -1, -1);
+    if (!stat_idle)
+      fail("stat_idle low after the last pass");
+    $display("%0d freezes", freezes);
+  endtask
+
+  // TDC RESET RELEASE
+  // The tdc_clk flops are released by rst_n itself while their gate is closed, and the gate
+  // passes no edge before the third ungated edge after the release. The monitors below run in
+  // every test. They reach inside the slice, which the sign-off builds of the bench do not allow,
+  // so they are built only with HPU_SLICE_PROBES. A missing name then stops the build, and the
+  // run without them fails.
+`ifdef HPU_SLICE_PROBES
+  int unsigned tdc_ungated_edges = 0;
+  int          first_gated_edge = -1;
+  int          gated_edges = 0;
+
+  always @(posedge tdc_clk)
+    if (rst_n)
+      tdc_ungated_edges = tdc_ungated_edges + 1;
+
+  always @(posedge rst_n) begin
+    tdc_ungated_edges = 0;
+    first_gated_edge = -1;
+    #0.001;
+    if (dut.u_event_fifo.tdc_rst_n !== 1'b1 || dut.u_tdc_enable_sync.rst_n !== 1'b1)
+      fail("a tdc_clk flop is not released with rst_n");
+  end
+
+  always @(posedge dut.u_event_fifo.tdc_clk) begin
+    #0.001;
+    gated_edges++;
+    if (!test_mode) begin
+      if (!rst_n)
+        fail("gated tdc_clk edge while rst_n is low");
+      else if (tdc_ungated_edges < 3)
+        fail($sformatf("gated tdc_clk edge on ungated edge %0d after the release",
+                       tdc_ungated_edges));
+      if (first_gated_edge < 0)
+        first_gated_edge = int'(tdc_ungated_edges);
+    end
+  end
+
+  task automatic test_tdc_reset();
+    int edges_before;
+    for (int iteration = 0; iteration < 24; iteration++) begin
+      bit stopped;
+      stopped = iteration % 3 == 2;
+      #($urandom_range(8000) / 1000.0);
+      reset_fall_time = $realtime;
+      rst_n = 1'b0;
+      if (stopped)
+        stop_tdc();
+      #(22.0 + $urandom_range(80000) / 1000.0);
+      rst_n = 1'b1;
+      #0.01;
+      if (dut.u_event_fifo.tdc_rst_n !== 1'b1)
+        fail("the FIFO's write side is still in reset after the release");
+      if (stopped) begin
+        #(20.0 + $urandom_range(200));
+        if (first_gated_edge >= 0)
+          fail("gated tdc_clk edge while tdc_clk is stopped");
+        start_tdc();
+      end
+      repeat (5) @(posedge tdc_clk);
+      #0.01;
+      if (first_gated_edge < 3 || first_gated_edge > 4)
+        fail($sformatf("the tdc_clk gate opened on ungated edge %0d, expected the third or fourth",
+                       first_gated_edge));
+      $display("%0.1f ns: release %0d (tdc_clk %s), first gated edge %0d", $realtime, iteration,
+               stopped ? "stopped" : "running", first_gated_edge);
+    end
+
+    // test_mode holds the gate open, also in reset
+    rst_n = 1'b0;
+    test_mode = 1'b1;
+    edges_before = gated_edges;
+    repeat (4) @(posedge tdc_clk);
+    #0.01;
+    if (gated_edges - edges_before < 3)
+      fail($sformatf("test_mode passed %0d of 4 tdc_clk edges in reset", gated_edges - edges_before));
+    test_mode = 1'b0;
+    #20.0;
+
+    // and the slice works after all that
+    run_case("rejoin", 0, -1, -1);
+  endtask
+`else
+  task automatic test_tdc_reset();
+    fail("tdc_reset needs the bench built with HPU_SLICE_PROBES");
+  endtask
+`endif
+
   // TEST SELECTION
   initial begin
     string name;
@@ -1163,6 +1411,8 @@ module hpu_slice_tb;
       "stop": tdc_period = 8.05;
       "backpressure": tdc_period = 8.03;
       "resets": tdc_period = 8.07;
+      "freeze": tdc_period = 8.04;
+      "tdc_reset": tdc_period = 8.01;
       "edges": tdc_period = 8.02;
       default: tdc_period = 8.00;
     endcase
@@ -1180,6 +1430,11 @@ module hpu_slice_tb;
       "stop": test_stop();
       "backpressure": test_backpressure();
       "resets": test_resets();
+      "rejoin": test_rejoin();
+      "missing_marker": test_missing_marker();
+      "near_return": test_near_return();
+      "freeze": test_freeze();
+      "tdc_reset": test_tdc_reset();
       default: fail({"unknown test ", test});
     endcase
 

@@ -9,6 +9,7 @@ module hpu_top_tb;
   localparam int STREAM_WORDS = 1 << 18;
   localparam int MAX_PASSES = 1024;
   localparam int MAX_WORDS = 8192;
+  localparam int EXPECT_LINES = 11;
   localparam int MAX_RING = 1024;
 
   // SPECIFICATION FIGURES
@@ -22,15 +23,15 @@ module hpu_top_tb;
   localparam real RING_PERIOD = 50.0;
   localparam real RING_QUIET = 250.0;   // no frame this soon after rst_n rises
 
-  // Cycles from a restart write to a slice that the top includes again: soft reset hold,
-  // synchronisers, bank clear and margin.
-  localparam int RESTART_CYCLES = SOFT_RESET_CYCLES + CLEAR_CYCLES + 80;
+  // A slice released from its soft reset is ready within this many cycles: synchronisers, bank
+  // clear and margin.
+  localparam int READY_CYCLES = CLEAR_CYCLES + 44;
 
   // REGISTERS
   localparam logic [5:0] REG_ID = 6'h00;
   localparam logic [5:0] REG_SLICE_RUN = 6'h01;
   localparam logic [5:0] REG_COMMIT = 6'h02;
-  localparam logic [5:0] REG_ABORT_TIMEOUT = 6'h03;
+  localparam logic [5:0] REG_SLICE_RESET = 6'h03;
   localparam logic [5:0] REG_TAP0 = 6'h04;
   localparam logic [5:0] REG_AMB_WINDOW = 6'h10;
   localparam logic [5:0] REG_THRESHOLD = 6'h11;
@@ -39,13 +40,13 @@ module hpu_top_tb;
   localparam logic [5:0] REG_LOST0 = 6'h14;
   localparam logic [5:0] REG_DISCARDED0 = 6'h18;
   localparam logic [5:0] REG_DROPPED = 6'h1C;
-  localparam logic [5:0] REG_ABORTS = 6'h1D;
   localparam logic [5:0] REG_NODATA = 6'h1E;
   localparam logic [3:0] NODE = 4'd1;
 
-  // STREAM MODES
-  localparam int REAL = 0;
-  localparam int SKIP = 1;
+  // STREAM COMMANDS
+  localparam logic [5:0] CMD_RING = 6'd1;
+  localparam logic [5:0] CMD_TDC_STOP = 6'd2;
+  localparam logic [5:0] CMD_TDC_START = 6'd3;
 
   // OUTPUT READY PATTERNS
   localparam int READY_HIGH = 0;
@@ -125,9 +126,10 @@ module hpu_top_tb;
   logic [31:0] stream3 [STREAM_WORDS];
   logic [7:0]  passes [MAX_PASSES];
   logic [47:0] ring_writes [MAX_RING];
-  logic [67:0] case_out [MAX_WORDS];
   logic [67:0] expected_out [MAX_WORDS];
-  logic [31:0] expect_words [4];
+  logic [31:0] expect_words [EXPECT_LINES];
+  int          tagged_total [MAX_PASSES + 1];
+  int          tagged_done [MAX_PASSES + 1];
   int          pass_count;
   int          ring_count;
   int          word_count;
@@ -216,13 +218,14 @@ module hpu_top_tb;
   int          barrier_count = 0;          // pass starts given since the streams began
   int          passes_since_reset = 0;
 
-  // slice membership, as the top must see it
-  bit          member [SLICES];
-  bit          stopping [SLICES];
-  int          owed [SLICES];              // passes sent and not yet closed by a driven marker
-  int          join_pass [SLICES];
-  bit          sent [SLICES][MAX_PASSES];
-  int          run_mask = 4'hF;
+  // slice control as the ring has set it
+  logic [3:0]  run_landed = 4'hF;
+  logic [3:0]  reset_landed = 4'h0;
+  logic [3:0]  sending_blocked = 4'h0;     // the TDC group must send no events
+  real         release_time [SLICES];
+  bit          relaxed = 1'b0;             // stop and membership checks off
+  int          stop_count = 0;
+  int          restart_count = 0;
 
   // output
   bit          check_out = 1'b1;
@@ -232,13 +235,13 @@ module hpu_top_tb;
   bit          prev_valid = 1'b0;
   bit          prev_ready = 1'b0;
   logic [65:0] prev_word = '0;
+  int unsigned last_word_cycle = 0;
 
   // TDC SIDE STATE
   bit          stream_run = 1'b0;
   int          stream_pos [SLICES];
   int          idle_left [SLICES];
   bit          stream_done [SLICES];
-  int          stream_mode [SLICES];
   int          barriers_seen [SLICES];
   bit          at_barrier [SLICES];
   int          markers_seen [SLICES];
@@ -253,7 +256,7 @@ module hpu_top_tb;
   int unsigned posedge_epoch = 0;
   int          ring_since_release = 0;
   bit          ring_expect = 1'b0;
-  int          ring_kind = 0;              // 0 compare, 1 read data
+  int          ring_kind = 0;              // 0 compare, 1 read data, 2 free at the gate opening
   int          ring_drive_kind = 0;
   logic [15:0] ring_capture = '0;
 
@@ -281,6 +284,7 @@ module hpu_top_tb;
   task automatic load_case(input string name);
     string dir;
     int    index;
+    int    p;
     case_name = name;
     dir = {"tests/cases/top/", name};
     require_file({dir, "/stream0.hex"});
@@ -306,7 +310,7 @@ module hpu_top_tb;
     $readmemh({dir, "/stream3.hex"}, stream3);
     $readmemh({dir, "/passes.hex"}, passes);
     $readmemh({dir, "/ring.hex"}, ring_writes);
-    $readmemh({dir, "/out.hex"}, case_out);
+    $readmemh({dir, "/out.hex"}, expected_out);
     $readmemh({dir, "/expect.hex"}, expect_words);
 
     pass_count = 0;
@@ -316,15 +320,31 @@ module hpu_top_tb;
     while (ring_count < MAX_RING && ring_writes[ring_count] != 48'hFFFF_FFFF_FFFF)
       ring_count++;
     word_count = int'(expect_words[0]);
-    if (expect_words[2] == 32'hDEAD_0000 || word_count > MAX_WORDS || pass_count == 0) begin
+    if (expect_words[EXPECT_LINES - 1] == 32'hDEAD_0000 || word_count > MAX_WORDS || pass_count == 0) begin
       $display("ERROR case %s cannot be read", name);
       $display("BENCH FAIL");
       $finish;
     end
 
-    // every case starts a frame and covers whole bands in order, so pass p fills band p / 8
+    // tagged writes land before the pass start that their line names
+    foreach (tagged_total[i]) begin
+      tagged_total[i] = 0;
+      tagged_done[i] = 0;
+    end
+    for (int i = 0; i < ring_count; i++) begin
+      p = int'(ring_writes[i][47:32]);
+      if (p > pass_count) begin
+        $display("ERROR case %s: ring write %0d for pass %0d", name, i, p);
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (ring_writes[i][23:16] != 8'd0)
+        tagged_total[p]++;
+    end
+
+    // every case starts a frame and covers whole bands in order
     index = 191;
-    for (int p = 0; p < pass_count; p++) begin
+    for (p = 0; p < pass_count; p++) begin
       index = (passes[p][0] || index == 191) ? 0 : index + 1;
       if (index != p % 192) begin
         $display("ERROR case %s: pass %0d has index %0d", name, p, index);
@@ -332,50 +352,26 @@ module hpu_top_tb;
         $finish;
       end
     end
-    if (pass_count % 8 != 0 || word_count != BAND_WORDS * pass_count / 8) begin
+    if (pass_count % 8 != 0 || word_count > BAND_WORDS * pass_count / 8 || word_count % BAND_WORDS != 0) begin
       $display("ERROR case %s: %0d passes and %0d words are not whole bands", name, pass_count,
                word_count);
       $display("BENCH FAIL");
       $finish;
     end
-    foreach (expected_out[i]) expected_out[i] = case_out[i];
     $display("case %s: %0d passes, %0d ring writes, %0d output words", name, pass_count,
              ring_count, word_count);
   endtask
 
-  // NO-DATA RECORDS
-  function automatic void expect_nodata(input int k, input int p);
-    int band;
-    int pair;
-    int base;
-    band = (p % 192) / 8;
-    pair = p % 8;
-    base = (p / 8) * BAND_WORDS;
-    for (int lane = 0; lane < 2; lane++) begin
-      for (int zone = 0; zone < 2; zone++) begin
-        logic [5:0] row;
-        logic [5:0] column;
-        int         position;
-        row = 6'(2 * band + lane);
-        column = 6'(16 * k + 2 * pair + zone);
-        position = base + lane * 128 + 2 * column;
-        expected_out[position][63:0] = 64'd0;
-        expected_out[position + 1][63:0] = {1'b1, 1'b0, row, column, 50'd0};
-      end
-    end
-  endfunction
-
-  function automatic int expected_nodata_count(input int words);
-    int count;
-    count = 0;
-    for (int i = 1; i < words; i += 2)
-      if (expected_out[i][63])
-        count++;
-    return count;
-  endfunction
-
   function automatic string word_text(input logic [67:0] word);
     return $sformatf("frame %0d line %0d data %h", word[65], word[64], word[63:0]);
+  endfunction
+
+  // Slices that a pass start reaches, as the ring writes have landed.
+  function automatic logic [3:0] slices_taking_pass();
+    logic [3:0] ready;
+    for (int k = 0; k < SLICES; k++)
+      ready[k] = $realtime >= release_time[k] + READY_CYCLES * core_period;
+    return run_landed & ~reset_landed & ready;
   endfunction
 
   // CORE CLOCK PROCESS
@@ -405,14 +401,17 @@ module hpu_top_tb;
     if (rst_n && out_valid && check_full_band && passes_since_reset < 8)
       fail($sformatf("output word after only %0d passes since reset", passes_since_reset));
     if (rst_n && out_valid && out_ready) begin
-      if (!check_out || out_taken >= out_limit)
-        fail($sformatf("unexpected output word %s", word_text(word)));
-      else if (word !== expected_out[out_taken])
-        fail($sformatf("word %0d (band %0d, row %0d, column %0d, half %0d) of case %s:\n  got      %s\n  expected %s",
-                       out_taken, out_taken / BAND_WORDS, 2 * (out_taken / BAND_WORDS) + (out_taken % BAND_WORDS) / 128,
-                       (out_taken % 128) / 2, out_taken % 2, case_name, word_text(word),
-                       word_text(expected_out[out_taken])));
+      if (check_out) begin
+        if (out_taken >= out_limit)
+          fail($sformatf("unexpected output word %s", word_text(word)));
+        else if (word !== expected_out[out_taken])
+          fail($sformatf("word %0d (band %0d, row %0d, column %0d, half %0d) of case %s:\n  got      %s\n  expected %s",
+                         out_taken, out_taken / BAND_WORDS, 2 * (out_taken / BAND_WORDS) + (out_taken % BAND_WORDS) / 128,
+                         (out_taken % 128) / 2, out_taken % 2, case_name, word_text(word),
+                         word_text(expected_out[out_taken])));
+      end
       out_taken++;
+      last_word_cycle = since_release;
     end
     prev_valid = rst_n && out_valid;
     prev_ready = out_ready;
@@ -432,13 +431,9 @@ module hpu_top_tb;
         ps_early = 1'b0;
       end else begin
         passes_since_reset++;
-        for (int k = 0; k < SLICES; k++) begin
-          sent[k][ps_line] = member[k];
-          if (member[k])
-            owed[k]++;
-          else
-            expect_nodata(k, ps_line);
-        end
+        if (!relaxed && slices_taking_pass() != passes[ps_line][7:4])
+          fail($sformatf("bench: pass %0d reaches slices %h, the case sends it to %h", ps_line,
+                         slices_taking_pass(), passes[ps_line][7:4]));
         barrier_count++;
       end
     end
@@ -464,6 +459,23 @@ module hpu_top_tb;
   end
 
   // TDC CLOCK PROCESSES
+  task automatic stream_command(input int k, input logic [31:0] word);
+    if (word[29:24] == CMD_RING)
+      fork
+        ring_trigger(word[7:0]);
+      join_none
+    else if (word[29:24] == CMD_TDC_STOP)
+      fork
+        stop_tdc(k);
+      join_none
+    else if (word[29:24] == CMD_TDC_START)
+      fork
+        start_tdc(k);
+      join_none
+    else
+      fail($sformatf("stream %0d: unknown command word %h", k, word));
+  endtask
+
   task automatic stream_step(input int k);
     logic [31:0] word;
     ev_word[k] = 32'd0;
@@ -475,16 +487,8 @@ module hpu_top_tb;
         return;
       end
 
-      // a stopping slice gets nothing after the last marker it owes
-      if (stream_mode[k] == REAL && stopping[k] && owed[k] <= 0)
-        stream_mode[k] = SKIP;
-      if (stream_mode[k] == SKIP && join_pass[k] >= 0 && markers_seen[k] >= join_pass[k]) begin
-        stream_mode[k] = REAL;
-        join_pass[k] = -1;
-      end
-
       word = stream_word(k, stream_pos[k]);
-      if (word[31:30] == 2'b00 && word[20] && stream_mode[k] == REAL && late_marker_cycles[k] > 0
+      if (word[31:30] == 2'b00 && word[20] && late_marker_cycles[k] > 0
           && markers_seen[k] % 8 == 7 && late_marker_done[k] != markers_seen[k]) begin
         late_marker_done[k] = markers_seen[k];
         idle_left[k] = late_marker_cycles[k];
@@ -492,16 +496,14 @@ module hpu_top_tb;
       end
       case (word[31:30])
         2'b00: begin
-          if (stream_mode[k] == REAL) begin
-            ev_word[k] = word;
-            event_words[k]++;
-            if (word[20]) begin
-              owed[k]--;
-              event_words[k] = 0;
-            end
-          end
-          if (word[20])
+          if (word[19:18] != 2'b00 && sending_blocked[k] && !relaxed)
+            fail($sformatf("bench: stream %0d sends events while slice %0d is stopped", k, k));
+          ev_word[k] = word;
+          event_words[k]++;
+          if (word[20]) begin
             markers_seen[k]++;
+            event_words[k] = 0;
+          end
           stream_pos[k]++;
           return;
         end
@@ -510,7 +512,10 @@ module hpu_top_tb;
           stream_pos[k]++;
         end
         2'b01: begin
-          if (barrier_count > barriers_seen[k]) begin
+          if (word[29:0] != 30'd0) begin
+            stream_command(k, word);
+            stream_pos[k]++;
+          end else if (barrier_count > barriers_seen[k]) begin
             at_barrier[k] = 1'b0;
             barriers_seen[k]++;
             stream_pos[k]++;
@@ -541,7 +546,8 @@ module hpu_top_tb;
 
   // RING
   // ring_out must repeat ring_in one ring_clk cycle later, apart from the data of a read of this
-  // node, and must stay low from reset until the node is released on its third edge.
+  // node. After rst_n rises the node's clock gate opens on the third ring_clk edge at the earliest,
+  // so ring_out stays low over the first two edges and follows ring_in from the fourth.
   always @(negedge rst_n) begin
     ring_epoch++;
     ring_since_release = 0;
@@ -553,9 +559,12 @@ module hpu_top_tb;
       ring_since_release = 0;
     else
       ring_since_release++;
-    if (!rst_n || ring_since_release <= 3) begin
+    if (!rst_n || ring_since_release <= 2) begin
       ring_expect = 1'b0;
       ring_kind = 0;
+    end else if (ring_since_release == 3) begin
+      ring_expect = ring_in;
+      ring_kind = 2;
     end else begin
       ring_expect = ring_in;
       ring_kind = ring_drive_kind;
@@ -568,8 +577,12 @@ module hpu_top_tb;
         fail("ring_out high while the ring node is in reset");
     end else if (ring_kind == 1) begin
       ring_capture = {ring_capture[14:0], ring_out};
+    end else if (ring_kind == 2) begin
+      if (ring_out !== 1'b0 && ring_out !== ring_expect)
+        fail($sformatf("ring_out %b on the third edge after the release", ring_out));
     end else if (ring_out !== ring_expect) begin
-      fail($sformatf("ring_out %0b, expected %0b", ring_out, ring_expect));
+      fail($sformatf("ring_out %0b, expected %0b (ring_clk edge %0d after the release)", ring_out,
+                     ring_expect, ring_since_release));
     end
   end
 
@@ -577,6 +590,33 @@ module hpu_top_tb;
     while (ring_busy)
       @(posedge ring_clk);
     ring_busy = 1'b1;
+  endtask
+
+  // A SLICE_RUN or SLICE_RESET write takes effect once its last data bit is in. A stop holds the
+  // TDC group from then, a restart lets it go once the gate has opened again.
+  task automatic note_landing(input logic [5:0] address, input logic [15:0] data);
+    if (address == REG_SLICE_RUN) begin
+      for (int k = 0; k < SLICES; k++) begin
+        if (run_landed[k] && !data[k]) begin
+          stop_count++;
+          sending_blocked[k] = 1'b1;
+        end
+        if (!run_landed[k] && data[k])
+          restart_count++;
+      end
+      run_landed = data[3:0];
+      fork
+        begin
+          core_cycles(10);
+          sending_blocked = sending_blocked & ~run_landed;
+        end
+      join_none
+    end else if (address == REG_SLICE_RESET) begin
+      for (int k = 0; k < SLICES; k++)
+        if (reset_landed[k] && !data[k])
+          release_time[k] = $realtime;
+      reset_landed = data[3:0];
+    end
   endtask
 
   // Sends one frame and returns the data seen on ring_out. A reset during the frame abandons it.
@@ -593,6 +633,12 @@ module hpu_top_tb;
     read_data = 16'd0;
     for (int i = 35; i >= -3; i--) begin
       @(posedge ring_clk);
+      if (ring_epoch != epoch) begin
+        done = 1'b0;
+        return;
+      end
+      if (i == -1 && write && node == NODE)
+        note_landing(address, data);
       #(RING_DELAY);
       if (ring_epoch != epoch) begin
         done = 1'b0;
@@ -638,7 +684,7 @@ module hpu_top_tb;
                      data, value, mask));
   endtask
 
-  // Ring writes of a case that go before pass p.
+  // Ring writes of a case that go before pass p. Tagged writes start from the streams instead.
   int ring_next = 0;
 
   task automatic case_writes(input int p, input bit read_back);
@@ -647,11 +693,31 @@ module hpu_top_tb;
       logic [15:0] data;
       address = ring_writes[ring_next][29:24];
       data = ring_writes[ring_next][15:0];
-      reg_write(address, data);
-      if (read_back && address >= REG_TAP0 && address <= REG_CONF_SHIFT)
-        reg_expect(address, shadow_value(address, data), 16'hFFFF);
+      if (ring_writes[ring_next][23:16] == 8'd0) begin
+        reg_write(address, data);
+        if (read_back && address >= REG_TAP0 && address <= REG_CONF_SHIFT)
+          reg_expect(address, shadow_value(address, data), 16'hFFFF);
+      end
       ring_next++;
     end
+  endtask
+
+  task automatic ring_trigger(input logic [7:0] tag);
+    int epoch;
+    int found;
+    epoch = sequence_epoch;
+    found = 0;
+    for (int i = 0; i < ring_count; i++) begin
+      if (ring_writes[i][23:16] == tag) begin
+        reg_write(ring_writes[i][29:24], ring_writes[i][15:0]);
+        if (epoch != sequence_epoch)
+          return;
+        tagged_done[int'(ring_writes[i][47:32])]++;
+        found++;
+      end
+    end
+    if (found == 0)
+      fail($sformatf("case %s has no ring write of tag %0d", case_name, tag));
   endtask
 
   // What a shadow register reads after a write of data.
@@ -676,23 +742,26 @@ module hpu_top_tb;
       stream_pos[k] = 0;
       idle_left[k] = 0;
       stream_done[k] = 1'b0;
-      stream_mode[k] = REAL;
       barriers_seen[k] = 0;
       at_barrier[k] = 1'b0;
       markers_seen[k] = 0;
       event_words[k] = 0;
-      member[k] = 1'b1;
-      stopping[k] = 1'b0;
-      owed[k] = 0;
-      join_pass[k] = -1;
       late_marker_cycles[k] = 0;
       late_marker_done[k] = -1;
+      release_time[k] = -1.0e9;
     end
+    tdc_gate = 4'hF;
     barrier_count = 0;
     ring_next = 0;
     out_taken = 0;
-    foreach (expected_out[i]) expected_out[i] = case_out[i];
-    run_mask = 4'hF;
+    run_landed = 4'hF;
+    reset_landed = 4'h0;
+    sending_blocked = 4'h0;
+    relaxed = 1'b0;
+    check_out = 1'b1;
+    stop_count = 0;
+    restart_count = 0;
+    foreach (tagged_done[i]) tagged_done[i] = 0;
   endtask
 
   function automatic bit streams_at(input int p);
@@ -701,6 +770,23 @@ module hpu_top_tb;
         return 1'b0;
     return 1'b1;
   endfunction
+
+  // Waits until the tagged writes for pass p have landed.
+  task automatic wait_tagged(input int p, input int epoch);
+    int waited;
+    waited = 0;
+    while (tagged_done[p] < tagged_total[p]) begin
+      @(posedge core_clk);
+      if (epoch != sequence_epoch)
+        return;
+      waited++;
+      if (waited > 4 * PASS_SPACING) begin
+        fail($sformatf("%0d of %0d stream-triggered ring writes for pass %0d done", tagged_done[p],
+                       tagged_total[p], p));
+        return;
+      end
+    end
+  endtask
 
   // Gives pass p its ring writes and its pass start once every stream waits at its barrier.
   // A chip reset ends the sequence that was running.
@@ -717,6 +803,7 @@ module hpu_top_tb;
         return;
       end
     end
+    wait_tagged(p, epoch);
     case_writes(p, read_back);
 
     // let the last write cross into core_clk
@@ -762,6 +849,9 @@ module hpu_top_tb;
     ring_busy = 1'b0;
     ps_request = 1'b0;
     ps_early = 1'b0;
+    run_landed = 4'hF;
+    reset_landed = 4'h0;
+    sending_blocked = 4'h0;
     #(length * core_period);
     rst_n = 1'b1;
   endtask
@@ -778,23 +868,24 @@ module hpu_top_tb;
     stream_run = 1'b1;
   endtask
 
-  task automatic finish_case(input int extra_nodata);
-    int dropped;
-    int nodata;
+  // Output words, DROPPED, NODATA and the slice counters against the case.
+  task automatic finish_case();
+    wait_tagged(pass_count, sequence_epoch);
     wait_output(word_count, 6 * PASS_SPACING + 4 * BAND_WORDS * 50);
     for (int k = 0; k < SLICES; k++)
       if (!stream_done[k])
         fail($sformatf("stream %0d did not reach its end", k));
     core_cycles(2 * PASS_SPACING);
-    dropped = expect_words[1] == 32'hFFFF_FFFF ? -1 : int'(expect_words[1]);
-    nodata = expected_nodata_count(word_count);
-    if (expect_words[2] != 32'hFFFF_FFFF && nodata != int'(expect_words[2]) + extra_nodata)
-      fail($sformatf("bench expects %0d no-data records, case %0d plus %0d", nodata,
-                     expect_words[2], extra_nodata));
-    if (dropped >= 0)
-      reg_expect(REG_DROPPED, 16'(dropped), 16'hFFFF);
-    reg_expect(REG_NODATA, 16'(nodata), 16'hFFFF);
-    $display("case %s: %0d words checked, %0d no-data records", case_name, out_taken, nodata);
+    if (out_taken != word_count)
+      fail($sformatf("case %s: %0d output words, expected %0d", case_name, out_taken, word_count));
+    reg_expect(REG_DROPPED, 16'(expect_words[1]), 16'hFFFF);
+    reg_expect(REG_NODATA, 16'(expect_words[2]), 16'hFFFF);
+    for (int k = 0; k < SLICES; k++) begin
+      reg_expect(6'(REG_LOST0 + k), 16'(expect_words[3 + k]), 16'hFFFF);
+      reg_expect(6'(REG_DISCARDED0 + k), 16'(expect_words[7 + k]), 16'hFFFF);
+    end
+    $display("case %s: %0d words checked, DROPPED %0d, NODATA %0d", case_name, out_taken,
+             expect_words[1], expect_words[2]);
   endtask
 
   task automatic check_slice_counters_zero();
@@ -804,88 +895,12 @@ module hpu_top_tb;
     end
   endtask
 
-  // SLICE STOP AND RESTART
-  // Pass starts wait while a SLICE_RUN write is in flight, so every pass has one clear membership.
-
-  task automatic write_run_mask(input int mask);
-    run_mask = mask;
-    reg_write(REG_SLICE_RUN, 16'(mask));
-  endtask
-
-  task automatic stop_slice(input int k);
-    ps_hold++;
-    core_cycles(2);
-    member[k] = 1'b0;
-    stopping[k] = 1'b1;
-    $display("%0.1f ns: slice %0d stops after pass %0d", $realtime, k, barrier_count - 1);
-    write_run_mask(run_mask & ~(1 << k));
-    core_cycles(40);
-    ps_hold--;
-  endtask
-
-  // The read right after the write samples STATUS inside the soft reset hold and the bank clear.
-  task automatic restart_slice(input int k);
-    ps_hold++;
-    core_cycles(2);
-    write_run_mask(run_mask | (1 << k));
-    reg_expect(REG_STATUS, 16'(1 << (4 + k)), 16'((1 << k) | (1 << (4 + k))));
-    core_cycles(RESTART_CYCLES);
-    stopping[k] = 1'b0;
-    owed[k] = 0;
-    join_pass[k] = barrier_count;
-    if (markers_seen[k] >= join_pass[k])
-      fail($sformatf("bench: slice %0d joins pass %0d after its marker", k, join_pass[k]));
-    member[k] = 1'b1;
-    $display("%0.1f ns: slice %0d joins at pass %0d", $realtime, k, join_pass[k]);
-    ps_hold--;
-  endtask
-
-  // Abandons the passes that slice k owes, as an abort does.
-  task automatic abandon_passes(input int k);
-    int p;
-    p = barrier_count - 1;
-    while (owed[k] > 0 && p >= 0) begin
-      if (sent[k][p]) begin
-        expect_nodata(k, p);
-        owed[k]--;
-      end
-      p--;
-    end
-    owed[k] = 0;
-    stream_mode[k] = SKIP;
-  endtask
-
-  // Stops the slice about `delay` cycles after its next marker reaches the pins.
-  task automatic stop_after_marker(input int k, input int delay);
-    int   seen;
-    real  frame_ns;
-    seen = markers_seen[k];
-    wait (markers_seen[k] > seen);
-
-    // a write lands about 39 ring cycles after it starts
-    frame_ns = 39 * RING_PERIOD;
-    if (delay * core_period > frame_ns)
-      #(delay * core_period - frame_ns);
-    stop_slice(k);
-  endtask
-
-  // A stopped slice is in soft reset behind a closed gate.
-  task automatic check_status_stopped(input int k);
-    logic [15:0] mask;
-    mask = 16'((1 << k) | (1 << (4 + k)) | (1 << (8 + k)));
-    reg_expect(REG_STATUS, 16'd0, mask);
-    reg_expect(6'(REG_LOST0 + k), 16'd0, 16'hFFFF);
-    reg_expect(6'(REG_DISCARDED0 + k), 16'd0, 16'hFFFF);
-  endtask
-
   // WORKLOAD
   task automatic test_workload();
     begin_case("workload");
     ready_mode = READY_MOSTLY;
     run_passes(0, pass_count - 1, 1'b0);
-    finish_case(0);
-    check_slice_counters_zero();
-    reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
+    finish_case();
   endtask
 
   // RASTER
@@ -917,7 +932,7 @@ module hpu_top_tb;
     join_none
 
     run_passes(0, pass_count - 1, 1'b0);
-    finish_case(0);
+    finish_case();
   endtask
 
   // COMMIT AND REGISTER READS
@@ -929,7 +944,7 @@ module hpu_top_tb;
     // reset values and the register map
     reg_expect(REG_ID, ID_VALUE, 16'hFFFF);
     reg_expect(REG_SLICE_RUN, 16'h000F, 16'hFFFF);
-    reg_expect(REG_ABORT_TIMEOUT, 16'h0100, 16'hFFFF);
+    reg_expect(REG_SLICE_RESET, 16'h0000, 16'hFFFF);
     for (int t = 0; t < 12; t++)
       reg_expect(6'(REG_TAP0 + t), 16'd0, 16'hFFFF);
     reg_expect(REG_AMB_WINDOW, 16'd0, 16'hFFFF);
@@ -937,9 +952,9 @@ module hpu_top_tb;
     reg_expect(REG_CONF_SHIFT, 16'd0, 16'hFFFF);
     reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
     reg_expect(REG_DROPPED, 16'd0, 16'hFFFF);
-    reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
     reg_expect(REG_NODATA, 16'd0, 16'hFFFF);
     check_slice_counters_zero();
+    reg_expect(6'h1D, 16'd0, 16'hFFFF);
     reg_expect(6'h1F, 16'd0, 16'hFFFF);
     reg_expect(6'h3F, 16'd0, 16'hFFFF);
     reg_expect(REG_COMMIT, 16'd0, 16'hFFFF);
@@ -961,11 +976,21 @@ module hpu_top_tb;
     reg_write(REG_STATUS, 16'h0000);
     reg_write(REG_NODATA, 16'h0055);
     reg_expect(REG_NODATA, 16'd0, 16'hFFFF);
+    reg_write(6'h1D, 16'hFFFF);
+    reg_expect(6'h1D, 16'd0, 16'hFFFF);
     reg_write(6'h1F, 16'hFFFF);
     reg_expect(6'h1F, 16'd0, 16'hFFFF);
-    reg_write(REG_ABORT_TIMEOUT, 16'h0123);
-    reg_expect(REG_ABORT_TIMEOUT, 16'h0123, 16'hFFFF);
-    reg_write(REG_ABORT_TIMEOUT, 16'h0100);
+
+    // SLICE_RESET keeps bits 3:0. Slices 0 and 2 held in soft reset are not ready and not idle,
+    // their gates stay open and their counters read 0. They are ready again within the clear.
+    reg_write(REG_SLICE_RESET, 16'hFFF5);
+    reg_expect(REG_SLICE_RESET, 16'h0005, 16'hFFFF);
+    reg_expect(REG_STATUS, 16'h0AFA, 16'hFFFF);
+    reg_expect(REG_LOST0, 16'd0, 16'hFFFF);
+    reg_write(REG_SLICE_RESET, 16'h0000);
+    reg_expect(REG_SLICE_RESET, 16'h0000, 16'hFFFF);
+    core_cycles(READY_CYCLES);
+    reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
 
     // frames for other nodes pass unchanged and change nothing here
     begin
@@ -974,162 +999,56 @@ module hpu_top_tb;
       ring_frame(1'b1, 4'd2, REG_SLICE_RUN, 16'h0000, data, done);
       ring_frame(1'b0, 4'd0, REG_ID, 16'hA5C3, data, done);
       ring_frame(1'b1, 4'd15, REG_THRESHOLD, 16'h0001, data, done);
+      ring_frame(1'b1, 4'd3, REG_SLICE_RESET, 16'h000F, data, done);
       ring_unlock(done);
     end
     reg_expect(REG_SLICE_RUN, 16'h000F, 16'hFFFF);
+    reg_expect(REG_SLICE_RESET, 16'h0000, 16'hFFFF);
     reg_expect(REG_THRESHOLD, 16'hBEEF, 16'hFFFF);
 
     // the case overwrites every shadow register before its first commit
     run_passes(0, pass_count - 1, 1'b1);
     reg_expect(REG_ID, ID_VALUE, 16'hFFFF);
     reg_expect(REG_COMMIT, 16'd0, 16'hFFFF);
-    finish_case(0);
-    check_slice_counters_zero();
-    reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
+    finish_case();
     reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
   endtask
 
-  // STOP AND RESTART
-  task automatic test_stop_restart();
-    begin_case("raster");
+  // CASES WITH STOPS AND SOFT RESETS
+  // The streams trigger the SLICE_RUN and SLICE_RESET writes and the tdc_clk stops, and the
+  // case holds the records, no-data records and counters that follow.
+  task automatic test_stop_case(input string name);
+    begin_case(name);
     ready_mode = READY_MOSTLY;
-    if (pass_count < 24)
-      fail("raster case too short for the stop run");
-
-    fork
-      // slice 1 stops during accumulation of pass 1 with tdc_clk1 running
-      begin
-        wait (barrier_count == 2);
-        core_cycles(300);
-        stop_slice(1);
-        wait (barrier_count == 5);
-        check_status_stopped(1);
-        core_cycles(60);
-        restart_slice(1);
-      end
-
-      // slice 2 stops during accumulation of pass 3, tdc_clk2 stops after its last marker and
-      // is still stopped when the restart releases the slice
-      begin
-        wait (barrier_count == 4);
-        core_cycles(200);
-        stop_slice(2);
-        wait (owed[2] == 0);
-        #(20 * tdc_period[2]);
-        stop_tdc(2);
-        wait (barrier_count == 8);
-        core_cycles(60);
-        restart_slice(2);
-        start_tdc(2);
-      end
-
-      // slice 3 stops in the middle of a scan, slice 0 near the end of one
-      begin
-        wait (barrier_count == 9);
-        stop_after_marker(3, 600);
-        wait (barrier_count == 12);
-        core_cycles(60);
-        restart_slice(3);
-      end
-      begin
-        wait (barrier_count == 10);
-        stop_after_marker(0, 1070);
-        wait (barrier_count == 14);
-        core_cycles(60);
-        restart_slice(0);
-      end
-
-      // slice 1 again, as its first record is handed over
-      begin
-        wait (barrier_count == 16);
-        stop_after_marker(1, 285);
-        wait (barrier_count == 19);
-        core_cycles(60);
-        restart_slice(1);
-      end
-    join_none
-
     run_passes(0, pass_count - 1, 1'b0);
-    finish_case(expected_nodata_count(word_count) - int'(expect_words[2]));
+    finish_case();
+    reg_expect(REG_SLICE_RUN, 16'h000F, 16'hFFFF);
+    reg_expect(REG_SLICE_RESET, 16'h0000, 16'hFFFF);
     reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
-    reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
+    $display("case %s: %0d stops, %0d restarts", name, stop_count, restart_count);
+`ifdef HPU_TB_INTERNAL
+    $display("case %s: %0d stops met a record on offer", name, handshake_stops);
+`endif
   endtask
 
-  // ABORT
-  task automatic test_abort();
-    begin_case("raster");
-    ready_mode = READY_MOSTLY;
-    reg_write(REG_ABORT_TIMEOUT, 16'h0040);
-    reg_expect(REG_ABORT_TIMEOUT, 16'h0040, 16'hFFFF);
-
-    fork
-      // slice 0: tdc_clk0 stops in the middle of pass 9, so its marker never comes
-      begin
-        wait (barrier_count == 10);
-        wait (markers_seen[0] == 9);
-        core_cycles(300);
-        stop_tdc(0);
-        abandon_passes(0);
-        stop_slice(0);
-
-        // no abort before the time-out, one after it
-        core_cycles(700);
-        reg_expect(REG_ABORTS, 16'd0, 16'hFFFF);
-        core_cycles(16 * 64 - 700);
-        check_status_stopped(0);
-        reg_expect(REG_ABORTS, 16'd1, 16'hFFFF);
-        wait (barrier_count == 13);
-        core_cycles(100);
-        start_tdc(0);
-        restart_slice(0);
-      end
-
-      // slice 1: tdc_clk1 keeps running but its stream stops before the marker of pass 17
-      begin
-        wait (barrier_count == 18);
-        wait (markers_seen[1] == 17);
-        core_cycles(250);
-        abandon_passes(1);
-        stop_slice(1);
-        core_cycles(700);
-        reg_expect(REG_ABORTS, 16'd1, 16'hFFFF);
-        core_cycles(16 * 64 - 700);
-        check_status_stopped(1);
-        reg_expect(REG_ABORTS, 16'd2, 16'hFFFF);
-        wait (barrier_count == 20);
-        core_cycles(60);
-        restart_slice(1);
-      end
-
-      // slice 2 with a time-out of 0: the stop lands after the records of pass 20 have gone
-      // and before the marker of pass 21, so it abandons pass 21 alone
-      begin
-        wait (barrier_count == 21);
-        reg_write(REG_ABORT_TIMEOUT, 16'h0000);
-        wait (markers_seen[2] == 21);
-        core_cycles(1120 - 39 * 7);
-        abandon_passes(2);
-        stop_slice(2);
-        core_cycles(200);
-        check_status_stopped(2);
-        reg_expect(REG_ABORTS, 16'd3, 16'hFFFF);
-      end
-    join_none
-
-    run_passes(0, pass_count - 1, 1'b0);
-    finish_case(expected_nodata_count(word_count) - int'(expect_words[2]));
-    reg_expect(REG_ABORTS, 16'd3, 16'hFFFF);
-
-    // slice 2 stays stopped
-    reg_expect(REG_SLICE_RUN, 16'h000B, 16'hFFFF);
-    reg_expect(REG_STATUS, 16'h0BBB, 16'hFFFF);
+  // SOAK
+  // Run outside CI for its length. It prints the cycles from the reset release to the last
+  // output word.
+  task automatic test_soak();
+    test_stop_case("soak");
+    if (stop_count != 200 || restart_count != 200)
+      fail($sformatf("soak made %0d stops and %0d restarts", stop_count, restart_count));
+    $display("soak: %0d core_clk cycles from the reset release to the last word, %0d stops, %0d restarts",
+             last_word_cycle, stop_count, restart_count);
+    if (last_word_cycle >= 40000)
+      fail($sformatf("soak took %0d cycles, over 40,000", last_word_cycle));
   endtask
 
   // RESETS
   // After each reset: the ring answers from the node's first cycle, registers read their reset
   // values, a pass start goes out on the first core_clk cycle after the reset ends, and no word
   // leaves before a full band.
-  task automatic after_reset_checks();
+  task automatic after_reset_checks(input bit probe);
     logic [15:0] data;
     bit          done;
 
@@ -1142,31 +1061,50 @@ module hpu_top_tb;
       end
     join_none
 
-    // the first frame starts on the first ring_clk edge that the master is allowed to use
+    // The probe holds ring_in high over the release, which the node reads as a frame for node
+    // 12 that passes. The monitor shows the edge on which the gate opened.
     ring_lock();
-    #(RING_QUIET);
+    if (probe) begin
+      repeat (6) @(posedge ring_clk);
+      #(RING_DELAY);
+      ring_in = 1'b0;
+      repeat (40) @(posedge ring_clk);
+    end else begin
+      #(RING_QUIET);
+    end
+
+    // the first frame starts on the first ring_clk edge that the master is allowed to use
     ring_frame(1'b0, NODE, REG_ID, 16'd0, data, done);
     ring_unlock(done);
     if (!done || data != ID_VALUE)
       fail($sformatf("first ring read after reset gave 0x%04h", data));
     reg_expect(REG_SLICE_RUN, 16'h000F, 16'hFFFF);
+    reg_expect(REG_SLICE_RESET, 16'h0000, 16'hFFFF);
     reg_expect(REG_THRESHOLD, 16'd0, 16'hFFFF);
-    reg_expect(REG_ABORT_TIMEOUT, 16'h0100, 16'hFFFF);
     reg_expect(REG_STATUS, 16'h00FF, 16'h00FF);
     reg_expect(REG_NODATA, 16'd0, 16'hFFFF);
   endtask
 
-  task automatic reset_iteration(input bit full);
+  task automatic reset_iteration(input bit full, input bit probe = 1'b0);
+    if (probe) begin
+      // ring_in rises inside the reset, after the node has cleared
+      fork
+        begin
+          core_cycles(1);
+          ring_in = 1'b1;
+        end
+      join_none
+    end
     chip_reset(3);
     clear_streams();
     check_full_band = 1'b1;
     passes_since_reset = 0;
     spacing_from_reset = 1'b1;
     out_limit = word_count;
-    after_reset_checks();
+    after_reset_checks(probe);
     if (full) begin
       // the early pass start went to no slice, so band 0 fills from the case's own passes
-      // band 0 closes on the marker of pass 7, which follows the start of pass 8
+      // band 0 closes on the records of pass 7, which follow the start of pass 8
       stream_run = 1'b1;
       passes_since_reset = 0;
       run_passes(0, 8, 1'b0);
@@ -1201,11 +1139,11 @@ module hpu_top_tb;
       run_passes(9, 17, 1'b0);
     join_none
 
-    // reset during the bits of a ring write
+    // reset during the bits of a ring write, with ring_in high across the release
     core_cycles($urandom_range(2000, 200));
     fork_frame(1'b1, REG_THRESHOLD, 16'h5A5A);
     #(RING_PERIOD * $urandom_range(30, 5));
-    reset_iteration(1'b1);
+    reset_iteration(1'b1, 1'b1);
 
     // reset at points around the crossing of one event word into slice 1
     for (int point = 0; point < 3; point++) begin
@@ -1221,18 +1159,21 @@ module hpu_top_tb;
       reset_iteration(1'b1);
     end
 
-    // reset together with soft resets: slice 2 stopped behind its gate, slice 3 waiting for a
-    // marker that cannot come, with tdc_clk3 still stopped when the chip reset ends
+    // Reset together with slice control: slice 2 stopped behind its gate, slice 3 held in soft
+    // reset with tdc_clk3 stopped, which is still stopped when the chip reset ends. The output
+    // is not checked until the reset.
     fork
       run_passes(9, 17, 1'b0);
     join_none
     wait (barrier_count >= 11);
-    stop_slice(2);
+    relaxed = 1'b1;
+    check_out = 1'b0;
+    reg_write(REG_SLICE_RUN, 16'h000B);
     wait (markers_seen[3] >= 11);
     core_cycles(200);
     stop_tdc(3);
-    abandon_passes(3);
-    stop_slice(3);
+    reg_write(REG_SLICE_RESET, 16'h0008);
+    reg_expect(REG_STATUS, 16'h00B0, 16'h00F8);
     wait (barrier_count >= 13);
     core_cycles($urandom_range(400, 50));
     fork
@@ -1269,6 +1210,70 @@ module hpu_top_tb;
     core_cycles(2 * PASS_SPACING);
   endtask
 
+`ifdef HPU_TB_INTERNAL
+  // CLOCK GATES AT THE RESET RELEASE
+  // Built only for RTL runs, since it names nets inside the design. The ring node's flops and
+  // each slice's tdc_clk flops take their reset directly, and no gated edge may reach them
+  // before the third ungated edge after the release.
+  int ring_edges = 0;
+
+  always @(posedge ring_clk or negedge rst_n)
+    if (!rst_n)
+      ring_edges = 0;
+    else
+      ring_edges++;
+
+  always @(posedge dut.u_ring_node.ring_clk)
+    if (rst_n && ring_edges < 3)
+      fail($sformatf("gated ring_clk edge at ungated edge %0d after the release", ring_edges));
+
+  always @(rst_n or dut.u_ring_node.rst_n)
+    #0.01 if (dut.u_ring_node.rst_n !== rst_n)
+      fail("the ring node's reset does not follow rst_n");
+
+  // STOPS AGAINST RECORD HANDSHAKES
+  // Counts the stops whose stop_req rose within 2 cycles after a record was on offer at the
+  // slice's port, or while one was offered before the gate closed.
+  int          handshake_stops = 0;
+  int unsigned offer_cycle [SLICES];
+  int unsigned rise_cycle [SLICES];
+  bit          counted [SLICES];
+  logic [3:0]  stop_before = '0;
+
+  always @(posedge core_clk) begin
+    for (int k = 0; k < SLICES; k++) begin
+      if (dut.slice_stop_req[k] && !stop_before[k]) begin
+        rise_cycle[k] = cycle;
+        counted[k] = 1'b0;
+      end
+      if (dut.slice_rec_valid[k])
+        offer_cycle[k] = cycle;
+      if (dut.slice_stop_req[k] && !counted[k] && offer_cycle[k] + 2 >= rise_cycle[k]
+          && offer_cycle[k] <= rise_cycle[k] + 8) begin
+        handshake_stops++;
+        counted[k] = 1'b1;
+      end
+    end
+    stop_before = dut.slice_stop_req;
+  end
+
+  `define HPU_TB_TDC_GATE_CHECK(K) \
+    int tdc_edges``K = 0; \
+    always @(posedge tdc_clk[K] or negedge dut.u_slice``K.rst_n) \
+      if (!dut.u_slice``K.rst_n) \
+        tdc_edges``K = 0; \
+      else \
+        tdc_edges``K++; \
+    always @(posedge dut.u_slice``K.tdc_gated_clk) \
+      if (dut.u_slice``K.rst_n && tdc_edges``K < 3) \
+        fail($sformatf("gated tdc_clk%0d edge at ungated edge %0d after the release", K, tdc_edges``K));
+
+  `HPU_TB_TDC_GATE_CHECK(0)
+  `HPU_TB_TDC_GATE_CHECK(1)
+  `HPU_TB_TDC_GATE_CHECK(2)
+  `HPU_TB_TDC_GATE_CHECK(3)
+`endif
+
   // TEST SELECTION
   initial begin
     if (!$value$plusargs("test=%s", test))
@@ -1280,8 +1285,9 @@ module hpu_top_tb;
     for (int k = 0; k < SLICES; k++) begin
       tdc_phase[k] = 1.3 + 1.7 * k;
       tdc_period[k] = 8.00;
+      release_time[k] = -1.0e9;
     end
-    if (test == "raster" || test == "stop_restart" || test == "resets") begin
+    if (test == "raster" || test == "stop_restart" || test == "resets" || test == "soak") begin
       tdc_period[0] = 8.04;
       tdc_period[1] = 8.03;
       tdc_period[2] = 8.06;
@@ -1290,15 +1296,20 @@ module hpu_top_tb;
     clocks_set = 1'b1;
     $display("test %s: core_clk %0.3f ns", test, core_period);
 
-    case (test)
-      "workload": test_workload();
-      "raster": test_raster();
-      "commit": test_commit();
-      "stop_restart": test_stop_restart();
-      "abort": test_abort();
-      "resets": test_resets();
-      default: fail({"unknown test ", test});
-    endcase
+    if (test == "workload")
+      test_workload();
+    else if (test == "raster")
+      test_raster();
+    else if (test == "commit")
+      test_commit();
+    else if (test == "late_slice" || test == "stop_restart" || test == "soft_reset")
+      test_stop_case(test);
+    else if (test == "soak")
+      test_soak();
+    else if (test == "resets")
+      test_resets();
+    else
+      fail({"unknown test ", test});
 
     if (errors == 0)
       $display("BENCH PASS");

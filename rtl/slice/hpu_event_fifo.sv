@@ -12,11 +12,15 @@ module hpu_event_fifo (
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        core_ready,      // banks cleared
-  input  logic        swap_allowed,
+  output logic        head_valid,
+  output logic        head_marker,
+  output logic [4:0]  taken_count,     // entries taken so far
+  output logic [4:0]  written_count,   // entries written, as the read side sees them
+  input  logic        take,            // only with head_valid
+  input  logic        keep,            // a pass is open and takes the events
   output logic [1:0]  event_valid,
   output logic [1:0]  event_zone,
   output logic [15:0] event_bin,
-  output logic        marker_taken,
   output logic        marker_waiting,
   output logic [15:0] lost_count
 );
@@ -244,20 +248,18 @@ module hpu_event_fifo (
     );
   end
 
+  assign written_count = gray_to_binary(write_pointer_seen_gray);
+
   // HEAD ENTRY
+  // The pass control decides when the head is taken, so an entry that closes a pass can wait here.
   cycle_t head;
   entry_t read_entry;
-  logic   head_valid;
-  logic   head_take;
   logic   head_load;
   logic   empty;
 
   assign read_entry = memory[read_pointer[3:0]];
   assign empty = read_pointer_gray == write_pointer_seen_gray;
-
-  // A marker entry waits at the head until the previous pass is scanned and handed over.
-  assign head_take = head_valid && (!head.marker || swap_allowed);
-  assign head_load = !empty && (!head_valid || head_take);
+  assign head_load = !empty && (!head_valid || take);
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -266,8 +268,19 @@ module hpu_event_fifo (
     end else if (head_load) begin
       head_valid <= 1'b1;
       head <= read_entry.cycle;
-    end else if (head_take) begin
+    end else if (take) begin
       head_valid <= 1'b0;
+    end
+  end
+
+  assign head_marker = head.marker;
+
+  // TAKEN COUNT
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      taken_count <= '0;
+    end else if (take) begin
+      taken_count <= taken_count + 5'd1;
     end
   end
 
@@ -295,26 +308,31 @@ module hpu_event_fifo (
   end
 
   // EVENTS TO THE ACCUMULATORS
-  assign event_valid = head.valid & {2{head_take}};
+  assign event_valid = head.valid & {2{take && keep}};
   assign event_zone = head.zone;
   assign event_bin = head.bin;
-  assign marker_taken = head_take && head.marker;
 
   // A marker whose count has not yet arrived keeps the slice from reporting idle.
   assign marker_waiting = (head_valid && head.marker) || (markers_read_gray != markers_written_seen_gray);
 
   // LOST EVENTS
+  // Drops of the write side arrive with the entries, and events taken while no pass is open add to them.
+  logic [1:0]  unclaimed;
   logic [3:0]  arrived_lost;
+  logic [1:0]  unclaimed_lost;
   logic [16:0] lost_sum;
 
-  assign lost_sum = {1'b0, lost_count} + {13'd0, arrived_lost};
+  assign unclaimed = head.valid & {2{take && !keep}};
+  assign lost_sum = {1'b0, lost_count} + {13'd0, arrived_lost} + {15'd0, unclaimed_lost};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       arrived_lost <= '0;
+      unclaimed_lost <= '0;
       lost_count <= '0;
     end else begin
       arrived_lost <= head_load ? read_entry.lost : 4'd0;
+      unclaimed_lost <= {1'b0, unclaimed[0]} + {1'b0, unclaimed[1]};
       lost_count <= lost_sum[16] ? 16'hffff : lost_sum[15:0];
     end
   end

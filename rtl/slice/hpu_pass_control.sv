@@ -16,9 +16,14 @@ module hpu_pass_control #(
   input  logic              stop_req,
 
   // EVENT PATH
-  input  logic              marker_taken,
+  input  logic              head_valid,
+  input  logic              head_marker,
+  input  logic [4:0]        taken_count,
+  input  logic [4:0]        written_count,
   input  logic              marker_waiting,
-  output logic              swap_allowed,
+  output logic              take,
+  output logic              keep,
+  output logic              swap,
   output logic              accumulate_set,
 
   // BANKS AND SCAN
@@ -35,7 +40,6 @@ module hpu_pass_control #(
   output logic [2:0]        closed_amb_log2,
   output logic [15:0]       closed_threshold,
   output logic [3:0]        closed_conf_shift,
-  output logic              closed_suppressed,
   input  logic              pass_done,
 
   // STATUS
@@ -80,7 +84,8 @@ module hpu_pass_control #(
   // PASS QUEUE
   pass_t      incoming;
   pass_t      entries [2];
-  pass_t      head;
+  pass_t      head_entry;
+  logic [4:0] start_position [2];
   logic       write_slot;
   logic       read_slot;
   logic [1:0] queue_count;
@@ -88,9 +93,7 @@ module hpu_pass_control #(
   logic       push;
   logic       refused;
   logic       queue_empty;
-  logic       has_pass;
-  logic       store;
-  logic       pop;
+  logic       queue_full;
 
   always_comb begin
     incoming.index = pass_index;
@@ -102,19 +105,16 @@ module hpu_pass_control #(
   end
 
   assign offered = pass_start && !stop_req && ready;
-  assign push = offered && queue_count != 2'd2;
-  assign refused = offered && queue_count == 2'd2;
   assign queue_empty = queue_count == 2'd0;
-
-  // A pass start in the swap cycle is queued first, so the marker can close that pass.
-  assign has_pass = !queue_empty || push;
-  assign head = queue_empty ? incoming : entries[read_slot];
-  assign pop = marker_taken && !queue_empty;
-  assign store = push && !(marker_taken && queue_empty);
+  assign queue_full = queue_count == 2'd2;
+  assign push = offered && !queue_full;
+  assign refused = offered && queue_full;
+  assign head_entry = entries[read_slot];
 
   always_ff @(posedge clk) begin
-    if (store) begin
+    if (push) begin
       entries[write_slot] <= incoming;
+      start_position[write_slot] <= written_count;
     end
   end
 
@@ -124,19 +124,51 @@ module hpu_pass_control #(
       read_slot <= 1'b0;
       queue_count <= '0;
     end else begin
-      if (store) begin
+      if (push) begin
         write_slot <= !write_slot;
       end
-      if (pop) begin
+      if (swap) begin
         read_slot <= !read_slot;
       end
-      queue_count <= queue_count + {1'b0, store} - {1'b0, pop};
+      queue_count <= queue_count + {1'b0, push} - {1'b0, swap};
     end
   end
 
+  // PASS BOUNDARIES
+  // A start position lies at most 17 entries ahead of the taken count (16 in the FIFO and one in the head
+  // register), and it is compared only until the count reaches it, so five bits cannot alias.
+  logic head_reached;
+  logic next_reached;
+  logic swap_allowed;
+  logic opened;
+  logic pass_open;
+  logic boundary;
+  logic dropped_marker;
+
+  assign head_reached = !queue_empty && taken_count == start_position[read_slot];
+  assign next_reached = queue_full && taken_count == start_position[!read_slot];
+  assign pass_open = opened || head_reached;
+  assign boundary = pass_open && next_reached;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      opened <= 1'b0;
+    end else begin
+      opened <= pass_open && !swap;
+    end
+  end
+
+  // ENTRY TAKE
+  // A marker of the open pass, or the start of the next queued pass, closes the open pass, and both wait
+  // until the previous scan is done and its records are taken. A boundary takes no entry, because the
+  // entry there belongs to the next pass. Entries outside every pass are taken at once and dropped.
+  assign swap_allowed = ready && pass_done;
+  assign swap = swap_allowed && pass_open && (next_reached || (head_valid && head_marker));
+  assign take = head_valid && !boundary && (!(pass_open && head_marker) || swap_allowed);
+  assign keep = pass_open;
+  assign dropped_marker = take && head_marker && !pass_open;
+
   // CLOSED PASS
-  // A marker without a queued pass still swaps. Its set is scanned and cleared, its records are
-  // suppressed and the previous configuration stays in place.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed_index <= '0;
@@ -145,17 +177,13 @@ module hpu_pass_control #(
       closed_amb_log2 <= '0;
       closed_threshold <= '0;
       closed_conf_shift <= '0;
-      closed_suppressed <= 1'b0;
-    end else if (marker_taken) begin
-      closed_suppressed <= !has_pass;
-      if (has_pass) begin
-        closed_index <= head.index;
-        closed_taps <= head.taps;
-        closed_amb_start <= head.amb_start;
-        closed_amb_log2 <= head.amb_log2;
-        closed_threshold <= head.threshold;
-        closed_conf_shift <= head.conf_shift;
-      end
+    end else if (swap) begin
+      closed_index <= head_entry.index;
+      closed_taps <= head_entry.taps;
+      closed_amb_start <= head_entry.amb_start;
+      closed_amb_log2 <= head_entry.amb_log2;
+      closed_threshold <= head_entry.threshold;
+      closed_conf_shift <= head_entry.conf_shift;
     end
   end
 
@@ -164,7 +192,6 @@ module hpu_pass_control #(
   // swap, until its last writes are done, and then goes to the scan.
   logic [2:0] swap_delay;
 
-  assign swap_allowed = ready && pass_done;
   assign scan_start = swap_delay[2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -174,8 +201,8 @@ module hpu_pass_control #(
       swap_delay <= '0;
       scan_owns <= 2'b11;
     end else begin
-      swap_delay <= {swap_delay[1:0], marker_taken};
-      if (marker_taken) begin
+      swap_delay <= {swap_delay[1:0], swap};
+      if (swap) begin
         accumulate_set <= !accumulate_set;
         closed_set <= accumulate_set;
         scan_owns[!accumulate_set] <= 1'b0;
@@ -193,7 +220,7 @@ module hpu_pass_control #(
   logic [1:0]  discards;
   logic [16:0] discarded_sum;
 
-  assign discards = {1'b0, refused} + {1'b0, marker_taken && !has_pass};
+  assign discards = {1'b0, refused} + {1'b0, dropped_marker};
   assign discarded_sum = {1'b0, stat_discarded} + {15'd0, discards};
 
   always_ff @(posedge clk or negedge rst_n) begin

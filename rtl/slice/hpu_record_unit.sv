@@ -6,7 +6,6 @@ module hpu_record_unit (
   // PASS
   input  logic         pass_begin,        // swap cycle
   input  logic [7:0]   pass_index,        // {band, pair} of the closed pass
-  input  logic         suppressed,
 
   // SCAN DATAPATH
   input  logic         result_valid,
@@ -36,14 +35,14 @@ module hpu_record_unit (
     end
   end
 
-  assign pass_done = results == 3'd4 && (suppressed || (loaded == 3'd4 && !full));
+  assign pass_done = results == 3'd4 && loaded == 3'd4 && !full;
 
   // RECORD BUFFER
   // The first record always finds the output register free, so records 1 to 3 are stored.
   logic [114:0] stored [3];
   logic         store;
 
-  assign store = result_valid && !suppressed && results != 3'd0 && !results[2];
+  assign store = result_valid && results != 3'd0 && !results[2];
 
   always_ff @(posedge clk) begin
     if (store) begin
@@ -70,7 +69,7 @@ module hpu_record_unit (
   assign missed = offered && !rec_ready;
   assign free = !full || taken;
   assign from_buffer = loaded != results;
-  assign load = free && !suppressed && (from_buffer || result_valid);
+  assign load = free && (from_buffer || result_valid);
   assign next_record = from_buffer ? stored[loaded[1:0] - 2'd1] : {result_saturated, result_peaks};
   assign slot = loaded[1:0];
 

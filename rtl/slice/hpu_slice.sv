@@ -41,9 +41,8 @@ module hpu_slice #(
   output logic [3:0]        scan_out
 );
 
-  // RESET SYNCHRONISERS
+  // CORE RESET
   logic core_rst_n;
-  logic tdc_rst_n;
 
   hpu_reset_sync u_core_reset_sync (
     .clk      (core_clk),
@@ -52,11 +51,24 @@ module hpu_slice #(
     .rst_out_n(core_rst_n)
   );
 
-  hpu_reset_sync u_tdc_reset_sync (
-    .clk      (tdc_clk),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(tdc_rst_n)
+  // TDC CLOCK GATE
+  // The tdc_clk flops take rst_n directly, with no synchroniser, and are released while the gate is
+  // closed. The enable needs two ungated edges after the release, so the first gated edge is the third.
+  logic tdc_enable;
+  logic tdc_gated_clk;
+
+  hpu_sync u_tdc_enable_sync (
+    .clk  (tdc_clk),
+    .rst_n(rst_n),
+    .d    (1'b1),
+    .q    (tdc_enable)
+  );
+
+  hpu_clock_gate u_tdc_gate (
+    .clk        (tdc_clk),
+    .enable     (tdc_enable),
+    .test_enable(test_mode),
+    .gated_clk  (tdc_gated_clk)
   );
 
   // Chains are stitched by the flow.
@@ -99,16 +111,20 @@ module hpu_slice #(
 
   // EVENT FIFO
   logic        ready;
-  logic        swap_allowed;
+  logic        head_valid;
+  logic        head_marker;
+  logic [4:0]  taken_count;
+  logic [4:0]  written_count;
+  logic        take;
+  logic        keep;
   logic [1:0]  event_valid;
   logic [1:0]  event_zone;
   logic [15:0] event_bin;
-  logic        marker_taken;
   logic        marker_waiting;
 
   hpu_event_fifo u_event_fifo (
-    .tdc_clk       (tdc_clk),
-    .tdc_rst_n     (tdc_rst_n),
+    .tdc_clk       (tdc_gated_clk),
+    .tdc_rst_n     (rst_n),
     .ev_valid      (ev_valid),
     .ev_zone       (ev_zone),
     .ev_bin        (ev_bin),
@@ -116,16 +132,21 @@ module hpu_slice #(
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .core_ready    (ready),
-    .swap_allowed  (swap_allowed),
+    .head_valid    (head_valid),
+    .head_marker   (head_marker),
+    .taken_count   (taken_count),
+    .written_count (written_count),
+    .take          (take),
+    .keep          (keep),
     .event_valid   (event_valid),
     .event_zone    (event_zone),
     .event_bin     (event_bin),
-    .marker_taken  (marker_taken),
     .marker_waiting(marker_waiting),
     .lost_count    (stat_lost)
   );
 
   // PASS CONTROL
+  logic              swap;
   logic              accumulate_set;
   logic [1:0]        scan_owns;
   logic              clearing;
@@ -138,7 +159,6 @@ module hpu_slice #(
   logic [2:0]        closed_amb_log2;
   logic [15:0]       closed_threshold;
   logic [3:0]        closed_conf_shift;
-  logic              closed_suppressed;
   logic              pass_done;
 
   hpu_pass_control #(
@@ -154,9 +174,14 @@ module hpu_slice #(
     .cfg_threshold    (cfg_threshold_q),
     .cfg_conf_shift   (cfg_conf_shift_q),
     .stop_req         (stop_req_q),
-    .marker_taken     (marker_taken),
+    .head_valid       (head_valid),
+    .head_marker      (head_marker),
+    .taken_count      (taken_count),
+    .written_count    (written_count),
     .marker_waiting   (marker_waiting),
-    .swap_allowed     (swap_allowed),
+    .take             (take),
+    .keep             (keep),
+    .swap             (swap),
     .accumulate_set   (accumulate_set),
     .scan_owns        (scan_owns),
     .clearing         (clearing),
@@ -169,7 +194,6 @@ module hpu_slice #(
     .closed_amb_log2  (closed_amb_log2),
     .closed_threshold (closed_threshold),
     .closed_conf_shift(closed_conf_shift),
-    .closed_suppressed(closed_suppressed),
     .pass_done        (pass_done),
     .ready            (ready),
     .stat_ready       (stat_ready),
@@ -274,9 +298,8 @@ module hpu_slice #(
   hpu_record_unit u_record_unit (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
-    .pass_begin      (marker_taken),
+    .pass_begin      (swap),
     .pass_index      (closed_index),
-    .suppressed      (closed_suppressed),
     .result_valid    (result_valid),
     .result_peaks    (result_peaks),
     .result_saturated(result_saturated),

@@ -1,4 +1,4 @@
-// Record merger: band ownership, line buffer writes and the ping-pong swap.
+// Record merger: bands, line buffer ownership, writes and the drain order.
 module hpu_merger (
   input  logic              core_clk,
   input  logic              rst_n,
@@ -16,14 +16,15 @@ module hpu_merger (
   input  logic [3:0]        slice_reset,
 
   // LINE BUFFER WRITES
-  output logic              filling,
-  output logic              write_enable,
+  output logic [1:0]        write_enable,
   output logic [7:0]        write_address,
   output logic [63:0]       write_data,
 
   // DRAIN
   input  logic              drained,
+  output logic [1:0]        reading,
   output logic              drain_start,
+  output logic              drain_buffer,
   output logic [4:0]        drain_band,
   output logic [127:0]      drain_written,
 
@@ -40,61 +41,121 @@ module hpu_merger (
     DROP
   } step_t;
 
-  // BAND STATE
-  // The filling buffer's band, the band started after it (next) and the one
-  // after that (third). Each keeps whether its column pair 7 was started.
+  typedef enum logic [1:0] {
+    FREE,
+    FILLING,
+    CLOSED,
+    DRAINING
+  } use_t;
+
+  // A band is known by its number and by a tag that counts bands in start
+  // order. closing is set once its column pair 7 or another band has started,
+  // and forced once a band two or more after it has started.
   typedef struct packed {
-    logic       bound;
+    use_t       state;
     logic [4:0] band;
+    logic [1:0] tag;
     logic       closing;
     logic       forced;
-    logic       next_valid;
-    logic [4:0] next_band;
-    logic       next_last;
-    logic       third_valid;
-    logic [4:0] third_band;
-    logic       third_last;
-  } bands_t;
+  } buffer_t;
 
-  bands_t               bands;
-  bands_t               bands_next;
-  logic                 closed;
-  logic [127:0]         written0;
-  logic [127:0]         written1;
-  logic [7:0]           zones_written;
-  logic [63:0]          owed;              // 4 bits per slice and band modulo 4
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] band;
+    logic [1:0] tag;
+    logic       closing;
+  } waiting_t;
+
+  typedef struct packed {
+    logic       open;
+    logic [4:0] band;
+    logic [1:0] tag;
+  } newest_t;
+
+  // BAND STATE
+  buffer_t [1:0]        buffers;
+  buffer_t [1:0]        buffers_next;
+  waiting_t [1:0]       waiting;            // started bands without a buffer, oldest first
+  waiting_t [1:0]       waiting_next;
+  newest_t              newest;
+  newest_t              newest_next;
+  logic                 first_closed;       // buffer to drain first when both are closed
+  logic                 first_closed_next;
+  logic [1:0][127:0]    written;
+  logic [1:0][7:0]      zones_written;
+
+  // RECORD STEPS
   step_t                step;
   logic [3:0]           grant;
   logic [1:0]           last_served;
+  logic                 write_target;
 
+  // RECORD CLASSIFICATION
   logic [3:0][4:0]      record_band;
-  logic [3:0]           current;
-  logic [3:0]           waiting;
+  logic [3:0][1:0]      filling_hit;
+  logic [3:0][1:0]      waiting_hit;
   logic [3:0]           writable;
   logic [3:0]           request;
+  logic [3:0][1:0]      record_tag;
+  logic [3:0]           record_tagged;
   logic [3:0]           pick;
   logic [1:0]           pick_index;
-  logic [3:0]           owed_clear_slice;
-  logic                 owed_clear;
-  logic                 receivers_clear;
-  logic                 close_now;
-  logic                 swap;
   logic [127:0]         granted_record;
+  logic [3:0]           held;
   logic [6:0]           write_zone;
   logic                 zone_new;
+
+  // BAND EVENTS
   logic [4:0]           started_band;
   logic                 started_last;
+  logic                 same_band;
+  logic [1:0]           started_tag;
+  logic                 started_delayed;
+  logic [3:0]           owed_clear;
+  logic [3:0]           settled;            // registered: the band of a tag owes nothing
+  logic [1:0]           close_ready;
+  logic                 close_now;
+  logic                 close_index;
+  logic                 drain_busy;
+  logic                 drain_free;
+  logic                 drain_begin;
+  logic                 drain_index;
+  logic                 assign_valid;
+  logic                 assign_index;
+  logic                 abandon;
+  logic                 clear_valid;
+  logic [1:0]           clear_tag;
 
   assign started_band = started_index[7:3];
   assign started_last = started_index[2:0] == 3'd7;
+  assign same_band = newest.open && started_band == newest.band;
+  assign started_tag = same_band ? newest.tag : newest.tag + 2'd1;
 
   // RECORD CLASSIFICATION
+  // A record of a filling band is written, one of a started band without a
+  // buffer waits in its receiver, and any other is dropped.
   for (genvar i = 0; i < 4; i++) begin : g_class
     assign record_band[i] = record[i][125:121];
-    assign current[i] = bands.bound && !closed && record_band[i] == bands.band;
-    assign waiting[i] = !bands.bound || closed || (bands.next_valid && record_band[i] == bands.next_band);
-    assign writable[i] = full[i] && current[i];
-    assign request[i] = full[i] && (current[i] || !waiting[i]);
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      assign filling_hit[i][b] = buffers[b].state == FILLING && buffers[b].band == record_band[i];
+      assign waiting_hit[i][b] = waiting[b].valid && waiting[b].band == record_band[i];
+    end
+    assign writable[i] = full[i] && filling_hit[i] != 2'd0;
+    assign request[i] = full[i] && (filling_hit[i] != 2'd0 || waiting_hit[i] == 2'd0);
+
+    always_comb begin
+      record_tagged[i] = 1'b1;
+      if (filling_hit[i][0]) begin
+        record_tag[i] = buffers[0].tag;
+      end else if (filling_hit[i][1]) begin
+        record_tag[i] = buffers[1].tag;
+      end else if (waiting_hit[i][0]) begin
+        record_tag[i] = waiting[0].tag;
+      end else begin
+        record_tag[i] = waiting[1].tag;
+        record_tagged[i] = waiting_hit[i][1];
+      end
+    end
   end
 
   // ROUND ROBIN
@@ -120,24 +181,24 @@ module hpu_merger (
 
   assign release_record = (step == SECOND || step == DROP) ? grant : 4'd0;
   assign dropped = step == DROP;
-  assign write_zone = write_address[7:1];
-  assign zone_new = filling ? !written1[write_zone] : !written0[write_zone];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= IDLE;
       grant <= '0;
       last_served <= '0;
-      write_enable <= 1'b0;
+      write_target <= 1'b0;
+      write_enable <= '0;
       write_address <= '0;
       write_data <= '0;
     end else begin
-      write_enable <= 1'b0;
+      write_enable <= '0;
       case (step)
         IDLE: begin
           if (|request && !close_now) begin
             grant <= pick;
             last_served <= pick_index;
+            write_target <= filling_hit[pick_index][1];
             if ((writable & pick) != 4'd0) begin
               step <= FIRST;
             end else begin
@@ -146,13 +207,13 @@ module hpu_merger (
           end
         end
         FIRST: begin
-          write_enable <= 1'b1;
+          write_enable[write_target] <= 1'b1;
           write_address <= {granted_record[120], granted_record[119:114], 1'b0};
           write_data <= granted_record[63:0];
           step <= SECOND;
         end
         SECOND: begin
-          write_enable <= 1'b1;
+          write_enable[write_target] <= 1'b1;
           write_address[0] <= 1'b1;
           write_data <= granted_record[127:64];
           step <= IDLE;
@@ -164,142 +225,243 @@ module hpu_merger (
     end
   end
 
-  // WRITTEN ZONES
-  // Each buffer keeps a flag per zone. The output unit sends a no-data record
-  // for every zone whose flag is clear, so closing a band needs no writes.
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      written0 <= '0;
-      written1 <= '0;
-      zones_written <= '0;
-    end else if (swap) begin
-      if (filling) begin
-        written0 <= '0;
-      end else begin
-        written1 <= '0;
-      end
-      zones_written <= '0;
-    end else if (step == SECOND) begin
-      if (filling) begin
-        written1[write_zone] <= 1'b1;
-      end else begin
-        written0[write_zone] <= 1'b1;
-      end
-      if (zone_new) begin
-        zones_written <= zones_written + 8'd1;
-      end
-    end
-  end
-
-  assign drain_written = filling ? written0 : written1;
-
   // OUTSTANDING PASSES
-  // Counted per slice and band modulo 4, up from each pass sent and down from
-  // each zone slot 3 record taken. A slice in soft reset owes nothing.
-  for (genvar slice = 0; slice < 4; slice++) begin : g_owed
-    for (genvar slot = 0; slot < 4; slot++) begin : g_slot
-      logic [3:0] count;
-      logic       add;
-      logic       remove;
+  // Counted per slice and band tag, up from each pass sent and down from each
+  // zone slot 3 record taken. A slice in soft reset owes nothing, and a band
+  // that closes or is abandoned clears its counts.
+  logic [3:0][3:0][3:0] owed;
 
-      assign add = started && sent[slice] && started_band[1:0] == 2'(slot);
-      assign remove = complete[slice] && record_band[slice][1:0] == 2'(slot) && count != 4'd0;
+  for (genvar slice = 0; slice < 4; slice++) begin : g_owed
+    for (genvar tag = 0; tag < 4; tag++) begin : g_tag
+      logic add;
+      logic remove;
+
+      assign add = started && sent[slice] && started_tag == 2'(tag);
+      assign remove = complete[slice] && record_tagged[slice] && record_tag[slice] == 2'(tag)
+                      && owed[slice][tag] != 4'd0;
 
       always_ff @(posedge core_clk or negedge rst_n) begin
         if (!rst_n) begin
-          count <= '0;
-        end else if (slice_reset[slice] || (close_now && bands.band[1:0] == 2'(slot))) begin
-          count <= '0;
+          owed[slice][tag] <= '0;
+        end else if (slice_reset[slice] || (clear_valid && clear_tag == 2'(tag))) begin
+          owed[slice][tag] <= '0;
         end else begin
-          count <= count + 4'(add) - 4'(remove);
+          owed[slice][tag] <= owed[slice][tag] + 4'(add) - 4'(remove);
         end
       end
-
-      assign owed[16*slice + 4*slot +: 4] = count;
     end
-
-    assign owed_clear_slice[slice] = owed[16*slice + 4*bands.band[1:0] +: 4] == 4'd0;
   end
 
-  assign owed_clear = &owed_clear_slice;
-  assign receivers_clear = writable == 4'd0;
-
   // BAND CLOSING
-  // The band closes once the merger is idle and either a third band has
-  // started, or the band is complete: pair 7 or a later band started, every
-  // pass sent to a slice handed over and no record of the band left waiting.
-  assign close_now = bands.bound && !closed && step == IDLE
-                     && (bands.forced || (bands.closing && owed_clear && receivers_clear));
-  assign swap = closed && drained && !drain_start;
+  // A band owes nothing once no slice owes it a pass and no receiver holds one
+  // of its records. The flag is registered per tag, because the receivers sit
+  // along the whole strip. It lags by a cycle, so a band closes neither in the
+  // cycle of a pass start nor in the next one, before a pass just sent shows.
+  for (genvar tag = 0; tag < 4; tag++) begin : g_settled
+    assign owed_clear[tag] = owed[0][tag] == 4'd0
+                          && owed[1][tag] == 4'd0
+                          && owed[2][tag] == 4'd0
+                          && owed[3][tag] == 4'd0;
+    assign held[tag] = (full[0] && record_tagged[0] && record_tag[0] == 2'(tag))
+                    || (full[1] && record_tagged[1] && record_tag[1] == 2'(tag))
+                    || (full[2] && record_tagged[2] && record_tag[2] == 2'(tag))
+                    || (full[3] && record_tagged[3] && record_tag[3] == 2'(tag));
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settled <= '0;
+      started_delayed <= 1'b0;
+    end else begin
+      settled <= owed_clear & ~held;
+      started_delayed <= started;
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_close
+    assign close_ready[b] = buffers[b].state == FILLING
+                         && (buffers[b].forced || (buffers[b].closing && settled[buffers[b].tag]));
+  end
+
+  // One band closes at a time, while the merger is idle.
+  assign close_now = step == IDLE && !started && !started_delayed && close_ready != 2'd0;
+  assign close_index = !close_ready[0];
+
+  // DRAIN ORDER
+  // Bands drain in the order they closed. A drained buffer is free again.
+  assign drain_busy = buffers[0].state == DRAINING || buffers[1].state == DRAINING;
+  assign drain_free = drained && !drain_start;
+  assign drain_begin = !drain_busy && (buffers[0].state == CLOSED || buffers[1].state == CLOSED);
+  assign drain_index = buffers[0].state == CLOSED && buffers[1].state == CLOSED
+                     ? first_closed
+                     : buffers[1].state == CLOSED;
+
+  // BUFFER HAND-OUT
+  // A free buffer goes to the oldest started band without one.
+  assign assign_valid = waiting[0].valid && (buffers[0].state == FREE || buffers[1].state == FREE);
+  assign assign_index = buffers[0].state != FREE;
+
+  // A third band waiting for a buffer abandons the oldest waiting one. A
+  // hand-out in the same cycle leaves room, so nothing is abandoned then.
+  assign abandon = started && !same_band && waiting[0].valid && waiting[1].valid && !assign_valid;
+  assign clear_valid = close_now || abandon;
+  assign clear_tag = close_now ? buffers[close_index].tag : waiting[0].tag;
 
   always_comb begin
-    bands_next = bands;
+    buffers_next = buffers;
+    waiting_next = waiting;
+    newest_next = newest;
+    first_closed_next = first_closed;
 
-    if (swap) begin
-      bands_next.bound = bands.next_valid;
-      bands_next.band = bands.next_band;
-      bands_next.closing = bands.next_last || bands.third_valid;
-      bands_next.forced = 1'b0;
-      bands_next.next_valid = bands.third_valid;
-      bands_next.next_band = bands.third_band;
-      bands_next.next_last = bands.third_last;
-      bands_next.third_valid = 1'b0;
-      bands_next.third_last = 1'b0;
+    // drain
+    for (int b = 0; b < 2; b++) begin
+      if (buffers[b].state == DRAINING && drain_free) begin
+        buffers_next[b].state = FREE;
+      end
+    end
+    if (drain_begin) begin
+      buffers_next[drain_index].state = DRAINING;
     end
 
+    // close
     if (close_now) begin
-      bands_next.forced = 1'b0;
+      buffers_next[close_index].state = CLOSED;
+      buffers_next[close_index].forced = 1'b0;
+      first_closed_next = buffers[!close_index].state == CLOSED ? !close_index : close_index;
+      if (buffers[close_index].tag == newest.tag) begin
+        newest_next.open = 1'b0;
+      end
     end
 
-    if (started) begin
-      if (!bands_next.bound) begin
-        bands_next.bound = 1'b1;
-        bands_next.band = started_band;
-        bands_next.closing = started_last;
-      end else if (started_band == bands_next.band) begin
-        bands_next.closing = bands_next.closing || started_last;
-      end else if (!bands_next.next_valid) begin
-        bands_next.next_valid = 1'b1;
-        bands_next.next_band = started_band;
-        bands_next.next_last = started_last;
-        bands_next.closing = 1'b1;
-      end else if (started_band == bands_next.next_band) begin
-        bands_next.next_last = bands_next.next_last || started_last;
-      end else begin
-        if (!bands_next.third_valid) begin
-          bands_next.third_valid = 1'b1;
-          bands_next.third_band = started_band;
-          bands_next.third_last = started_last;
-        end else if (started_band == bands_next.third_band) begin
-          bands_next.third_last = bands_next.third_last || started_last;
+    // hand-out
+    if (assign_valid) begin
+      buffers_next[assign_index].state = FILLING;
+      buffers_next[assign_index].band = waiting[0].band;
+      buffers_next[assign_index].tag = waiting[0].tag;
+      buffers_next[assign_index].closing = waiting[0].closing;
+      buffers_next[assign_index].forced = 1'b0;
+      waiting_next[0] = waiting[1];
+      waiting_next[1] = '0;
+    end
+
+    // pass start
+    if (started && same_band) begin
+      for (int b = 0; b < 2; b++) begin
+        if (buffers_next[b].state == FILLING && buffers_next[b].tag == newest.tag) begin
+          buffers_next[b].closing = buffers_next[b].closing || started_last;
         end
-        if (swap || (!closed && !close_now)) begin
-          bands_next.forced = 1'b1;
+        if (waiting_next[b].valid && waiting_next[b].tag == newest.tag) begin
+          waiting_next[b].closing = waiting_next[b].closing || started_last;
         end
       end
+    end else if (started) begin
+      for (int b = 0; b < 2; b++) begin
+        if (buffers_next[b].state == FILLING) begin
+          if (buffers_next[b].tag == newest.tag) begin
+            buffers_next[b].closing = 1'b1;
+          end else begin
+            buffers_next[b].forced = 1'b1;
+          end
+        end
+        if (waiting_next[b].valid && waiting_next[b].tag == newest.tag) begin
+          waiting_next[b].closing = 1'b1;
+        end
+      end
+      if (abandon) begin
+        waiting_next[0] = waiting_next[1];
+        waiting_next[1] = '0;
+      end
+      if (!waiting_next[0].valid && buffers_next[0].state == FREE) begin
+        buffers_next[0].state = FILLING;
+        buffers_next[0].band = started_band;
+        buffers_next[0].tag = started_tag;
+        buffers_next[0].closing = started_last;
+        buffers_next[0].forced = 1'b0;
+      end else if (!waiting_next[0].valid && buffers_next[1].state == FREE) begin
+        buffers_next[1].state = FILLING;
+        buffers_next[1].band = started_band;
+        buffers_next[1].tag = started_tag;
+        buffers_next[1].closing = started_last;
+        buffers_next[1].forced = 1'b0;
+      end else if (!waiting_next[0].valid) begin
+        waiting_next[0].valid = 1'b1;
+        waiting_next[0].band = started_band;
+        waiting_next[0].tag = started_tag;
+        waiting_next[0].closing = started_last;
+      end else begin
+        waiting_next[1].valid = 1'b1;
+        waiting_next[1].band = started_band;
+        waiting_next[1].tag = started_tag;
+        waiting_next[1].closing = started_last;
+      end
+      newest_next.open = 1'b1;
+      newest_next.band = started_band;
+      newest_next.tag = started_tag;
     end
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      bands <= '0;
-      closed <= 1'b0;
-      filling <= 1'b0;
+      buffers <= '0;
+      waiting <= '0;
+      newest.open <= 1'b0;
+      newest.band <= 5'd0;
+      newest.tag <= 2'd3;
+      first_closed <= 1'b0;
+    end else begin
+      buffers <= buffers_next;
+      waiting <= waiting_next;
+      newest <= newest_next;
+      first_closed <= first_closed_next;
+    end
+  end
+
+  // WRITTEN ZONES
+  // Each buffer keeps a flag per zone. The output unit sends a no-data record
+  // for every zone whose flag is clear, so closing a band needs no writes.
+  assign write_zone = write_address[7:1];
+  assign zone_new = !written[write_target][write_zone];
+
+  // The flags are cleared when the buffer is free again, after the output
+  // unit has issued its last read.
+  for (genvar b = 0; b < 2; b++) begin : g_written
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        written[b] <= '0;
+        zones_written[b] <= '0;
+      end else if (buffers[b].state == DRAINING && drain_free) begin
+        written[b] <= '0;
+        zones_written[b] <= '0;
+      end else if (step == SECOND && write_target == 1'(b)) begin
+        written[b][write_zone] <= 1'b1;
+        if (zone_new) begin
+          zones_written[b] <= zones_written[b] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // DRAIN AND COUNTERS
+  assign reading[0] = buffers[0].state == DRAINING;
+  assign reading[1] = buffers[1].state == DRAINING;
+  assign drain_written = written[drain_buffer];
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
       drain_start <= 1'b0;
+      drain_buffer <= 1'b0;
       drain_band <= '0;
       nodata_valid <= 1'b0;
       nodata_count <= '0;
     end else begin
-      bands <= bands_next;
-      drain_start <= swap;
+      drain_start <= drain_begin;
       nodata_valid <= close_now;
+      if (drain_begin) begin
+        drain_buffer <= drain_index;
+        drain_band <= buffers[drain_index].band;
+      end
       if (close_now) begin
-        closed <= 1'b1;
-        nodata_count <= 8'd128 - zones_written;
-      end else if (swap) begin
-        closed <= 1'b0;
-        filling <= !filling;
-        drain_band <= bands.band;
+        nodata_count <= 8'd128 - zones_written[close_index];
       end
     end
   end

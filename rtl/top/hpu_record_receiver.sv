@@ -5,6 +5,7 @@ module hpu_record_receiver #(
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         accepting,
+  input  logic         records_next,
 
   // SLICE RECORD PORT
   input  logic         rec_valid,
@@ -20,7 +21,6 @@ module hpu_record_receiver #(
 
   logic offered;
   logic ready_delayed;
-  logic accepting_delayed;
   logic taken;
   logic [1:0] unused_column;
 
@@ -28,25 +28,24 @@ module hpu_record_receiver #(
   // rec_ready stays high while the register is free. A take shows in the
   // registered copies one cycle later, and rec_ready is low from the cycle
   // after that. The slice never offers in the cycle after an offer, so the
-  // one cycle of stale rec_ready takes nothing.
+  // one cycle of stale rec_ready takes nothing. rec_ready falls in the cycle
+  // in which stop_req rises or the soft reset asserts.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       offered <= 1'b0;
       ready_delayed <= 1'b0;
-      accepting_delayed <= 1'b0;
       rec_ready <= 1'b0;
     end else begin
       offered <= rec_valid;
       ready_delayed <= rec_ready;
-      accepting_delayed <= accepting;
-      rec_ready <= accepting && !full && !taken;
+      rec_ready <= records_next && !full && !taken;
     end
   end
 
   // RECORD REGISTER
   // The register loads in every cycle of rec_ready except the stale one after
-  // a take, in which a soft reset may already have cleared the slice's port.
-  // The slice number replaces the column's top two bits, which the slice sends as zero.
+  // a take. The slice number replaces the column's top two bits, which the
+  // slice sends as zero.
   assign unused_column = rec_data[119:118];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -58,9 +57,11 @@ module hpu_record_receiver #(
   end
 
   // HANDSHAKE RESULT
-  // A record is taken in a cycle with rec_valid and rec_ready both high, unless
-  // the slice was already in soft reset in that cycle.
-  assign taken = ready_delayed && offered && accepting_delayed;
+  // A record is taken one cycle after rec_valid and rec_ready were both high at
+  // the boundary. A soft reset that asserts in between has already cleared the
+  // slice's side of the handshake, so the record is not taken either. While the
+  // gate is closed rec_ready is low, so a frozen rec_valid takes nothing.
+  assign taken = ready_delayed && offered && accepting;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -72,7 +73,14 @@ module hpu_record_receiver #(
     end
   end
 
-  // Zone slot 3 (odd row, odd column) is the last record of a pass.
-  assign complete = taken && record[120] && record[114];
+  // Zone slot 3 (odd row, odd column) is the last record of a pass. The flag
+  // is registered because it runs the length of the strip to the merger.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete <= 1'b0;
+    end else begin
+      complete <= taken && record[120] && record[114];
+    end
+  end
 
 endmodule

@@ -15,7 +15,7 @@ module hpu_register_file
 
   // CONTROL
   output logic [3:0]          slice_run,
-  output logic [15:0]         abort_timeout,
+  output logic [3:0]          slice_reset,
 
   // ACTIVE CONFIGURATION
   output logic [6*TAPS-1:0]   active_taps,
@@ -33,7 +33,6 @@ module hpu_register_file
 
   // COUNTER EVENTS
   input  logic                dropped,
-  input  logic [3:0]          aborted,
   input  logic                nodata_valid,
   input  logic [7:0]          nodata_count
 );
@@ -41,7 +40,7 @@ module hpu_register_file
   localparam logic [5:0] ADDRESS_ID = 6'h00;
   localparam logic [5:0] ADDRESS_SLICE_RUN = 6'h01;
   localparam logic [5:0] ADDRESS_COMMIT = 6'h02;
-  localparam logic [5:0] ADDRESS_ABORT_TIMEOUT = 6'h03;
+  localparam logic [5:0] ADDRESS_SLICE_RESET = 6'h03;
   localparam logic [5:0] ADDRESS_TAP0 = 6'h04;
   localparam logic [5:0] ADDRESS_AMB_WINDOW = 6'h10;
   localparam logic [5:0] ADDRESS_THRESHOLD = 6'h11;
@@ -50,7 +49,6 @@ module hpu_register_file
   localparam logic [5:0] ADDRESS_LOST0 = 6'h14;
   localparam logic [5:0] ADDRESS_DISCARDED0 = 6'h18;
   localparam logic [5:0] ADDRESS_DROPPED = 6'h1C;
-  localparam logic [5:0] ADDRESS_ABORTS = 6'h1D;
   localparam logic [5:0] ADDRESS_NODATA = 6'h1E;
 
   localparam logic [15:0] IDENTITY = 16'h4850;
@@ -68,9 +66,7 @@ module hpu_register_file
   logic [3:0]          shadow_conf_shift;
 
   logic [15:0]         dropped_count;
-  logic [15:0]         abort_count;
   logic [15:0]         nodata_total;
-  logic [2:0]          abort_events;
 
   function automatic logic [15:0] saturating_add(input logic [15:0] value, input logic [7:0] amount);
     logic [16:0] sum;
@@ -107,13 +103,13 @@ module hpu_register_file
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       slice_run <= 4'hF;
-      abort_timeout <= 16'h0100;
+      slice_reset <= 4'h0;
     end else if (write_strobe) begin
       if (access_address == ADDRESS_SLICE_RUN) begin
         slice_run <= access_data[3:0];
       end
-      if (access_address == ADDRESS_ABORT_TIMEOUT) begin
-        abort_timeout <= access_data;
+      if (access_address == ADDRESS_SLICE_RESET) begin
+        slice_reset <= access_data[3:0];
       end
     end
   end
@@ -169,24 +165,13 @@ module hpu_register_file
   end
 
   // COUNTERS
-  always_comb begin
-    abort_events = '0;
-    for (int i = 0; i < 4; i++) begin
-      abort_events = abort_events + {2'd0, aborted[i]};
-    end
-  end
-
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       dropped_count <= '0;
-      abort_count <= '0;
       nodata_total <= '0;
     end else begin
       if (dropped) begin
         dropped_count <= saturating_add(dropped_count, 8'd1);
-      end
-      if (|aborted) begin
-        abort_count <= saturating_add(abort_count, {5'd0, abort_events});
       end
       if (nodata_valid) begin
         nodata_total <= saturating_add(nodata_total, nodata_count);
@@ -200,13 +185,12 @@ module hpu_register_file
     case (access_address)
       ADDRESS_ID: read_value = IDENTITY;
       ADDRESS_SLICE_RUN: read_value = {12'd0, slice_run};
-      ADDRESS_ABORT_TIMEOUT: read_value = abort_timeout;
+      ADDRESS_SLICE_RESET: read_value = {12'd0, slice_reset};
       ADDRESS_AMB_WINDOW: read_value = {5'd0, shadow_amb_log2, shadow_amb_start};
       ADDRESS_THRESHOLD: read_value = shadow_threshold;
       ADDRESS_CONF_SHIFT: read_value = {12'd0, shadow_conf_shift};
       ADDRESS_STATUS: read_value = {4'd0, slice_idle, gate_open, slice_ready};
       ADDRESS_DROPPED: read_value = dropped_count;
-      ADDRESS_ABORTS: read_value = abort_count;
       ADDRESS_NODATA: read_value = nodata_total;
       default: read_value = '0;
     endcase

@@ -9,7 +9,7 @@ module hpu_slice_control
 
   // REQUESTS
   input  logic              run,
-  input  logic [15:0]       abort_timeout,
+  input  logic              hold_reset,
   input  logic              pass_start,
   input  logic [7:0]        pass_index,
   input  logic [6*TAPS-1:0] cfg_taps,
@@ -39,30 +39,37 @@ module hpu_slice_control
   // STATE SEEN BY THE TOP
   output logic              gate_open,
   output logic              soft_reset,
-  output logic              accepting,
+  output logic              accepting,      // outputs of the slice count this cycle
+  output logic              records_next,   // the record port may be ready next cycle
   output logic              ready,
   output logic              idle,
   output logic [15:0]       lost,
-  output logic [15:0]       discarded,
-  output logic              aborted
+  output logic [15:0]       discarded
 );
+
+  localparam logic [2:0] CLOSE_DELAY = 3'd7;   // gate closes 8 cycles after stop_req
+  localparam logic [2:0] OPEN_DELAY = 3'd1;    // stop_req falls 2 cycles after the gate opens
+  localparam logic [3:0] RESET_HOLD = 4'd15;   // soft reset held at least 16 cycles
 
   typedef enum logic [1:0] {
     RUNNING,
     STOPPING,
     STOPPED,
-    RESTARTING
+    STARTING
   } state_t;
 
   state_t      state;
-  logic [19:0] timer;
+  state_t      state_next;
+  logic [2:0]  count;
+  logic [2:0]  count_next;
+  logic        gate_next;
+  logic        stop_next;
+  logic [3:0]  reset_held;
+  logic        reset_next;
   logic        ready_captured;
   logic        idle_captured;
   logic [15:0] lost_captured;
   logic [15:0] discarded_captured;
-  logic        settled;
-  logic        timed_out;
-  logic        hold_done;
   logic        send;
 
   // STOP GATE AND SLICE RESET
@@ -92,69 +99,100 @@ module hpu_slice_control
     end
   end
 
+  // While the gate is closed the captured outputs are frozen values, and from
+  // the first cycle of a soft reset they are stale, so both are masked.
   assign accepting = gate_open && !soft_reset;
   assign ready = accepting && ready_captured;
   assign idle = accepting && idle_captured;
   assign lost = accepting ? lost_captured : '0;
   assign discarded = accepting ? discarded_captured : '0;
 
-  // STOP, ABORT AND RESTART
-  // Idle is trusted only after 16 cycles of stop_req, so that it reflects a
-  // pass_start sent just before the request and the slice's own pipeline.
-  assign settled = |timer[19:4];
-  assign timed_out = timer[19:4] >= abort_timeout;
-  assign hold_done = timer[3:0] == 4'hF;
+  // STOP AND RESTART
+  // stop_req rises at once and the gate closes 8 cycles later, once every
+  // pass_start and record handshake sent before the stop has reached the
+  // slice's registers. On a restart the slice runs 2 cycles with stop_req
+  // still high, so that its port registers hold fresh values first.
+  always_comb begin
+    state_next = state;
+    count_next = count + 3'd1;
+    gate_next = gate_open;
+    stop_next = slice_stop_req;
+    case (state)
+      RUNNING: begin
+        if (!run) begin
+          state_next = STOPPING;
+          count_next = '0;
+          stop_next = 1'b1;
+        end
+      end
+      STOPPING: begin
+        if (run) begin
+          state_next = STARTING;
+          count_next = '0;
+        end else if (count == CLOSE_DELAY) begin
+          state_next = STOPPED;
+          gate_next = 1'b0;
+        end
+      end
+      STOPPED: begin
+        if (run) begin
+          state_next = STARTING;
+          count_next = '0;
+          gate_next = 1'b1;
+        end
+      end
+      STARTING: begin
+        if (!run) begin
+          state_next = STOPPING;
+          count_next = '0;
+        end else if (count == OPEN_DELAY) begin
+          state_next = RUNNING;
+          stop_next = 1'b0;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= RUNNING;
-      timer <= '0;
+      count <= '0;
       gate_open <= 1'b1;
-      soft_reset <= 1'b0;
       slice_stop_req <= 1'b0;
-      aborted <= 1'b0;
     end else begin
-      aborted <= 1'b0;
-      case (state)
-        RUNNING: begin
-          timer <= '0;
-          if (!run) begin
-            state <= STOPPING;
-            slice_stop_req <= 1'b1;
-          end
-        end
-        STOPPING: begin
-          timer <= timer + 20'd1;
-          if ((settled && idle) || timed_out) begin
-            state <= STOPPED;
-            gate_open <= 1'b0;
-            soft_reset <= 1'b1;
-            slice_stop_req <= 1'b0;
-            aborted <= !(settled && idle);
-          end
-        end
-        STOPPED: begin
-          timer <= '0;
-          if (run) begin
-            state <= RESTARTING;
-            gate_open <= 1'b1;
-          end
-        end
-        RESTARTING: begin
-          timer <= timer + 20'd1;
-          if (hold_done) begin
-            state <= RUNNING;
-            soft_reset <= 1'b0;
-          end
-        end
-      endcase
+      state <= state_next;
+      count <= count_next;
+      gate_open <= gate_next;
+      slice_stop_req <= stop_next;
     end
   end
 
+  // SOFT RESET
+  assign reset_next = hold_reset || (soft_reset && reset_held != RESET_HOLD);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      soft_reset <= 1'b0;
+      reset_held <= '0;
+    end else begin
+      soft_reset <= reset_next;
+      if (!soft_reset) begin
+        reset_held <= '0;
+      end else if (reset_held != RESET_HOLD) begin
+        reset_held <= reset_held + 4'd1;
+      end
+    end
+  end
+
+  // The receiver's rec_ready register falls in the same cycle as stop_req
+  // rises or the soft reset asserts.
+  assign records_next = !stop_next && !reset_next;
+
   // PASS AND CONFIGURATION
-  // The boundary registers load only with a pass sent to this slice, so they
-  // hold the configuration of its last pass.
-  assign send = pass_start && state == RUNNING && run && ready;
+  // A pass goes out only with stop_req low in the same cycle, because the
+  // slice drops a pass_start that meets stop_req. The boundary registers load
+  // only with a pass sent to this slice, so they hold its last configuration.
+  assign send = pass_start && records_next && ready;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -55,7 +55,8 @@ module hpu_top
 );
 
   logic                           core_rst_n;
-  logic                           ring_rst_n;
+  logic                           ring_enable;
+  logic                           ring_gated_clk;
 
   // RING AND REGISTERS
   logic                           ring_request;
@@ -65,7 +66,7 @@ module hpu_top
   logic                           ring_acknowledge;
   logic [15:0]                    ring_read_data;
   logic [3:0]                     slice_run;
-  logic [15:0]                    abort_timeout;
+  logic [3:0]                     slice_reset;
   logic [6*TAPS-1:0]              active_taps;
   logic [7:0]                     active_amb_start;
   logic [2:0]                     active_amb_log2;
@@ -82,11 +83,11 @@ module hpu_top
   logic [3:0]                     gate_open;
   logic [3:0]                     soft_reset;
   logic [3:0]                     accepting;
+  logic [3:0]                     records_next;
   logic [3:0]                     slice_ready;
   logic [3:0]                     slice_idle;
   logic [3:0][15:0]               lost;
   logic [3:0][15:0]               discarded;
-  logic [3:0]                     aborted;
 
   // SLICE PORTS
   logic [3:0]                     slice_clk;
@@ -117,24 +118,25 @@ module hpu_top
   logic [7:0]                     nodata_count;
 
   // LINE BUFFERS
-  logic                           filling;
-  logic                           write_enable;
+  logic [1:0]                     write_enable;
   logic [7:0]                     write_address;
   logic [63:0]                    write_data;
   logic                           read_enable;
   logic [7:0]                     read_address;
+  logic [1:0]                     reading;
   logic [1:0]                     buffer_enable;
   logic [1:0]                     buffer_write;
   logic [1:0][7:0]                buffer_address;
   logic [1:0][63:0]               buffer_read_data;
   logic                           drained;
   logic                           drain_start;
+  logic                           drain_buffer;
   logic [4:0]                     drain_band;
   logic [127:0]                   drain_written;
 
   logic [3:0]                     unused_scan_in;
 
-  // RESET SYNCHRONISERS
+  // CORE RESET SYNCHRONISER
   hpu_reset_sync u_core_reset (
     .clk      (core_clk),
     .rst_n    (rst_n),
@@ -142,17 +144,28 @@ module hpu_top
     .rst_out_n(core_rst_n)
   );
 
-  hpu_reset_sync u_ring_reset (
-    .clk      (ring_clk),
-    .rst_n    (rst_n),
-    .test_mode(test_mode),
-    .rst_out_n(ring_rst_n)
+  // RING CLOCK GATE
+  // The ring node's flops take the chip reset directly, and its release
+  // reaches them while the gate is still closed. The enable needs two ungated
+  // edges after the release, so the first gated edge is the third.
+  hpu_sync u_ring_enable (
+    .clk  (ring_clk),
+    .rst_n(rst_n),
+    .d    (1'b1),
+    .q    (ring_enable)
+  );
+
+  hpu_clock_gate u_ring_gate (
+    .clk        (ring_clk),
+    .enable     (ring_enable),
+    .test_enable(test_mode),
+    .gated_clk  (ring_gated_clk)
   );
 
   // REGISTER RING
   hpu_ring_node u_ring_node (
-    .ring_clk      (ring_clk),
-    .rst_n         (ring_rst_n),
+    .ring_clk      (ring_gated_clk),
+    .rst_n         (rst_n),
     .ring_in       (ring_in),
     .ring_out      (ring_out),
     .request       (ring_request),
@@ -173,7 +186,7 @@ module hpu_top
     .acknowledge      (ring_acknowledge),
     .read_data        (ring_read_data),
     .slice_run        (slice_run),
-    .abort_timeout    (abort_timeout),
+    .slice_reset      (slice_reset),
     .active_taps      (active_taps),
     .active_amb_start (active_amb_start),
     .active_amb_log2  (active_amb_log2),
@@ -185,7 +198,6 @@ module hpu_top
     .lost             (lost),
     .discarded        (discarded),
     .dropped          (dropped),
-    .aborted          (aborted),
     .nodata_valid     (nodata_valid),
     .nodata_count     (nodata_count)
   );
@@ -209,7 +221,7 @@ module hpu_top
     .chip_rst_n          (rst_n),
     .test_mode           (test_mode),
     .run                 (slice_run[0]),
-    .abort_timeout       (abort_timeout),
+    .hold_reset          (slice_reset[0]),
     .pass_start          (start),
     .pass_index          (next_index),
     .cfg_taps            (active_taps),
@@ -234,11 +246,11 @@ module hpu_top
     .gate_open           (gate_open[0]),
     .soft_reset          (soft_reset[0]),
     .accepting           (accepting[0]),
+    .records_next        (records_next[0]),
     .ready               (slice_ready[0]),
     .idle                (slice_idle[0]),
     .lost                (lost[0]),
-    .discarded           (discarded[0]),
-    .aborted             (aborted[0])
+    .discarded           (discarded[0])
   );
 
   hpu_record_receiver #(
@@ -247,6 +259,7 @@ module hpu_top
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
     .accepting     (accepting[0]),
+    .records_next  (records_next[0]),
     .rec_valid     (slice_rec_valid[0]),
     .rec_data      (slice_rec_data[0]),
     .rec_ready     (slice_rec_ready[0]),
@@ -292,7 +305,7 @@ module hpu_top
     .chip_rst_n          (rst_n),
     .test_mode           (test_mode),
     .run                 (slice_run[1]),
-    .abort_timeout       (abort_timeout),
+    .hold_reset          (slice_reset[1]),
     .pass_start          (start),
     .pass_index          (next_index),
     .cfg_taps            (active_taps),
@@ -317,11 +330,11 @@ module hpu_top
     .gate_open           (gate_open[1]),
     .soft_reset          (soft_reset[1]),
     .accepting           (accepting[1]),
+    .records_next        (records_next[1]),
     .ready               (slice_ready[1]),
     .idle                (slice_idle[1]),
     .lost                (lost[1]),
-    .discarded           (discarded[1]),
-    .aborted             (aborted[1])
+    .discarded           (discarded[1])
   );
 
   hpu_record_receiver #(
@@ -330,6 +343,7 @@ module hpu_top
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
     .accepting     (accepting[1]),
+    .records_next  (records_next[1]),
     .rec_valid     (slice_rec_valid[1]),
     .rec_data      (slice_rec_data[1]),
     .rec_ready     (slice_rec_ready[1]),
@@ -375,7 +389,7 @@ module hpu_top
     .chip_rst_n          (rst_n),
     .test_mode           (test_mode),
     .run                 (slice_run[2]),
-    .abort_timeout       (abort_timeout),
+    .hold_reset          (slice_reset[2]),
     .pass_start          (start),
     .pass_index          (next_index),
     .cfg_taps            (active_taps),
@@ -400,11 +414,11 @@ module hpu_top
     .gate_open           (gate_open[2]),
     .soft_reset          (soft_reset[2]),
     .accepting           (accepting[2]),
+    .records_next        (records_next[2]),
     .ready               (slice_ready[2]),
     .idle                (slice_idle[2]),
     .lost                (lost[2]),
-    .discarded           (discarded[2]),
-    .aborted             (aborted[2])
+    .discarded           (discarded[2])
   );
 
   hpu_record_receiver #(
@@ -413,6 +427,7 @@ module hpu_top
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
     .accepting     (accepting[2]),
+    .records_next  (records_next[2]),
     .rec_valid     (slice_rec_valid[2]),
     .rec_data      (slice_rec_data[2]),
     .rec_ready     (slice_rec_ready[2]),
@@ -458,7 +473,7 @@ module hpu_top
     .chip_rst_n          (rst_n),
     .test_mode           (test_mode),
     .run                 (slice_run[3]),
-    .abort_timeout       (abort_timeout),
+    .hold_reset          (slice_reset[3]),
     .pass_start          (start),
     .pass_index          (next_index),
     .cfg_taps            (active_taps),
@@ -483,11 +498,11 @@ module hpu_top
     .gate_open           (gate_open[3]),
     .soft_reset          (soft_reset[3]),
     .accepting           (accepting[3]),
+    .records_next        (records_next[3]),
     .ready               (slice_ready[3]),
     .idle                (slice_idle[3]),
     .lost                (lost[3]),
-    .discarded           (discarded[3]),
-    .aborted             (aborted[3])
+    .discarded           (discarded[3])
   );
 
   hpu_record_receiver #(
@@ -496,6 +511,7 @@ module hpu_top
     .core_clk      (core_clk),
     .rst_n         (core_rst_n),
     .accepting     (accepting[3]),
+    .records_next  (records_next[3]),
     .rec_valid     (slice_rec_valid[3]),
     .rec_data      (slice_rec_data[3]),
     .rec_ready     (slice_rec_ready[3]),
@@ -546,12 +562,13 @@ module hpu_top
     .started_index (started_index),
     .sent          (slice_pass_start),
     .slice_reset   (soft_reset),
-    .filling       (filling),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),
     .drained       (drained),
+    .reading       (reading),
     .drain_start   (drain_start),
+    .drain_buffer  (drain_buffer),
     .drain_band    (drain_band),
     .drain_written (drain_written),
     .dropped       (dropped),
@@ -560,14 +577,14 @@ module hpu_top
   );
 
   // LINE BUFFERS
-  // The filling buffer takes the merger's port and the other the output
-  // unit's, each through one multiplexer on the registered buffer select.
-  assign buffer_enable[0] = filling ? read_enable : write_enable;
-  assign buffer_write[0] = !filling && write_enable;
-  assign buffer_address[0] = filling ? read_address : write_address;
-  assign buffer_enable[1] = filling ? write_enable : read_enable;
-  assign buffer_write[1] = filling && write_enable;
-  assign buffer_address[1] = filling ? write_address : read_address;
+  // The draining buffer takes the output unit's port and any other the
+  // merger's, each through one multiplexer on the registered buffer state.
+  assign buffer_enable[0] = reading[0] ? read_enable : write_enable[0];
+  assign buffer_write[0] = !reading[0] && write_enable[0];
+  assign buffer_address[0] = reading[0] ? read_address : write_address;
+  assign buffer_enable[1] = reading[1] ? read_enable : write_enable[1];
+  assign buffer_write[1] = !reading[1] && write_enable[1];
+  assign buffer_address[1] = reading[1] ? read_address : write_address;
 
   hpu_line_ram u_line_buffer0 (
     .clk       (core_clk),
@@ -592,7 +609,7 @@ module hpu_top
     .core_clk       (core_clk),
     .rst_n          (core_rst_n),
     .start          (drain_start),
-    .buffer         (!filling),
+    .buffer         (drain_buffer),
     .band           (drain_band),
     .written        (drain_written),
     .drained        (drained),
