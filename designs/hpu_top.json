@@ -66,7 +66,8 @@
       "+test=late_slice",
       "+test=stop_restart",
       "+test=soft_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

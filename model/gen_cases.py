@@ -1005,6 +1005,93 @@ def top_soft_reset():
         raise SystemExit(f"soft_reset: {case.nodata} no-data records, discarded {case.discarded}")
 
 
+# Pass 0 is long enough for STALL_BIG_COUNT events on one bin of slice 0,
+# and pass 8 long enough for the soft reset to land after the records of
+# pass 7 and before its own marker.
+STALL_PASSES = 40
+STALL_BIG_COUNT = 16500
+STALL_FIRST_CYCLES = 17200
+STALL_RESET_PASS = 8
+STALL_RESET_CYCLES = 2000
+STALL_RESET_TRIGGER = 900
+STALL_ABANDONED_BAND = 2
+
+
+def hole_zone(hole, peak):
+    """Floor of 1 with one empty bin and one return. c(n) is 0 on the floor."""
+    counts = shaped_zone(1, [(peak, (3, 10, 3))])
+    counts[hole] = 0
+    return counts
+
+
+def top_stall():
+    rng = random.Random(2808)
+    cfg = hm.Config(taps=BASE_TAPS, amb_start=16, amb_log2=4, threshold=0, conf_shift=2)
+    lengths = [STALL_FIRST_CYCLES] + [TOP_PASS_CYCLES] * (STALL_PASSES - 1)
+    lengths[STALL_RESET_PASS] = STALL_RESET_CYCLES
+    big_bin = 60
+
+    # The floor of slice 2's zones equals the ambient, so c(n) is 0 there and
+    # returns to 0 from below TAPS - TAPS // 2 bins after the empty bin.
+    # With threshold 0 that is a local maximum with c(n) = 0, which is no peak.
+    def band_zero(number, k):
+        if k == 2:
+            zones = [hole_zone(70 + 20 * slot + number, 170 + 9 * slot) for slot in range(hm.ZONE_SLOTS)]
+            for zone in zones:
+                c = hm.corrected_filter(zone, cfg)
+                peaks, _ = hm.extract_zone(zone, cfg)
+                if len(peaks) != 1 or not any(c[n] == 0 and c[n - 1] < 0 and c[n + 1] <= 0
+                                              for n in range(1, hm.BINS - 1)):
+                    raise SystemExit("stall: a zone of slice 2 has no local maximum at c = 0")
+            return zones
+        zones = [realistic_zone(rng, (0.2, 0.6), (8, 25)) for _ in range(hm.ZONE_SLOTS)]
+        if number == 0 and k == 0:
+            zones[0][big_bin] += STALL_BIG_COUNT
+        return zones
+
+    # Only band 0 has events. The reset write starts in pass 8 and holds every
+    # slice in soft reset to the end, so later passes reach no slice.
+    writers = []
+    for k in range(hm.SLICES):
+        writer = StreamWriter()
+        for number, length in enumerate(lengths):
+            writer.pass_start()
+            marker = length - TOP_QUIET - 1
+            cycles = [[None, None] for _ in range(length)]
+            if number < 8:
+                histograms = band_zero(number, k)
+                slots = range(TOP_QUIET, marker + 1)
+                if number or k:
+                    histograms = fit_histograms(rng, histograms, TOP_PASS_CYCLES - 2 * TOP_QUIET - 40)
+                placed = place(rng, histograms, length, slots=slots)
+                for c in slots:
+                    cycles[c] = placed[c]
+            for c in range(length):
+                if k == 0 and number == STALL_RESET_PASS and c == STALL_RESET_TRIGGER:
+                    writer._flush()
+                    writer.words.append(hm.command_word(hm.CMD_RING, 1))
+                writer.cycle(cycles[c], marker=c == marker)
+        writers.append(writer)
+
+    ring = config_writes(0, cfg) + [(STALL_RESET_PASS + 1, hm.REG_SLICE_RESET, 0xF, 1)]
+    frames = [1] + [0] * (STALL_PASSES - 1)
+    folder = CASES / "top" / "stall"
+    case = write_top_case("stall", writers, frames, ring)
+
+    # The model drains every band at once. The bench holds out_ready low until
+    # band 4 has started, so band 2 is abandoned: its zones are not sent and
+    # are not counted as no-data.
+    if case.dropped != 0 or case.top.pass_slices[STALL_RESET_PASS + 1:] != [0] * (STALL_PASSES - 9):
+        raise SystemExit("stall: records dropped or passes sent after the soft reset")
+    first = STALL_ABANDONED_BAND * hm.BAND_WORDS
+    words = case.words[:first] + case.words[first + hm.BAND_WORDS:]
+    nodata = case.nodata - hm.BAND_WORDS // 2
+    if len(words) != 4 * hm.BAND_WORDS or nodata != 3 * hm.BAND_WORDS // 2:
+        raise SystemExit(f"stall: {len(words)} words, {nodata} no-data records")
+    write_hex(folder / "out.hex", words, 17)
+    write_hex(folder / "expect.hex", [len(words), case.dropped, nodata] + case.lost + case.discarded, 8)
+
+
 # The soak keeps under 40,000 core_clk cycles: 7 configuration writes, 16
 # passes of 1,950 tdc_clk cycles and the last scan. Every SLICE_RUN write
 # stops or restarts three or four slices.
@@ -1072,6 +1159,7 @@ def main():
     top_late_slice()
     top_stop_restart()
     top_soft_reset()
+    top_stall()
     top_soak()
     for folder in sorted(CASES.glob("*/*")):
         sizes = ", ".join(f"{path.name} {len(path.read_text().splitlines())}"

@@ -554,6 +554,8 @@ module hpu_slice_tb;
   task automatic reset_slice(input int length);
     reset_fall_time = $realtime;
     rst_n = 1'b0;
+    since_release = 0;
+    ready_checked = 1'b0;
     #(length * core_period);
     rst_n = 1'b1;
   endtask
@@ -1179,11 +1181,51 @@ module hpu_slice_tb;
       ready_mode = READY_HIGH;
       restart_after_reset(clock_stopped);
     end
+
+    // early in the scan of pass 1, behind a closed gate, and released before the gate opens
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      wait (markers_sent >= 2);
+      core_cycles($urandom_range(180, 40));
+      $display("%0.1f ns: reset behind the closed gate %0d", $realtime, iteration);
+      frozen_reset();
+      restart_after_reset(1'b0);
+    end
     core_cycles(2 * SCAN_BOUND);
   endtask
 
+  // Stops the slice as the top does, resets it while its gate is closed and opens the gate once
+  // the reset has ended, as a SLICE_RESET written over a stop leaves it.
+  task automatic frozen_reset();
+    freeze_active = 1'b1;
+    stream_hold = 1'b1;
+    @(negedge core_raw);
+    stop_cmd = 1;
+    ready_force_low = 1'b1;
+    core_cycles(STOP_TO_GATE);
+    @(negedge core_raw);
+    core_gate = 1'b0;
+    #(50.0);
+    reset_slice(4);
+    #(50.0);
+    @(negedge core_raw);
+    core_gate = 1'b1;
+    core_cycles(2);
+    stop_cmd = 0;
+    ready_force_low = 1'b0;
+    freeze_active = 1'b0;
+    ready_mode = READY_HIGH;
+  endtask
+
   // REJOIN, MISSING MARKER AND NEAR RETURN
+  // The reset before the case lands while a pass is open, so the stale entries ahead of the
+  // first pass start must find no pass left over from before it.
   task automatic test_rejoin();
+    clear_stream_state();
+    rec_expected = 0;
+    reset_slice(10);
+    wait_ready(READY_LATEST + 10);
+    bogus_request = 1'b1;
+    core_cycles(40);
     run_case("rejoin", 0, -1, -1);
   endtask
 

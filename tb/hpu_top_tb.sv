@@ -206,6 +206,7 @@ module hpu_top_tb;
   int          ready_mode = READY_HIGH;
   int          low_left = 0;
   bit          frame_noise = 1'b0;         // pass_frame toggles without pass_start
+  int          early_start_edge = 0;       // pass_start sampled on this edge after the release
 
   // pass sequencing
   bit          ps_request = 1'b0;
@@ -420,6 +421,10 @@ module hpu_top_tb;
     // PASS START
     pass_start <= 1'b0;
     pass_frame <= frame_noise ? 1'($urandom) : 1'b0;
+    if (early_start_edge > 0 && rst_n && since_release == early_start_edge - 1) begin
+      pass_start <= 1'b1;
+      pass_frame <= 1'b0;
+    end
     if (ps_request && ps_hold == 0 && rst_n
         && (spacing_from_reset || cycle >= last_pass_cycle + PASS_SPACING)) begin
       ps_request = 1'b0;
@@ -905,7 +910,11 @@ module hpu_top_tb;
 
   // RASTER
   task automatic test_raster();
+    // The top's core_clk flops are released on the third edge after rst_n rises, so a pass start
+    // sampled on that edge is not taken. Taken, it would move every record of the case by a pass.
+    early_start_edge = 3;
     begin_case("raster");
+    early_start_edge = 0;
     frame_noise = 1'b1;
 
     // Slice 0 closes the last pass of every band well after the others, so its receiver sees
@@ -933,6 +942,32 @@ module hpu_top_tb;
 
     run_passes(0, pass_count - 1, 1'b0);
     finish_case();
+  endtask
+
+  // STALLED OUTPUT
+  // out_ready stays low from the reset until band 4 has started. Bands 0 and 1 hold both line
+  // buffers, bands 2 and 3 wait for one, and the first pass of band 4 abandons band 2. Every
+  // slice is held in soft reset from pass 8 on, so bands 1, 3 and 4 are sent as no-data records.
+  task automatic test_stall();
+    begin_case("stall");
+    ready_mode = READY_LOW;
+    fork
+      begin
+        wait (barrier_count >= 33);
+        core_cycles(100);
+        if (out_taken != 0)
+          fail("output words taken while out_ready was low");
+        ready_mode = READY_MOSTLY;
+      end
+    join_none
+    run_passes(0, pass_count - 1, 1'b0);
+
+    // band 4 closes at the start of pass 39, before the streams have sent its marker
+    while (!(stream_done[0] && stream_done[1] && stream_done[2] && stream_done[3]))
+      @(posedge core_clk);
+    finish_case();
+    reg_expect(REG_SLICE_RESET, 16'h000F, 16'hFFFF);
+    reg_expect(REG_STATUS, 16'h00F0, 16'hFFFF);
   endtask
 
   // COMMIT AND REGISTER READS
@@ -1308,6 +1343,8 @@ module hpu_top_tb;
       test_soak();
     else if (test == "resets")
       test_resets();
+    else if (test == "stall")
+      test_stall();
     else
       fail({"unknown test ", test});
 
