@@ -19,14 +19,190 @@ cases-check:
 
 # FUNCTION
 bench-slice:
-	$(SIGNOFF) run signoff/hpu_slice.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/hpu_slice.bench
+	$(SIGNOFF) run signoff/hpu_slice.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/hpu_slice.bench
 
 bench-top:
-	$(SIGNOFF) run signoff/hpu_top.toml -j $(JOBS) --only lock,design,bench,mutants --out build/signoff/hpu_top.bench
+	$(SIGNOFF) run signoff/hpu_top.toml -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/hpu_top.bench
+
+# SOAK
+# The top bench's long run with stops and restarts, outside CI, built by Verilator as sign-off builds the
+# bench. A netlist run sets SOAK_DESIGN to the netlists and SOAK_MODELS to cell models from Liberty
+# (scripts/cell_models.py), with SOAK_DEFINES empty.
+SOAK_OUT ?= build/soak
+SOAK_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+SOAK_MODELS ?= tb/models/sg13g2_slgcp_1.v
+SOAK_DESIGN ?= rtl/common/hpu_pkg.sv rtl/common/hpu_sync.sv rtl/common/hpu_reset_sync.sv \
+	rtl/common/hpu_clock_gate.sv rtl/common/hpu_bank.sv rtl/common/hpu_line_ram.sv \
+	$(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+SOAK_DEFINES ?= -DHPU_TB_INTERNAL
+
+.PHONY: soak
+soak:
+	mkdir -p $(SOAK_OUT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module hpu_top_tb $(SOAK_DEFINES) \
+	  -Mdir $(SOAK_OUT)/obj $(SOAK_MODELS) $(SOAK_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	  $(SOAK_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v $(SOAK_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	  $(SOAK_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SOAK_DESIGN) tb/hpu_top_tb.sv > $(SOAK_OUT)/build.log 2>&1 \
+	  || { tail -n 20 $(SOAK_OUT)/build.log; exit 1; }
+	$(SOAK_OUT)/obj/Vhpu_top_tb +test=soak +period_ns=7.3 > $(SOAK_OUT)/soak.log 2>&1 || { tail -n 20 $(SOAK_OUT)/soak.log; exit 1; }
+	grep '^soak:' $(SOAK_OUT)/soak.log
+	! grep -q 'ERROR\|BENCH FAIL' $(SOAK_OUT)/soak.log
+	test "$$(grep BENCH $(SOAK_OUT)/soak.log | tail -n 1)" = "BENCH PASS"
+
+# CLOCK GATE PROBES
+# Both benches again, built with monitors that reach inside the design, which sign-off's builds of the
+# benches may not do: the tdc_clk and ring_clk gates pass no edge before the third ungated edge after a
+# reset release, and their flops are released with rst_n. RTL only.
+PROBES_OUT ?= build/probes
+PROBE_SLICE_RTL = rtl/common/hpu_pkg.sv rtl/common/hpu_sync.sv rtl/common/hpu_reset_sync.sv \
+	rtl/common/hpu_clock_gate.sv rtl/common/hpu_bank.sv $(sort $(wildcard rtl/slice/*.sv))
+PROBE_SRAM = $(SOAK_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(SOAK_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: probes
+probes:
+	mkdir -p $(PROBES_OUT)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module hpu_slice_tb -DHPU_SLICE_PROBES \
+	  -Mdir $(PROBES_OUT)/slice tb/models/sg13g2_slgcp_1.v $(PROBE_SRAM) $(PROBE_SLICE_RTL) tb/hpu_slice_tb.sv \
+	  > $(PROBES_OUT)/slice_build.log 2>&1 || { tail -n 20 $(PROBES_OUT)/slice_build.log; exit 1; }
+	for test in tdc_reset resets freeze; do \
+	  $(PROBES_OUT)/slice/Vhpu_slice_tb +test=$$test +period_ns=7.3 > $(PROBES_OUT)/slice_$$test.log 2>&1; \
+	  result=$$(grep BENCH $(PROBES_OUT)/slice_$$test.log | tail -n 1); echo "slice $$test: $$result"; \
+	  [ "$$result" = "BENCH PASS" ] || exit 1; \
+	done
+	$(MAKE) --no-print-directory soak SOAK_OUT=$(PROBES_OUT)/top
+	$(PROBES_OUT)/top/obj/Vhpu_top_tb +test=resets +period_ns=7.3 > $(PROBES_OUT)/top_resets.log 2>&1; \
+	  result=$$(grep BENCH $(PROBES_OUT)/top_resets.log | tail -n 1); echo "top resets: $$result"; \
+	  [ "$$result" = "BENCH PASS" ]
 
 # FLOWS
 -include flow/hpu_slice/flow.mk
 -include flow/hpu_top/flow.mk
+
+# OWN CHECKS
+# The checks that sign-off does not make, described in the clocking notes. Each writes its log under CHECKS
+# and fails on a miss or on anything it cannot read. 'make checks' runs them all and goes on past a failure.
+CHECKS ?= build/checks
+CHECK_SLICE_DB ?= build/hpu_slice/8_route.odb
+CHECK_TOP_DB ?= build/hpu_top/6_final.odb
+CHECK_CHAINS ?= build/hpu_slice/scan_chains.txt
+CHECK_THREADS ?= 3
+CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CHECK_SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CHECK_SLICE_MODELS := $(CHECKS)/sg13g2_cells.v tb/models/sg13g2_slgcp_1.v \
+  $(CHECK_SRAM_VIEWS)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(CHECK_SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CHECK_TOP_MODELS := $(CHECK_SLICE_MODELS) $(CHECK_SRAM_VIEWS)/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+  $(CHECK_SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CHECK_SRAM_LIBERTY := $(CHECK_SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  $(CHECK_SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
+
+.PHONY: checks checks-slice checks-top check-views-top check-force
+.PHONY: check-clocks-slice check-clocks-top check-reset-slice check-reset-top check-scan-slice check-scan-top
+.PHONY: check-fourstate-slice check-fourstate-top check-fourstate-slice-rtl check-fourstate-slice-netlist
+.PHONY: check-fourstate-top-rtl check-fourstate-top-netlist check-util-slice check-util-top check-flat-top
+
+# A check passes when its tool exits with 0 and its log ends on no misses.
+define own_check
+	@mkdir -p $(dir $(2))
+	@$(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|MISS|ERROR)|misses$$' $(2); \
+	  [ $$status -eq 0 ] && tail -n 1 $(2) | grep -q ': 0 misses$$' || { echo "FAILED: see $(2)"; exit 1; }
+endef
+
+checks:
+	$(MAKE) --no-print-directory -k checks-slice checks-top
+
+checks-slice: check-clocks-slice check-reset-slice check-scan-slice check-fourstate-slice check-util-slice
+
+checks-top: check-clocks-top check-reset-top check-scan-top check-fourstate-top check-util-top check-flat-top
+
+signoff: checks
+
+# NETLISTS, PARASITICS AND CELL MODELS
+# The checks read the databases as they are and never start the flow that builds them, so a database is
+# compared by age in the recipe rather than named as a prerequisite. One that is not there yet is reported
+# by write_views.tcl.
+check-force:
+
+$(CHECKS)/hpu_slice/hpu_slice.v: check-force
+	$(call own_check_views,$(CHECK_SLICE_DB),$(CHECKS)/hpu_slice)
+
+$(CHECKS)/hpu_top/hpu_top.v: check-force
+	$(call own_check_views,$(CHECK_TOP_DB),$(CHECKS)/hpu_top)
+
+define own_check_views
+	@mkdir -p $(2)
+	@if [ ! -f $@ ] || [ ! -f $(1) ] || [ $(1) -nt $@ ] || [ scripts/write_views.tcl -nt $@ ]; then \
+	  echo "views of $(1)"; \
+	  VIEWS_DB=$(1) VIEWS_OUT=$(2) openroad -no_init -threads $(CHECK_THREADS) -exit scripts/write_views.tcl \
+	    > $(2)/views.log 2>&1 || { tail -n 5 $(2)/views.log; rm -f $@; exit 1; }; \
+	fi
+endef
+
+check-views-top: $(CHECKS)/hpu_top/hpu_top.v
+
+$(CHECKS)/sg13g2_cells.v: scripts/cell_models.py
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/cell_models.py $(CHECK_LIBERTY) $@
+
+# CLOCK TREES AND RESET RELEASE
+check-clocks-slice check-reset-slice: $(CHECKS)/hpu_slice/hpu_slice.v
+check-clocks-top check-reset-top check-flat-top: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v
+
+check-clocks-slice check-clocks-top check-reset-slice check-reset-top:
+	$(MAKE) --no-print-directory -k $(foreach corner,slow fast, \
+	  check-sta-$(subst check-clocks,clock_report,$(subst check-reset,reset_report,$(subst -slice,-hpu_slice,$(subst -top,-hpu_top,$@))))-$(corner))
+
+# FLAT TIMING
+# The top with its four slices, one corner and one mode a session.
+check-flat-top:
+	$(MAKE) --no-print-directory -k $(foreach corner,slow fast,$(foreach mode,func shift, \
+	  check-sta-flat_timing-hpu_top-$(corner)-$(mode)))
+
+check-sta-%:
+	$(call own_check,CHECK_LEVEL=$(word 2,$(subst -, ,$*)) CHECK_CORNER=$(word 3,$(subst -, ,$*)) \
+	  CHECK_MODE=$(word 4,$(subst -, ,$*)) CHECK_VIEWS=$(CHECKS) CHECK_OUT=$(CHECKS)/$(word 2,$(subst -, ,$*)) \
+	  sta -no_init -exit scripts/$(word 1,$(subst -, ,$*)).tcl,$(CHECKS)/$(word 2,$(subst -, ,$*))/$*.log)
+
+# SCAN SHIFT
+check-scan-slice: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/sg13g2_cells.v
+	$(call own_check,$(PYTHON) scripts/scan_shift.py --level hpu_slice --slice $(CHECKS)/hpu_slice/hpu_slice.v \
+	  --chains $(CHECK_CHAINS) --models $(CHECK_SLICE_MODELS) --out $(CHECKS)/hpu_slice/scan,$(CHECKS)/hpu_slice/scan.log)
+
+check-scan-top: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v $(CHECKS)/sg13g2_cells.v
+	$(call own_check,$(PYTHON) scripts/scan_shift.py --level hpu_top --slice $(CHECKS)/hpu_slice/hpu_slice.v \
+	  --top $(CHECKS)/hpu_top/hpu_top.v --chains $(CHECK_CHAINS) --models $(CHECK_TOP_MODELS) \
+	  --out $(CHECKS)/hpu_top/scan,$(CHECKS)/hpu_top/scan.log)
+
+# FOUR-STATE SIMULATION AFTER RESET
+check-fourstate-slice: check-fourstate-slice-rtl check-fourstate-slice-netlist
+
+check-fourstate-top: check-fourstate-top-rtl check-fourstate-top-netlist
+
+check-fourstate-slice-rtl:
+	$(call own_check,$(PYTHON) scripts/four_state.py --level hpu_slice --rtl $(SLICE_RTL) \
+	  --liberty $(CHECK_LIBERTY) $(CHECK_SRAM_LIBERTY) --models $(wordlist 2,9,$(CHECK_SLICE_MODELS)) \
+	  --out $(CHECKS)/hpu_slice/four_state_rtl,$(CHECKS)/hpu_slice/four_state_rtl.log)
+
+check-fourstate-slice-netlist: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/sg13g2_cells.v
+	$(call own_check,$(PYTHON) scripts/four_state.py --level hpu_slice --netlists $(CHECKS)/hpu_slice/hpu_slice.v \
+	  --models $(CHECK_SLICE_MODELS) --out $(CHECKS)/hpu_slice/four_state_netlist,$(CHECKS)/hpu_slice/four_state_netlist.log)
+
+check-fourstate-top-rtl:
+	$(call own_check,$(PYTHON) scripts/four_state.py --level hpu_top --rtl $(TOP_RTL) \
+	  --liberty $(CHECK_LIBERTY) $(CHECK_SRAM_LIBERTY) --models $(wordlist 2,9,$(CHECK_TOP_MODELS)) \
+	  --out $(CHECKS)/hpu_top/four_state_rtl,$(CHECKS)/hpu_top/four_state_rtl.log)
+
+check-fourstate-top-netlist: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v $(CHECKS)/sg13g2_cells.v
+	$(call own_check,$(PYTHON) scripts/four_state.py --level hpu_top \
+	  --netlists $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v --models $(CHECK_TOP_MODELS) \
+	  --out $(CHECKS)/hpu_top/four_state_netlist,$(CHECKS)/hpu_top/four_state_netlist.log)
+
+# UTILIZATION BY REGION
+check-util-slice:
+	$(call own_check,UTIL_DB=$(CHECK_SLICE_DB) openroad -no_init -exit scripts/utilization.tcl,$(CHECKS)/hpu_slice/utilization.log)
+
+check-util-top:
+	$(call own_check,UTIL_DB=$(CHECK_TOP_DB) openroad -no_init -exit scripts/utilization.tcl,$(CHECKS)/hpu_top/utilization.log)
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check bench-slice bench-top slice-ci top-ci

@@ -195,10 +195,11 @@ tdc_clk trees
 -------------
 
 Each tdc_clkN runs from its south pin over about 20 um of top-level wire to
-its slice's pin. Inside the slice it clocks about 400 registers: the 21
+its slice's pin. Inside the slice it clocks about 470 registers: the 21
 capture registers, the FIFO's 16 entries of 21 bits, its write pointer, the
-read pointer's synchroniser, the ready flag's synchroniser and the domain's
-reset synchroniser. At a fanout of 8 that is three levels of buffers, about
+read pointer's synchroniser, the ready flag's synchroniser and the clock
+gate's enable synchroniser. All but the last sit behind the gate. At a fanout
+of 8 that is three levels of buffers, about
 0.6 ns, plus the input buffer and the wire to the FIFO, about 1.0 to 1.5 ns
 in all. This is
 well inside the 2.7 ns cap, and 0.5 ns of skew is easy to hold over so small
@@ -313,6 +314,191 @@ chain, none is needed.
 scan_in and scan_out are on the west edge, with 10 ns each way in the 40 ns
 period. The farthest chain starts in slice 3, about 4 mm from its pin, which
 takes about 2.5 ns of buffered wire against about 29 ns available.
+
+Own checks
+----------
+
+Sign-off judges timing, the trees' slew and the port registers, but not the
+insertion and skew targets, the reset release, the scan chains or the
+regions of the floorplan. We check those with short scripts in ``scripts/``
+on the routed databases. ``make checks`` runs them all and goes on past a
+failure, and ``make signoff`` runs them too. Each check writes its log under
+``build/checks`` and fails on a miss and on anything it cannot read: a
+missing database or file, a warning while the netlist, parasitics or
+constraints are read, an unparsed line or an empty group.
+
+=========================  =====================================================
+target                     what it checks
+=========================  =====================================================
+``check-clocks-slice``,    core_clk and tdc_clk insertion and skew, both corners
+``check-clocks-top``
+``check-reset-slice``,     recovery, removal and release time of every reset
+``check-reset-top``        domain, both corners
+``check-scan-slice``,      a shift through every chain of the routed netlist
+``check-scan-top``
+``check-fourstate-slice``, no unknown control output after reset, on the RTL
+``check-fourstate-top``    and on the netlist
+``check-util-slice``,      cell density of each region
+``check-util-top``
+``check-flat-top``         the top with its four slices, both corners, func and
+                           shift
+=========================  =====================================================
+
+The slice checks read ``build/hpu_slice/8_route.odb`` and the top checks
+``build/hpu_top/6_final.odb`` (``CHECK_SLICE_DB`` and ``CHECK_TOP_DB``). They
+never start the flow, and a database that does not exist yet fails the
+check with that message.
+
+Netlists and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``write_views.tcl`` writes each level's netlist and extracts its parasitics
+with the platform's rules, which are nominal. The kit's minimum and maximum
+rule sets lie about 12% either side in capacitance, so the slow corner's
+parasitics have their capacitance scaled by 1.12 and the fast corner's by
+0.88. A database without routed nets is refused. The timing checks load one
+corner and one mode in each OpenSTA session, with the mode's SDC, propagated
+clocks, the 5% derates and recovery, removal and gating checks enabled.
+Every driver that has a load must have parasitics, which leaves out only
+open outputs such as the unused bank ports.
+
+At the top the slices are read as netlists, each copy with its own
+parasitics (``read_spef -path``). The top's SDC times a slice as a cell, so
+the slice's own exceptions are added for each copy against the top's clocks:
+half a core_clk period between tdc_clkN and the slice's gated core_clk in
+both directions, and 7.30 + 3.65 ns through each slice's rst_n pin, where the
+bounds of the two levels add. The top's exceptions to that pin, which is no
+endpoint in a flat session, are the only warnings accepted while the SDC is
+read.
+
+Clock trees
+~~~~~~~~~~~
+
+``clock_report.tcl`` takes every register clock pin and every bank and line
+buffer clock pin. The insertion of a sink is the late arrival of the rising
+edge, derates included, from the edge at the clock's port, and the skew of a
+group is the spread of those arrivals. We compute both from the sinks,
+because report_clock_skew can read several times the true spread. The
+groups and their limits are these.
+
+=========================  ==============  ===========
+group                      insertion       skew
+=========================  ==============  ===========
+core_clk, the whole block  5.1 ns          0.8 ns
+core_clk, each slice       5.1 ns          0.6 ns
+core_clk, top registers    reported        reported
+tdc_clkN                   2.7 ns          0.5 ns
+ring_clk                   reported        reported
+=========================  ==============  ===========
+
+Each stop gate's output counts as core_clk. A sink with no clock, or with
+both core_clk and another clock, is a miss. At the slice level the insertion
+counts from the slice's pin, so only the skew limits are a full check there.
+
+Reset release
+~~~~~~~~~~~~~
+
+``reset_report.tcl`` takes every asynchronous reset pin that is not held
+inactive, groups the pins by the clock of their flop, and gives the worst
+recovery and removal slack of each domain. Every reset pin needs a timed
+release. The source of each release is the start of the worst recovery path
+to the pin.
+
+- A source register whose D input goes back through registers to a constant
+  is a synchroniser of k stages. Its domain is released on edge k after
+  rst_n, or k + 1 with metastability. The last flop of the domain is then
+  released at most (k + 1) periods after rst_n, plus the delay of rst_n to
+  the first stage and the arrival of the distribution tree after the edge.
+- A flop released straight from rst_n, other than a synchroniser stage, must
+  sit behind a clock gate whose enable comes through at least two registers
+  that the reset clears. Its release time is the arrival of rst_n at its
+  pin, and recovery and removal hold by construction. The registers of the
+  enable are counted as stages.
+- Any other source is a miss.
+
+Each release is held to six core_clk cycles (43.8 ns). A tdc_clk domain
+released through a synchroniser also gets a miss for the case of a stopped
+clock, since it stays in reset until its clock runs. A gated tdc_clk domain
+is released by the tree alone whether its clock runs or not, and passes that
+case. The report reads both structures, so it serves the routed databases of
+either RTL.
+
+Scan shift
+~~~~~~~~~~
+
+``scan_shift.py`` traces each chain in the routed netlist from scan_in to
+scan_out, through buffers and inverters and, at the top, through each
+slice's chain. At the slice it compares the order with the flow's chain
+listing (``build/hpu_slice/scan_chains.txt``). Icarus then shifts a random
+pattern of twice the longest chain plus 32 bits through all chains at once,
+with all clock pins at 25 MHz in phase, test_mode and scan_en at 1 and rst_n
+high. The flops start unknown, so the first known bit at scan_out measures
+each chain's length, and every later bit must equal the bit shifted in that
+many edges before.
+
+The cell models come from the kit's Liberty through Yosys
+(``cell_models.py``), with the testbench's model of the clock gate and the
+kit's SRAM models. Every register output is given 50 ps of delay, because
+the clock trees have none in simulation and a register behind a deeper
+branch would otherwise take its neighbour's new value.
+
+Four-state simulation
+~~~~~~~~~~~~~~~~~~~~~
+
+``four_state.py`` runs Icarus with all clocks running, rst_n low for ten
+core_clk cycles and then high for 500, every data input low and the ready
+inputs high. From the third cycle of reset on, each control output is
+sampled at every falling edge of core_clk and must never be unknown:
+rec_valid and stat_* of the slice, and out_valid, out_frame_start,
+out_line_end and ring_out of the top, with rst_n, pass_start, stop_req,
+rec_ready, rec_valid and stat_* at each slice's boundary. The data outputs
+are reported and not judged. Icarus cannot read the RTL's structure
+patterns, so the RTL run uses the Verilog that Yosys's slang front end
+elaborates from it, with the hierarchy kept and no mapping to cells.
+
+Utilization by region
+~~~~~~~~~~~~~~~~~~~~~
+
+``utilization.tcl`` counts each placed cell, filler aside, in the first
+region that holds its centre, and divides the cells' area by the area of the
+rows in the region less the hard placement blockages. Every region must stay
+at 65% or less, and a region without rows must hold no cells. The slice's
+regions are those of the floorplan (logic strip, the two lane channels, the
+gap between the pairs, the north margin and the strip beside the banks). The
+top's fences are lifted after placement, so its strip is judged in four
+columns, one over each slice, with the channels, the south margin and the
+margins beside the row of slices.
+
+Flat timing
+~~~~~~~~~~~
+
+``flat_timing.tcl`` gives the worst and total negative slack for setup and
+hold of the top with its four slices, in each corner and mode, with the
+worst endpoints and paths. A negative worst slack is a miss.
+
+Bad inputs
+~~~~~~~~~~
+
+Each check was seen to fail once on a copy of the slice's routed netlist or
+on a database that does not suit it.
+
+================  ==========================================  ====================================
+check             bad input                                   result
+================  ==========================================  ====================================
+clocks            one tdc_clk branch buffer swapped for a     tdc_clk skew 0.879 ns, miss
+                  delay cell
+reset             five buffers of the core_clk reset tree     recovery slack −1.504 ns, miss
+                  swapped for delay cells
+scan              one flop's scan input taken from the flop   chain 0 stops after 100 flops, error
+                  after next
+scan              one flop's scan enable tied low             chain 0 has 468 wrong bits, miss
+four-state        the driver of stat_ready disconnected       stat_ready unknown in every sample
+utilization       the floorplan database, cells not placed    19,776 cells not placed, miss
+flat timing       the parasitics of another netlist           warnings while reading, error
+flat timing       one routed net left out of the parasitics   "drivers with loads have no
+                                                              parasitics", error
+all top checks    no routed top database yet                  "no database", error
+================  ==========================================  ====================================
 
 Not yet measured
 ----------------
