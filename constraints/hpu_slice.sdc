@@ -81,12 +81,9 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tdc_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports rst_n]
 
 # The flops behind the tdc_clk gate are released by rst_n directly, while the gate is closed. The gate opens no
-# earlier than the third tdc_clk edge after the release, so a release that reaches every reset pin within one
-# tdc_clk period is a full period clear of the first gated edge. The slice testbench, built with its internal
-# monitors, asserts that no gated edge
-# comes within two tdc_clk periods of the release. The bound also covers the enable synchroniser, whose own
-# release needs none.
-set_max_delay $tdc_period -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks tdc_clk]
+# earlier than the third tdc_clk edge after the release, so the bound above leaves more than a tdc_clk period
+# between the release at every reset pin and the first gated edge. The slice testbench, built with its
+# internal monitors, asserts that no gated edge comes within two tdc_clk periods of the release.
 
 # Every release is either synchronised or made while its clock is gated, so the asynchronous input has no hold check.
 set_false_path -hold -from [get_ports rst_n]

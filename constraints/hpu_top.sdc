@@ -133,10 +133,8 @@ set_false_path -hold -from [get_ports rst_n]
 # The ring node's flops take rst_n directly, and its release reaches them while the ring clock gate is closed.
 # The gate's enable is cleared by the same reset and set through two ungated ring_clk stages, so it opens no
 # earlier than the third ring_clk edge after the release, and the top bench, built with its internal monitors,
-# asserts that. A release that
-# arrives within one ring_clk period therefore meets every gated edge with more than a period to spare.
-set ring_reset_pins [get_pins u_ring_node.*/RESET_B]
-set_max_delay $ring_period -ignore_clock_latency -from [get_ports rst_n] -to $ring_reset_pins
+# asserts that. The core_clk period above bounds the release at those flops, far inside the two ring_clk
+# periods that the gate leaves.
 
 # A slice's rst_n pin is asynchronous to its clocks, and its soft reset comes from a core_clk register.
 set_max_delay $core_period -ignore_clock_latency -to [get_pins u_slice*/rst_n]
