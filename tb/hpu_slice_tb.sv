@@ -32,7 +32,7 @@ module hpu_slice_tb;
   wire  core_clk = core_raw & core_gate;
   logic tdc_raw = 1'b0;
   logic tdc_gate = 1'b1;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   wire  tdc_clk = tdc_raw & tdc_gate;
 
   real core_period = 7.30;
@@ -1460,6 +1460,17 @@ module hpu_slice_tb;
     endcase
     clocks_set = 1'b1;
     $display("test %s: core_clk %0.3f ns, tdc_clk %0.3f ns", test, core_period, tdc_period);
+
+    // POWER-UP RESET
+    // A simulation that starts from random flop states applies an asynchronous reset only on its
+    // falling edge or on a clock edge, and the gated tdc_clk flops see no clock in reset. A first
+    // pulse from a high rst_n gives every reset net its falling edge before the test's own reset.
+    // The outputs are judged only in the test's own reset.
+    reset_fall_time = 1.0e9;
+    rst_n = 1'b0;
+    #(3 * core_period);
+    rst_n = 1'b1;
+    #(core_period);
 
     case (test)
       "workload": test_workload();

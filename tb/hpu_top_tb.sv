@@ -59,7 +59,7 @@ module hpu_top_tb;
   logic       ring_clk = 1'b0;
   logic [3:0] tdc_raw = '0;
   logic [3:0] tdc_gate = '1;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   wire  [3:0] tdc_clk = tdc_raw & tdc_gate;
 
   real core_period = 7.30;
@@ -1328,8 +1328,22 @@ module hpu_top_tb;
       tdc_period[2] = 8.06;
       tdc_period[3] = 8.01;
     end
+
     clocks_set = 1'b1;
     $display("test %s: core_clk %0.3f ns", test, core_period);
+
+    // POWER-UP RESET
+    // A simulation that starts from random flop states applies an asynchronous reset only on its
+    // falling edge or on a clock edge, and the gated ring_clk and tdc_clk flops see no clock in reset.
+    // A soft reset that starts asserted also hides the chip reset's edge from a slice. Two pulses from
+    // a high rst_n clear the soft resets and then give every reset net its falling edge, before the
+    // test's own reset.
+    repeat (2) begin
+      rst_n = 1'b0;
+      #(3 * core_period);
+      rst_n = 1'b1;
+      #(core_period);
+    end
 
     if (test == "workload")
       test_workload();
