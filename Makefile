@@ -82,7 +82,7 @@ probes:
 # The checks that sign-off does not make, described in the clocking notes. Each writes its log under CHECKS
 # and fails on a miss or on anything it cannot read. 'make checks' runs them all and goes on past a failure.
 CHECKS ?= build/checks
-CHECK_SLICE_DB ?= build/hpu_slice/8_route.odb
+CHECK_SLICE_DB ?= build/hpu_slice/9_final.odb
 CHECK_TOP_DB ?= build/hpu_top/6_final.odb
 CHECK_CHAINS ?= build/hpu_slice/scan_chains.txt
 CHECK_THREADS ?= 3
@@ -115,7 +115,18 @@ checks-slice: check-clocks-slice check-reset-slice check-scan-slice check-fourst
 
 checks-top: check-clocks-top check-reset-top check-scan-top check-fourstate-top check-util-top check-flat-top
 
-signoff: checks
+# SIGN-OFF
+# Every level from the committed files to GDS, then the sign-off command on each and the own checks. A
+# failure of one part does not stop the others, and make's status reports it.
+.PHONY: signoff-slice signoff-top
+signoff-slice: slice-gds
+	$(SIGNOFF) run signoff/hpu_slice.toml -j $(JOBS) --out build/signoff/hpu_slice
+
+signoff-top: top-gds
+	$(SIGNOFF) run signoff/hpu_top.toml -j $(JOBS) --out build/signoff/hpu_top
+
+signoff:
+	$(MAKE) --no-print-directory -k signoff-slice signoff-top checks
 
 # NETLISTS, PARASITICS AND CELL MODELS
 # The checks read the databases as they are and never start the flow that builds them, so a database is

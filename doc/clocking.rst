@@ -106,6 +106,56 @@ This gives 0.5 ns of skew within a slice and over the block, against 0.6 ns
 and 0.8 ns. We run the banks 0.4 ns early rather than the full 0.5 ns, since
 0.5 ns would leave the slice's registers only 0.1 ns of spread.
 
+Top tree as built
+-----------------
+
+The top's clock stage (``flow/hpu_top/cts.tcl``) builds the core_clk tree in
+three parts and balances them at the slow corner against the slice's own
+insertion, which ``make top-abstract`` measures on the routed slice from its
+clock pin to its registers.
+
+- Trunk. Each stop gate has its own chain of six ``sg13g2_buf_16`` from the
+  core_clk pin, down through the gap between the line buffers and along the
+  strip 175 um above the slices. Each gate sits just above its slice's clock
+  pin. The near gates get ``sg13g2_buf_4`` pads in front of them until all
+  four arrive within one pad of each other.
+- Register tree. The top's registers hang from their own root next to the pin
+  and are built by the tree builder. Pads in front of that root bring their
+  mean arrival to the middle of the slices' spread, the gates' output plus the
+  middle of the slice's insertion. The slice's insertion leans late (0.90 to
+  1.62 ns with a mean of 1.43 ns), and balancing to its mean put the block's
+  skew at 0.89 ns.
+- Line buffers. Each line buffer's clock pin gets a buffer of its own, fed
+  from the tree net that arrives about 0.4 ns before the registers' mean, for
+  the macro's input hold and its read path.
+
+ring_clk gets a tree of its own below its pin and below the ring clock gate.
+The reset synchroniser's output of the top's core_clk domain and the rst_n
+pin's net, which resets the ring node, get balanced trees of ``sg13g2_buf_4``
+at a fanout of 8, built like clock trees (three and two levels).
+
+Figures of run top-p2 after timing repair, slow corner, placement parasitics,
+with the top's registers still balanced to the slices' mean:
+
+==============================  ====================  =========================
+sinks                           arrival (ns)          note
+==============================  ====================  =========================
+stop gates' CLK                 1.34 to 1.40          1 to 4 pads a gate
+slices' clock pins              2.00 to 2.06
+slice registers                 2.90 to 3.68          pin plus 0.90 to 1.62
+top registers (2,128)           3.42 to 3.78          mean 3.49, 7 pads at root
+line buffer clock pins          3.03 and 3.04         0.45 ns early
+block                           2.90 to 3.78          skew 0.89 ns
+ring_clk registers (61)         1.09 to 1.23
+==============================  ====================  =========================
+
+The largest insertion, 3.78 ns, is well inside the 5.1 ns cap. The block's
+skew misses the 0.8 ns limit, because the slice's own spread from its pin is
+already 0.72 ns and the top's registers sat at its late end. Centring them in
+that spread, as the flow now does, should bring the block to about 0.78 ns.
+These figures rest on the slice's timing views and on placement parasitics,
+so they stay estimates until the top is routed and extracted.
+
 Banks
 -----
 
@@ -205,6 +255,66 @@ in all. This is
 well inside the 2.7 ns cap, and 0.5 ns of skew is easy to hold over so small
 a tree.
 
+Slice trees as built
+--------------------
+
+The flow builds the slice's trees in three stages, each with its own
+database: the clock trees with the bank taps, the reset trees, and timing
+repair with the SDC read again.
+
+Bank taps. The tree builder would give the banks' clock pins a macro tree of
+their own, so they leave core_clk before it runs. Afterwards each bank gets a
+sg13g2_buf_8 of its own, placed at the pin of a core_clk tree net nearest the
+bank. The trunk then carries no long stub, and the buffer drives the wire to
+the bank's A_CLK and B_CLK itself (90 to 980 um). The tap is the net whose
+arrival plus the buffer's delay is closest to the later of the registers'
+mean less 0.40 ns and the latest register less 0.50 ns, and it is picked again
+until the bank lies between 30 ps before and 100 ps after that target. A net
+that already drives eight loads is never tapped. In slice-r1 the buffer sat
+at the bank, and its long stub on a trunk net moved the registers below that
+net 0.1 ns later.
+
+Reset trees. The tree builder takes only clock pins as sinks, so the reset
+trees are built by our own script. It removes the chains of sg13g2_buf_1 that
+``repair_design`` made at placement, then splits the RESET_B pins in halves
+along the longer side of their bounding box, the same number of times on
+every branch, until no group holds more than eight. A buffer sits at the
+centre of its pins on every third level of splits, so each drives up to
+eight loads and every pin is the same number of buffers from the root:
+sg13g2_buf_4 at the leaves, sg13g2_buf_8 above them, and a sg13g2_buf_16 at
+the source for the trunk. The core_clk tree starts after the synchroniser's
+test bypass. The tdc_clk flops are released straight from rst_n while their
+gate is closed, so their tree starts at the rst_n port's buffer. The trees'
+buffers and nets are marked dont_touch, so later repairs leave them alone;
+antenna repair lifts the mark while it adds diodes.
+
+Shift hold. The flow SDC also checks hold between tdc_clk and core_clk,
+which function leaves unchecked. The tester clocks both in phase and
+core_clk arrives after tdc_clk inside the slice, so without this the paths
+into the core_clk synchronisers missed hold in shift by up to 0.41 ns
+(slice-r1).
+
+==========================  ===================  ===================
+figure, slow corner         after the trees      final, extracted
+==========================  ===================  ===================
+core_clk, 2,691 registers   1.363 to 1.855 ns    1.292 to 1.901 ns
+and 8 bank pins
+core_clk bank clock pins    1.363 to 1.413 ns    1.292 to 1.438 ns
+core_clk skew in the slice  0.492 ns             0.609 ns
+tdc_clk, 469 registers      1.272 to 1.458 ns    1.263 to 1.465 ns
+core_clk reset, 1,927       3.757 to 4.102 ns    3.562 to 4.114 ns
+pins, 294 buffers
+tdc_clk reset, 72 pins, 20  1.223 to 1.322 ns    1.102 to 1.171 ns
+buffers
+==========================  ===================  ===================
+
+Reset figures are the release at the RESET_B pins after the clock edge at
+the port. Recovery and removal are timed at both corners. The placement
+estimate reads the banks' long clock wires slower than extraction, so the
+routed banks came out up to 0.22 ns early, and the ECO stage moves each early
+bank buffer's input to a later tree net within 60 um. One bank found no such
+net, which leaves the skew 9 ps over the limit (run slice-r2).
+
 ring_clk
 --------
 
@@ -248,7 +358,8 @@ hpu_reset_sync wrapper, with two stages and a distribution register. The distrib
 reset tree that is built like a clock tree (fanout 8, balanced) and timed for
 recovery and removal at both corners. A slice's rst_n port is the chip reset
 combined with the slice's soft reset, so a soft reset asserts both of the
-slice's domains and each releases through its synchroniser.
+slice's domains. The slice's core_clk side releases through its
+synchroniser and the tdc_clk side directly, behind its closed gate.
 
 The domains are core_clk of the top, core_clk of each slice, tdc_clk of each
 slice and ring_clk. A flop is released only on an edge of its own clock. The
@@ -266,15 +377,16 @@ core_clk, top        3rd, 4th with      21.9 (29.2) ns, about  met
                      metastability      31 ns with the tree
 core_clk, slice      3rd (4th)          about 33 ns with the   met
                                         tree and rst_n path
-tdc_clkN, running    3rd (4th)          24.0 (32.0) ns, about  met
-                                        36 ns in all
-tdc_clkN, stopped    4th after the      none until the clock   not met
-                     clock starts       starts
+tdc_clkN, running    at the release,    the reset tree, about  met
+or stopped           gate closed        1.3 ns
 ring_clk             3rd (4th)          150 (200) ns           not met
 ===================  =================  =====================  =============
 
-The last two cannot meet the bound without releasing a flop on another
-clock's edge, which would not be safe. They stand with their figures in the
+The tdc_clk flops are released straight from rst_n while their clock gate
+is closed, and the gate opens on the third tdc_clk edge after the release at
+the earliest (Balaka-HPU specification, Resets). The last row cannot meet the
+bound without releasing a flop on another clock's edge, which would not be
+safe. It stands with its figures in the
 specification, the reset release report and the pending list.
 
 Recovery and removal. The distribution register is clocked near its domain's
@@ -344,7 +456,7 @@ target                     what it checks
                            shift
 =========================  =====================================================
 
-The slice checks read ``build/hpu_slice/8_route.odb`` and the top checks
+The slice checks read ``build/hpu_slice/9_final.odb`` and the top checks
 ``build/hpu_top/6_final.odb`` (``CHECK_SLICE_DB`` and ``CHECK_TOP_DB``). They
 never start the flow, and a database that does not exist yet fails the
 check with that message.
@@ -503,7 +615,8 @@ all top checks    no routed top database yet                  "no database", err
 Not yet measured
 ----------------
 
-All figures here are estimates. The first clock tree's insertion and skew
+The slice's trees are measured (Slice trees as built). The other figures
+here are estimates. The first clock tree's insertion and skew
 report, placed timing at the slow corner with scan flops, OCV and
 uncertainty, and the reset release report at both corners will replace them,
 and the runs' records will carry the measured values.

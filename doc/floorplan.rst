@@ -34,6 +34,19 @@ global route overflowed 939 times, 698 of them upright over the banks. With
 the column on the south edge, the gap between the pairs kept free and one
 margin at the north, the overflow is 0 (runs slice-p1 and slice-p2).
 
+The placer and ``repair_design`` count no banks in their wire lengths, so
+they leave some cells east of the strip on the far side of a bank from their
+other pins, and logic that serves both lanes is wired across the column. Each
+such net must run around the column through the strip. At placement global
+route finds those detours, but once the clock trees, reset trees and hold
+buffers fill the channels it left them over lane 1's banks, with 224 to 345
+overflows in slice-r2's first routes. Global route now keeps less room in
+reserve: adjustments of 0.4 (Metal2), 0.3 (Metal3) and 0.1 (Metal4 and
+Metal5) in place of 0.65, 0.5 and 0.15 route the same placement without
+overflow, with Metal4 at 9% usage. The placement stage also moves each cell
+east of the strip whose other pins there all lie in one band beyond a bank
+into that band, at the same x. The final placement had no such cell.
+
 ====================  ====================  ==========  ========  ==============
 region                x (um)                y (um)      cells     density
 ====================  ====================  ==========  ========  ==============

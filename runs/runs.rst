@@ -3,8 +3,11 @@ Runs
 
 Setup is at the slow corner and hold at the fast corner, both with ideal
 clocks until a run reaches the clock tree. A routed run's figures are
-extracted. Overflow is that of a global route
-with the detailed router's layer adjustments. Area is the standard-cell area.
+extracted, from slice-r2 on with sign-off's maximum and minimum RC.
+Overflow is that of a global route with the detailed router's layer
+adjustments. DRC counts the detailed router's markers in slice-r1 and the
+kit's KLayout deck from slice-r2 on (the router's count there is also 0).
+Area is the standard-cell area.
 
 =========  ===================  ========  =========  ========  ========  =====  ===========
 run        stage reached        WNS (ns)  TNS (ns)   hold      overflow  DRC    area (um²)
@@ -17,5 +20,11 @@ slice-p4   detailed placement   -0.234    -3.724     -0.400    0         n/a    
 slice-p5   detailed placement   +0.107    0.000      -0.400    0         n/a    382,863
 slice-r1   clock tree           +0.037    0.000      +0.080    n/a       n/a    403,122
 slice-r1   detailed route       -0.284    -11.569    -0.119    0         0      405,408
+slice-r2   clock and reset      +0.071    0.000      +0.080    n/a       n/a    407,425
+           trees
+slice-r2   detailed route,      -0.758    -97.461    +0.030    0         463    411,564
+           ECO
 top-p1     detailed placement   -0.222    -1.126     -0.522    not read  n/a    272,494
+top-p2     detailed placement   -0.035    -0.035     -0.479    14,623    n/a    306,102
+top-p2     clock tree           +0.045    0.000      -0.258    n/a       n/a    354,898
 =========  ===================  ========  =========  ========  ========  =====  ===========

@@ -3,9 +3,9 @@ design = "designs/hpu_slice.json"
 
 [files]
 synth = "build/hpu_slice/1_synth.v"
-odb = "build/hpu_slice/8_route.odb"
-def = "build/hpu_slice/8_route.def"
-gds = "build/hpu_slice/8_route.gds"
+odb = "build/hpu_slice/9_final.odb"
+def = "build/hpu_slice/9_final.def"
+gds = "build/hpu_slice/9_final.gds"
 
 [[mode]]
 name = "func"
@@ -125,3 +125,45 @@ reason = "scan flops replace the plain flops after synthesis, and the chains are
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_event_fifo.write_pointer_gray", "u_event_fifo.markers_written_gray", "u_event_fifo.read_pointer_gray"]
+reason = "the event FIFO's Gray-coded pointers and marker count, each bit through a two-stage synchroniser into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_pass_control.ready"]
+reason = "the ready flag, a level that reaches tdc_clk through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_event_fifo.memory"]
+reason = "FIFO words, which core_clk reads only below the synchronised write pointer, so each entry has been stable for two core_clk edges"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.*", "u_tdc_enable_sync.*"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the core_clk reset synchroniser and the tdc_clk gate's enable synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_event_fifo.*"]
+modes = ["func"]
+reason = "the tdc_clk flops are released directly while u_tdc_gate holds their clock low, and its enable synchroniser opens the gate on the third tdc_clk edge after the release at the earliest"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every reset follows the rst_n pin through the bypass, and the tester changes rst_n only between shift sequences"
+
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["rec_data[118]", "rec_data[119]", "rec_data[127]"]
+reason = "the record format keeps the top's fields in the slice's record: the slice writes 0 to column bits 5:4, which the receiver replaces with the slice number, and to the nodata flag, which only the top sets (Balaka-HPU specification, Record format)"

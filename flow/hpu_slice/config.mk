@@ -97,16 +97,45 @@ export BANK_CLOCK_LEAD = 0.40
 # The specification's 0.6 ns within a slice, less 100 ps, since the taps come in steps of about 0.1 ns.
 export CORE_SKEW_LIMIT = 0.50
 export BANK_CLOCK_BUFFER = sg13g2_buf_8
+# First estimate of a bank buffer's delay, and the delay of each micrometre of its wire, in ns.
+export BANK_TAP_DELAY = 0.15
+export BANK_TAP_WIRE_DELAY = 0.0004
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.08
 
+# RESETS
+# The core_clk flops are reset from their synchroniser's distribution register and the tdc_clk flops from
+# the rst_n port. Each source drives a tree of up to eight loads a buffer, with a strong buffer at its root.
+export RESET_SOURCES = u_core_reset_sync rst_n
+export RESET_TREE_FANOUT = 8
+export RESET_TREE_ROOT = sg13g2_buf_16
+export RESET_TREE_BRANCH = sg13g2_buf_8
+export RESET_TREE_LEAF = sg13g2_buf_4
+
 # ROUTING
 # Metal2 carries the cells' pin access and is the first layer to crowd, so it keeps the most room at
-# global route. The adjustments are those of the placement's congestion probe.
-export ROUTE_ADJUST_METAL2 = 0.65
-export ROUTE_ADJUST_METAL3 = 0.5
-export ROUTE_ADJUST_UPPER = 0.15
+# global route. Nets between two bands beyond a bank must detour around the column, and with 0.65, 0.5
+# and 0.15 global route left them over the banks (224 to 345 overflows); 0.4, 0.3 and 0.1 route without
+# overflow. The placement's congestion probe uses the same values.
+export ROUTE_ADJUST_METAL2 = 0.4
+export ROUTE_ADJUST_METAL3 = 0.3
+export ROUTE_ADJUST_UPPER = 0.1
 export ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_ITERATIONS = 64
-# Filler only, since decap cells placed after routing can break spacing to the wires.
+# Filler only, since decap cells break Metal1 spacing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Sign-off's extraction: the kit's nominal rules, its own via resistances in ohms, and capacitance scaled
+# for the slow and fast corners.
+export EXTRACT_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export EXTRACT_SCALE_SLOW = 1.12
+export EXTRACT_SCALE_TYP = 1.0
+export EXTRACT_SCALE_FAST = 0.88
+
+# ECO
+# Repair rounds on the routed slice run on extracted parasitics at sign-off's three corners.
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(SRAM_VIEWS)/lib/$(BANK)_typ_1p20V_25C.lib
+export ECO_CORNERS = slow typ fast
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 0.03
+export ECO_HOLD_MARGIN = 0.03

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. scripts load.tcl]
+source [file join [file dirname [info script]] .. scripts trees.tcl]
 load_stage $::env(SLICE_BUILD)/6_scan.odb $::env(FLOW_SDC_FILE)
 set block [ord::get_db_block]
 set reports $::env(SLICE_BUILD)/reports
@@ -36,18 +37,10 @@ proc register_arrivals {clock} {
   return $arrivals
 }
 
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
 # BANK TAPS
-# Each bank gets a buffer next to its clock pins, fed from the tree net that makes its pins arrive
-# BANK_CLOCK_LEAD before the registers' mean. The registers in the far end of lane 0's channel arrive up to
-# 0.3 ns after the mean, so the lead shrinks where it would break the skew limit with them. The first pick
-# assumes 0.25 ns in the new buffer and its wire, and the second corrects that by what the first measured.
-set arrivals [register_arrivals core_clk]
-set target [expr {max([mean $arrivals] - $::env(BANK_CLOCK_LEAD),
-  [tcl::mathfunc::max {*}$arrivals] - $::env(CORE_SKEW_LIMIT))}]
+# Each bank gets a buffer of its own, fed from the tree net that makes its pins arrive BANK_CLOCK_LEAD
+# before the registers' mean. The latest registers arrive up to 0.2 ns after the mean, so the lead shrinks
+# where it would break the skew limit with them. A net that already drives eight loads is left alone.
 set tree_nets {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]] && ![string match clkload* [$inst getName]]} continue
@@ -59,26 +52,39 @@ foreach inst [$block getInsts] {
     lappend clocks [get_name $clock]
   }
   if {"core_clk" ni $clocks} continue
-  lappend tree_nets [list [$output getNet] [$inst getLocation] [pin_arrival $pin_name]]
+  lappend tree_nets [list [$output getNet] [pin_arrival $pin_name]]
 }
-puts "core_clk tree nets: [llength $tree_nets], bank target arrival [format %.3f $target] ns"
 
 set buffer_master [[ord::get_db] findMaster $::env(BANK_CLOCK_BUFFER)]
-proc bank_tap {inst iterms offset} {
+proc bank_tap {inst iterms base} {
   upvar tree_nets tree_nets target target block block buffer_master buffer_master
-  set box [[lindex $iterms 0] getBBox]
   set x [expr {([[[lindex $iterms 0] getBBox] xMin] + [[[lindex $iterms end] getBBox] xMin]) / 2}]
-  set y [$box yMin]
+  set y [[[lindex $iterms 0] getBBox] yMin]
+  set name "bank_clock_buffer_[regsub -all {[^0-9]} [$inst getName] {}]"
   set best {}
   foreach candidate $tree_nets {
-    lassign $candidate net location arrival
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-    set cost [expr {abs($arrival + $offset - $target) * 1000.0 + [ord::dbu_to_microns $distance] * 0.5}]
+    lassign $candidate net arrival
+    set loads 0
+    set nearest {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] getName] eq $name} continue
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+      if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $pin_x $pin_y]
+      }
+    }
+    if {$loads >= $::env(CTS_CLUSTER_SIZE)} continue
+    set offset [expr {$base + [lindex $nearest 0] * $::env(BANK_TAP_WIRE_DELAY)}]
+    set cost [expr {abs($arrival + $offset - $target)}]
     if {$best eq {} || $cost < [lindex $best 1]} {
-      set best [list $net $cost $arrival]
+      set best [list $net $cost {*}$nearest]
     }
   }
-  set name "bank_clock_buffer_[regsub -all {[^0-9]} [$inst getName] {}]"
+  lassign $best net cost distance tap_x tap_y
   set buffer [$block findInst $name]
   if {$buffer eq "NULL"} {
     set buffer [odb::dbInst_create $block $buffer_master $name]
@@ -93,119 +99,60 @@ proc bank_tap {inst iterms offset} {
   if {[$input getNet] ne "NULL"} {
     $input disconnect
   }
-  $input connect [lindex $best 0]
-  set side [expr {[$inst getOrient] eq "MX" ? 1 : -1}]
-  $buffer setLocation $x [expr {$y + $side * [ord::microns_to_dbu 5]}]
+  $input connect $net
+  $buffer setLocation $tap_x $tap_y
   $buffer setPlacementStatus PLACED
-  return $buffer
+  return $distance
 }
 
-set offsets {}
+# The buffer sits at the tap net's pin nearest the bank, so the trunk gets no long stub and the wire to the
+# bank is the buffer's own. Its delay is taken as a fixed part and a part for each micrometre of wire. After
+# each pick the fixed part is measured, and a bank whose pins arrive between 30 ps before and 100 ps after
+# the target keeps its tap, since a later bank costs only hold margin.
+set bases {}
 dict for {inst iterms} $bank_pins {
-  dict set offsets $inst 0.25
+  dict set bases $inst $::env(BANK_TAP_DELAY)
 }
-foreach pass {first second} {
-  dict for {inst iterms} $bank_pins {
-    bank_tap $inst $iterms [dict get $offsets $inst]
+set pending [dict keys $bank_pins]
+set distances {}
+for {set pass 1} {$pass <= 3 && [llength $pending] > 0} {incr pass} {
+  set arrivals [register_arrivals core_clk]
+  set target [expr {max([mean $arrivals] - $::env(BANK_CLOCK_LEAD),
+    [tcl::mathfunc::max {*}$arrivals] - $::env(CORE_SKEW_LIMIT))}]
+  foreach inst $pending {
+    dict set distances $inst [bank_tap $inst [dict get $bank_pins $inst] [dict get $bases $inst]]
   }
   detailed_placement
   estimate_parasitics -placement
+  set pending {}
   dict for {inst iterms} $bank_pins {
     set buffer [$block findInst "bank_clock_buffer_[regsub -all {[^0-9]} [$inst getName] {}]"]
     set name [string map {\\ {}} [$buffer getName]]
-    set arrivals {}
+    set pins {}
     foreach iterm $iterms {
-      lappend arrivals [pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+      lappend pins [pin_arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
     }
     set feed [pin_arrival $name/A]
-    dict set offsets $inst [expr {[mean $arrivals] - $feed}]
-    puts [format "%s pass: %s from %s, feed %.3f, pins %s, target %.3f" $pass [$inst getName] \
-      [[[$buffer findITerm A] getNet] getName] $feed $arrivals $target]
+    set distance [dict get $distances $inst]
+    dict set bases $inst [expr {[mean $pins] - $feed - $distance * $::env(BANK_TAP_WIRE_DELAY)}]
+    if {[mean $pins] < $target - 0.03 || [mean $pins] > $target + 0.1} {
+      lappend pending $inst
+    }
+    puts [format "pass %d: %s from %s, %.0f um, feed %.3f, pins %s, target %.3f" $pass [$inst getName] \
+      [[[$buffer findITerm A] getNet] getName] $distance $feed $pins $target]
   }
 }
 
-# TREE REPORT
-# Late arrivals are the slow corner's and early ones the fast corner's, both with the derates. Sinks are the
-# registers' clock pins and, for core_clk, the banks' clock pins.
-proc tree_report {} {
-  global bank_pins
-  foreach clock {core_clk tdc_clk} {
-    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
-    if {$clock eq "core_clk"} {
-      dict for {inst iterms} $bank_pins {
-        foreach iterm $iterms {
-          lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-        }
-      }
-    }
-    foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
-      set arrivals {}
-      foreach pin $pins {
-        lappend arrivals [get_property $pin $property]
-      }
-      set low [tcl::mathfunc::min {*}$arrivals]
-      set high [tcl::mathfunc::max {*}$arrivals]
-      puts [format "tree %s %s: %d sinks, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" $clock $corner \
-        [llength $pins] $low $high [mean $arrivals] [expr {$high - $low}]]
-    }
-  }
-  set banks {}
-  dict for {inst iterms} $bank_pins {
-    foreach iterm $iterms {
-      lappend banks [format %.3f [get_property [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]]
-    }
-  }
-  puts "tree bank clock pins, slow: $banks"
-}
-
-# TIMING WITH THE BUILT TREE
-# The SDC is read again with the tree built, so that its port delays count from the registers' mean arrival.
+# REPORTS
 set ::clock_tree_built 1
 read_sdc_strict $::env(FLOW_SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
-
-utl::teeFileBegin $reports/7_cts_tree.rpt
+utl::teeFileBegin $reports/7_1_cts_tree.rpt
 tree_report
 report_clock_latency -digits 3
 utl::teeFileEnd
 
-utl::teeFileBegin $reports/7_cts_before_repair.rpt
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
-report_checks -path_delay min -corner slow -group_path_count 3 -digits 3
-utl::teeFileEnd
-
-# TIMING REPAIR
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
-
-# REPORTS
-estimate_parasitics -placement
-utl::teeFileBegin $reports/7_cts_timing.rpt
-tree_report
-report_worst_slack -max -digits 3
-report_tns -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -min -digits 3
-foreach corner $::env(CORNERS) {
-  puts "corner $corner"
-  report_checks -path_delay max -corner $corner -format end -digits 3
-  report_checks -path_delay min -corner $corner -format end -digits 3
-}
-report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 3
-report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
-report_checks -path_delay min -corner slow -group_path_count 3 -digits 3
-report_checks -path_group asynchronous -path_delay max -corner slow -digits 3
-report_checks -path_group asynchronous -path_delay min -corner fast -digits 3
-report_design_area
-utl::teeFileEnd
-
-write_db $::env(SLICE_BUILD)/7_cts.odb
+write_db $::env(SLICE_BUILD)/7_1_cts.odb

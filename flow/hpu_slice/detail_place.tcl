@@ -6,6 +6,93 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
+# BANK CROSSINGS
+# Nothing routes upright over a bank, but the placer and repair_design see no banks in their wire lengths,
+# so a few cells east of the strip land on the far side of a bank from all their other pins east of the
+# strip. Each such cell moves into the band between banks that holds those pins, at the same x.
+set block [ord::get_db_block]
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend banks [$inst getBBox]
+  }
+}
+set column_x [tcl::mathfunc::min {*}[lmap box $banks {$box xMin}]]
+set core [$block getCoreArea]
+set edges [list [$core yMin]]
+foreach box [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $banks] {
+  lappend edges [$box yMin] [$box yMax]
+}
+lappend edges [$core yMax]
+set bands {}
+foreach {low high} $edges {
+  if {$high > $low} {
+    lappend bands [list $low $high]
+  }
+}
+
+proc band_of {x y} {
+  global column_x bands
+  if {$x < $column_x} {
+    return -1
+  }
+  set best 0
+  set best_distance {}
+  set index 0
+  foreach band $bands {
+    lassign $band low high
+    set distance [expr {$y < $low ? $low - $y : ($y > $high ? $y - $high : 0)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+proc iterm_band {iterm} {
+  set box [$iterm getBBox]
+  return [band_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set margin [ord::microns_to_dbu 10]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set own [band_of $x $y]
+    if {$own < 0} continue
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL RESET}} continue
+      if {[llength [$net getITerms]] > 16} continue
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        set band [iterm_band $other]
+        if {$band >= 0} {
+          dict incr votes $band
+        }
+      }
+    }
+    set others [lsearch -all -inline -not -exact [dict keys $votes] $own]
+    if {[llength $others] == 0} continue
+    if {[llength [dict keys $votes]] == 1} {
+      lassign [lindex $bands [lindex $others 0]] low high
+      set target_y [expr {$y < $low ? $low + $margin : $high - $margin - [[$inst getMaster] getHeight]}]
+      lappend moves $inst $x $target_y
+    }
+  }
+  puts "bank crossings, pass $pass: [expr {[llength $moves] / 3}] cells moved"
+  if {[llength $moves] == 0} break
+  foreach {inst x target_y} $moves {
+    $inst setLocation $x $target_y
+  }
+  detailed_placement
+}
+
 # TIMING REPAIR
 # Legalisation costs the worst paths about 0.25 ns, so setup is repaired on the legal placement, with a
 # small margin, and the changed cells are legalised again.
@@ -37,9 +124,9 @@ write_db $::env(SLICE_BUILD)/5_place.odb
 # CONGESTION PROBE
 # A global route with the adjustments that the detailed router will get shows the overflow that this
 # placement leaves; its routes are not kept.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 utl::teeFileBegin $reports/5_place_congestion.txt
 global_route -allow_congestion -verbose -congestion_report_file $reports/5_place_congestion.rpt
 utl::teeFileEnd

@@ -17,7 +17,8 @@ SLICE_RTL := rtl/common/hpu_pkg.sv rtl/common/hpu_sync.sv rtl/common/hpu_reset_s
 SLICE_SDC := constraints/hpu_slice.sdc constraints/hpu_slice_flow.sdc constraints/hpu_slice_shift.sdc
 SLICE_COMMON := flow/scripts/load.tcl $(SLICE_SDC)
 
-.PHONY: slice-synth slice-floorplan slice-place slice-scan slice-cts slice-route slice-gds slice-check slice-ci slice-force
+.PHONY: slice-synth slice-floorplan slice-place slice-scan slice-cts slice-route slice-eco slice-gds slice-check slice-ci \
+  slice-force
 slice-force:
 
 # ORFS writes its settings afresh for every stage; its generator appends, so the old copy goes first.
@@ -80,7 +81,7 @@ $(SLICE_BUILD)/5_1_global_place.odb: $(SLICE_STAMPS)/global_place.sum
 
 $(SLICE_STAMPS)/detail_place.sum: $(SLICE_BUILD)/5_1_global_place.odb slice-force
 	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/5_1_global_place.odb flow/hpu_slice/detail_place.tcl \
-	  flow/hpu_slice/picture.py $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,PLACEMENT
+	  flow/hpu_slice/picture.py $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,PLACEMENT,ROUTING
 
 $(SLICE_BUILD)/5_place.odb: $(SLICE_STAMPS)/detail_place.sum
 	$(call slice_openroad,flow/hpu_slice/detail_place.tcl)
@@ -121,25 +122,75 @@ $(SLICE_BUILD)/6_scan.odb: $(SLICE_STAMPS)/scan_stitch.sum
 
 slice-scan: $(SLICE_BUILD)/6_scan.odb
 
-# CLOCK TREES
+# CLOCK AND RESET TREES
 $(SLICE_STAMPS)/cts.sum: $(SLICE_BUILD)/6_scan.odb slice-force
-	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/6_scan.odb flow/hpu_slice/cts.tcl $(SLICE_COMMON) \
-	  $(SLICE_CONFIG):DESIGN,CTS
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/6_scan.odb flow/hpu_slice/cts.tcl flow/scripts/trees.tcl \
+	  $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,CTS
 
-$(SLICE_BUILD)/7_cts.odb: $(SLICE_STAMPS)/cts.sum
+$(SLICE_BUILD)/7_1_cts.odb: $(SLICE_STAMPS)/cts.sum
 	$(call slice_openroad,flow/hpu_slice/cts.tcl)
+
+$(SLICE_STAMPS)/reset.sum: $(SLICE_BUILD)/7_1_cts.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/7_1_cts.odb flow/hpu_slice/reset_tree.tcl flow/scripts/trees.tcl \
+	  $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,RESETS
+
+$(SLICE_BUILD)/7_2_reset.odb: $(SLICE_STAMPS)/reset.sum
+	$(call slice_openroad,flow/hpu_slice/reset_tree.tcl)
+
+$(SLICE_STAMPS)/cts_repair.sum: $(SLICE_BUILD)/7_2_reset.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/7_2_reset.odb flow/hpu_slice/cts_repair.tcl flow/scripts/trees.tcl \
+	  $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,CTS,RESETS
+
+$(SLICE_BUILD)/7_cts.odb: $(SLICE_STAMPS)/cts_repair.sum
+	$(call slice_openroad,flow/hpu_slice/cts_repair.tcl)
 
 slice-cts: $(SLICE_BUILD)/7_cts.odb
 
 # ROUTING
 $(SLICE_STAMPS)/route.sum: $(SLICE_BUILD)/7_cts.odb slice-force
-	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/7_cts.odb flow/hpu_slice/route.tcl $(SLICE_COMMON) \
-	  $(SLICE_CONFIG):DESIGN,CTS,ROUTING
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/7_cts.odb flow/hpu_slice/route.tcl flow/scripts/trees.tcl \
+	  flow/scripts/parasitics.tcl $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,CTS,RESETS,ROUTING
 
 $(SLICE_BUILD)/8_route.odb: $(SLICE_STAMPS)/route.sum
 	$(call slice_openroad,flow/hpu_slice/route.tcl)
 
 slice-route: $(SLICE_BUILD)/8_route.odb
+
+# ECO
+# Each round extracts the routed slice in a session of its own, since extraction drops the router's
+# patches, and repairs and reroutes it in the next. The rounds stop when the extraction finds nothing to
+# repair, or after ECO_ROUNDS; the last database is the final one.
+SLICE_ECO := $(SLICE_BUILD)/eco
+
+$(SLICE_STAMPS)/eco.sum: $(SLICE_BUILD)/8_route.odb slice-force
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/8_route.odb flow/hpu_slice/eco.tcl flow/hpu_slice/eco_extract.tcl \
+	  flow/scripts/trees.tcl flow/scripts/parasitics.tcl $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,CTS,RESETS,ROUTING,ECO
+
+$(SLICE_BUILD)/9_final.odb: $(SLICE_STAMPS)/eco.sum
+	$(slice_vars)
+	rm -rf $(SLICE_ECO)
+	mkdir -p $(SLICE_ECO)
+	cp $(SLICE_BUILD)/8_route.odb $(SLICE_ECO)/round_0.odb
+	round=0; \
+	while :; do \
+	  log=$(SLICE_LOGS)/9_eco_extract_$$round.log; \
+	  FLOW_VARS=$(SLICE_VARS).tcl ECO_ROUND=$$round openroad -no_init -threads $(SLICE_THREADS) \
+	    -exit flow/hpu_slice/eco_extract.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  grep '^eco ' $$log; \
+	  grep -q '^eco round .*: open$$' $$log || break; \
+	  log=$(SLICE_LOGS)/9_eco_$$((round + 1)).log; \
+	  FLOW_VARS=$(SLICE_VARS).tcl ECO_ROUND=$$round openroad -no_init -threads $(SLICE_THREADS) \
+	    -exit flow/hpu_slice/eco.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(SLICE_ECO)/round_$$round.odb $(SLICE_BUILD)/9_final.odb; \
+	cp $(SLICE_ECO)/round_$$round.def $(SLICE_BUILD)/9_final.def; \
+	for corner in slow typ fast; do \
+	  cp $(SLICE_ECO)/round_$${round}_$$corner.spef $(SLICE_BUILD)/9_final_$$corner.spef; \
+	done; \
+	cp $(SLICE_BUILD)/reports/9_eco_extract_$$round.rpt $(SLICE_BUILD)/reports/9_final_timing.rpt
+
+slice-eco: $(SLICE_BUILD)/9_final.odb
 
 # GDS AND PICTURE
 # The layout technology names its LEFs relative to the DEF's folder, so it is written for build/hpu_slice.
@@ -149,16 +200,16 @@ SLICE_GDS_INPUTS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 SLICE_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 SLICE_LYT = $(SLICE_ORFS)/objects/ihp-sg13g2/hpu_slice/base/klayout.lyt
 
-$(SLICE_BUILD)/8_route.gds: $(SLICE_BUILD)/8_route.odb
+$(SLICE_BUILD)/9_final.gds: $(SLICE_BUILD)/9_final.odb
 	$(slice_vars)
-	$(SLICE_ORFS_MAKE) RESULTS_DIR=$(CURDIR)/$(SLICE_BUILD) do-klayout_tech do-klayout > $(SLICE_LOGS)/8_route_gds.log 2>&1
-	GDS_ALLOW_EMPTY='$(SLICE_GDS_EMPTY)' klayout -zz -rd design_name=hpu_slice -rd in_def=$(SLICE_BUILD)/8_route.def \
+	$(SLICE_ORFS_MAKE) RESULTS_DIR=$(CURDIR)/$(SLICE_BUILD) do-klayout_tech do-klayout > $(SLICE_LOGS)/9_final_gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(SLICE_GDS_EMPTY)' klayout -zz -rd design_name=hpu_slice -rd in_def=$(SLICE_BUILD)/9_final.def \
 	  -rd in_files="$(SLICE_GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_LYT) \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_LOGS)/8_route_gds.log 2>&1 \
-	  || { tail -n 30 $(SLICE_LOGS)/8_route_gds.log; exit 1; }
-	! grep -E '^\[?(ERROR|WARNING)' $(SLICE_LOGS)/8_route_gds.log | grep -v 'GDS_ALLOW_EMPTY'
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_LOGS)/9_final_gds.log 2>&1 \
+	  || { tail -n 30 $(SLICE_LOGS)/9_final_gds.log; exit 1; }
+	! grep -E '^\[?(ERROR|WARNING)' $(SLICE_LOGS)/9_final_gds.log | grep -v 'GDS_ALLOW_EMPTY'
 
-$(SLICE_BUILD)/8_route.png: $(SLICE_BUILD)/8_route.gds flow/hpu_slice/picture_route.py
+$(SLICE_BUILD)/9_final.png: $(SLICE_BUILD)/9_final.gds flow/hpu_slice/picture_route.py
 	$(PYTHON_EXE) flow/hpu_slice/picture_route.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ 800
 
-slice-gds: $(SLICE_BUILD)/8_route.gds $(SLICE_BUILD)/8_route.png
+slice-gds: $(SLICE_BUILD)/9_final.gds $(SLICE_BUILD)/9_final.png

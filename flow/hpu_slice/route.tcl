@@ -1,5 +1,6 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. scripts load.tcl]
+source [file join [file dirname [info script]] .. scripts trees.tcl]
 load_stage $::env(SLICE_BUILD)/7_cts.odb $::env(FLOW_SDC_FILE)
 set block [ord::get_db_block]
 set reports $::env(SLICE_BUILD)/reports
@@ -36,14 +37,14 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 utl::teeFileEnd
 
 # REPAIR AT GLOBAL ROUTE
-# Global-route parasitics read worse than placement's, so the paths that they break are repaired here with
-# incremental routing of the changed nets.
-global_route -start_incremental
+# Global-route parasitics read worse than placement's, so the paths that they break are repaired here. An
+# incremental route of the changed nets ended congested, which the detailed router refuses, so the whole
+# slice is routed again; that takes under a minute.
 repair_design
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
+global_route -congestion_report_file $reports/8_congestion_repair.rpt
 
 estimate_parasitics -global_routing
 utl::teeFileAppendBegin $reports/8_global_route_timing.rpt
@@ -51,8 +52,13 @@ timing_summary "global route, after repair"
 utl::teeFileEnd
 
 # ANTENNAS
-repair_antennas -iterations $::env(ANTENNA_ITERATIONS)
+repair_antennas_on_trees -iterations $::env(ANTENNA_ITERATIONS)
 check_placement -verbose
+
+# FILL
+# Filler goes in before detailed routing, so that the router sees the final rows.
+filler_placement $::env(FILL_CELLS)
+check_placement
 global_connect
 write_db $::env(SLICE_BUILD)/8_1_global_route.odb
 
@@ -60,18 +66,17 @@ write_db $::env(SLICE_BUILD)/8_1_global_route.odb
 detailed_route -output_drc $reports/8_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 
-# Diodes that the routed antennas still need cost one more detailed route each round.
+# Diodes that the routed antennas still need cost one more detailed route each round, and room among the
+# filler.
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
-  repair_antennas
+  remove_fillers
+  repair_antennas_on_trees
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   detailed_route -output_drc $reports/8_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $reports/8_antennas.log
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
 write_db $::env(SLICE_BUILD)/8_route.odb
 write_def $::env(SLICE_BUILD)/8_route.def
@@ -86,6 +91,8 @@ foreach corner $::env(CORNERS) {
 }
 utl::teeFileBegin $reports/8_route_timing.rpt
 timing_summary "routed, extracted"
+tree_report
+reset_report
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,52 @@
+source [file join [file dirname [info script]] .. scripts load.tcl]
+source [file join [file dirname [info script]] .. scripts trees.tcl]
+source [file join [file dirname [info script]] .. scripts parasitics.tcl]
+set ::clock_tree_built 1
+set ::env(CORNERS) $::env(ECO_CORNERS)
+set round $::env(ECO_ROUND)
+set prefix $::env(SLICE_BUILD)/eco/round_$round
+load_stage $prefix.odb $::env(FLOW_SDC_FILE)
+set reports $::env(SLICE_BUILD)/reports
+
+# The DEF comes first, since extraction drops the router's patches.
+write_def $prefix.def
+extract_corners $prefix
+
+# REPORTS
+utl::teeFileBegin $reports/9_eco_extract_$round.rpt
+set open 0
+foreach corner $::env(CORNERS) {
+  set setup [sta::worst_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  puts [format "eco round %d %s: setup %.3f ns, hold %.3f ns" $round $corner $setup $hold]
+  if {$setup < 0 || $hold < 0} {
+    set open 1
+  }
+}
+report_tns -max -digits 3
+report_tns -min -digits 3
+# Fanout does not change after routing, and the timer's fanout count crashes in this session.
+foreach kind {slew capacitance} {
+  set count [sta::max_${kind}_violation_count]
+  puts "eco round $round $kind violations: $count"
+  if {$count > 0} {
+    set open 1
+  }
+}
+tree_report
+reset_report
+foreach corner $::env(CORNERS) {
+  puts "corner $corner"
+  report_checks -path_delay max -corner $corner -format end -digits 3
+  report_checks -path_delay min -corner $corner -format end -digits 3
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 3
+report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
+report_check_types -max_slew -max_capacitance -violators
+report_design_area
+if {$open && $round >= $::env(ECO_ROUNDS)} {
+  puts "eco round $round: open after the last round"
+} else {
+  puts "eco round $round: [expr {$open ? "open" : "clean"}]"
+}
+utl::teeFileEnd
