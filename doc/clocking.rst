@@ -2,7 +2,8 @@ Balaka-HPU clocking and resets
 ==============================
 
 Balaka-HPU has three kinds of clock. core_clk comes from the sensor PLL at
-137 MHz and enters at the middle of the north edge. It clocks the top's
+137 MHz and enters on the north edge between the line buffers, about 70%
+along it from the west. It clocks the top's
 registers and both line buffers, and it feeds four stop gates, one over each
 slice, each of which is the root of its slice's tree. tdc_clk0 to tdc_clk3
 enter at the south edge, each under its slice, and clock only that slice's
@@ -19,7 +20,7 @@ measured values.
 =============  ========  ==================  ========================  ====================
 clock          period    enters              insertion target          skew target
 =============  ========  ==================  ========================  ====================
-core_clk       7.30 ns   north, middle       at most 5.1 ns to every   0.8 ns over the
+core_clk       7.30 ns   north, east part    at most 5.1 ns to every   0.8 ns over the
                                              flop and SRAM clock pin   block, 0.6 ns
                                                                        within a slice
 tdc_clkN       8.00 ns   south, under        at most 2.7 ns            0.5 ns

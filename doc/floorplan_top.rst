@@ -47,26 +47,55 @@ Line buffers
 ~~~~~~~~~~~~
 
 The two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (784.48 x 118.78 um) stand side
-by side against the north edge, in R0, so that their pins face south. The
-149.76 um gap between them is centred on the middle of the width that the
-keep-out leaves (x = 2,239.68 um), which puts ``u_line_buffer0`` at x =
-1,380.32 um and ``u_line_buffer1`` at x = 2,314.56 um, both at y = 1,243.62 um
-on a row boundary. The output unit and the stream pins use the gap, and the
-merger sits under the buffers.
+by side against the north edge, in R0, so that their pins face south. They
+stand east of the merger, whose fence ends 20 um west of receivers2, so that
+no buffer covers it. ``u_line_buffer0`` starts 20 um east of the merger's
+fence at x = 2,456.48 um, and ``u_line_buffer1`` follows a 150.24 um gap at
+x = 3,391.20 um, both at y = 1,243.62 um on a row boundary.
+``u_line_buffer1`` ends 303.68 um short of the keep-out. The output unit and
+the stream pins use the gap.
 
-Receiver regions
-~~~~~~~~~~~~~~~~
+A buffer blocks Metal1 to Metal4 over its area, so only Metal5 crosses it and
+Metal3 runs in the strip below it. Over the merger, where the records of all
+four slices converge, that left too few tracks. In the middle of the width
+that the keep-out leaves, the buffers drew the output unit over slice 2 (see
+run top-p3).
 
-Each slice's record receiver and control, with its stop gate, is held in a
-region over the slice's north pins. The region spans the pins' x range plus
-10 um at each side and 151.2 um (40 rows) upwards from the slice's top edge.
-Its members are the cells named ``u_receiverN.*`` and ``u_controlN.*``, and
-every gate whose loads all lie in that group. With the current netlist each
-region holds about 730 cells at 52% of its area.
+Fences
+~~~~~~
 
-The global placer does not take regions yet, so the flow places without them,
-moves each region's members into its box in their placed order, places the
-other cells again around them, and legalises with the regions in force.
+Synthesis flattens the top, so only the registers and a few gates keep the
+name of their unit. A gate joins a unit once every load of its outputs lies in
+that unit, and gates between units stay free, so that the placer puts them
+between the fences. Each receiver with its slice's control, the merger and the
+register file is held in a fence.
+
+==============  ===========================  ===========================================  =========
+fence           members                      box                                          full
+==============  ===========================  ===========================================  =========
+receivers0..3   ``u_receiverN``,             slice N's north pins and 40 um at each       45%
+                ``u_controlN`` with the      side, upwards from the slice's top edge
+                stop gate
+merger          ``u_merger``                 from 20 um east of receivers1 to 20 um       22%
+                                             west of receivers2, from the slices' top
+                                             edge to 10 um under the core's top edge
+registers       ``u_register_file``          from 20 um east of receivers0 to 20 um       45%
+                                             west of receivers1, upwards from the
+                                             slices' top edge
+==============  ===========================  ===========================================  =========
+
+The output unit is left to the placer, which puts its flag logic at the east
+end of the merger and the rest under the line buffers, between their read
+pins and the stream pins. A fence of its own, above the merger or beside it,
+packed the middle of the strip beyond what its tracks carry. The ring node,
+the pass sequencer and the reset logic are also left to the placer.
+
+The global placer does not take the fences (it counts the core's row-free
+area inside every fence as fixed and stops with GPL-0305), so the flow places
+without them, spreads each fence's members over its box in their placed order,
+removes the placer's buffers, places the other cells again around the members
+and legalises with the fences in force. The fences are then lifted, because
+the repair and clock buffers join none of them (see run top-p2).
 
 Pins
 ~~~~
@@ -104,7 +133,9 @@ Metal5              2.0 um straps every 36 um across each line buffer, joined to
 
 Each slice brings its grid up to TopMetal1 pins, and a macro grid joins them to
 the TopMetal2 straps that cross the slice. The TopMetal1 straps of the top do
-not run over the slices.
+not run over the slices. The slice's abstract leaves TopMetal1 free between
+the slice's straps, so the floorplan holds the grid off the slices with a
+TopMetal1 obstruction that it removes once the grid is built.
 
 The specification's static IR drop of 3% per rail is shared between the
 levels, because their drops add: 1.0% for the slice from its TopMetal1 pins
@@ -114,10 +145,34 @@ top's own cells.
 Routing
 ~~~~~~~
 
-Signals use Metal2 to TopMetal1, and TopMetal2 carries only the supply. Across
-the strip only Metal3 and Metal5 run horizontally, and over the line buffers
-only Metal5. About 1,000 nets cross the middle of the strip (the four 128-bit
-record buses, the merger's zone maps, the line buffers' data and the
-configuration), so the top keeps less reserve on the lower layers than the
-slice does (0.4 on Metal2, 0.3 on Metal3, 0.1 above) and spreads its cells
-over the strip with a placement density of 0.35.
+Signals use Metal2 to TopMetal1, and TopMetal2 carries only the supply. The
+slice's abstract blocks Metal1 to Metal5 over the whole slice, and TopMetal1
+only over the slice's 49 upright supply straps, since the slice routes its
+signals on Metal2 to Metal5. TopMetal1 runs upright, so the tracks between
+the straps add nothing across the strip, and every horizontal top net runs
+in the strip or the south margin on Metal3 and Metal5.
+
+With the global router's reserve of 0.2 on Metal2, 0.15 on Metal3 and 0.05
+above, a vertical cut through the strip offers about 1,300 horizontal tracks
+where no line buffer stands and about 1,160 under one. The nets across a cut
+are:
+
+========================================  ==============  ==============
+nets                                      top-p2, x 2400  top-p3, x 2200
+========================================  ==============  ==============
+record buses, receivers to merger         273             141
+zone flags and drain, merger to output    337             237
+line buffer data and address              122             36
+configuration, status and pass start      151             151
+merger's and output unit's own nets       249             185
+stream, output unit to pins               43              0
+clock and scan                            33              31
+other                                     100             84
+all                                       1,308           865
+========================================  ==============  ==============
+
+Each column is the busiest cut of its placement. That of top-p2 lies under
+``u_line_buffer1``, and that of top-p3 in the merger, where no buffer stands,
+and it takes two thirds of the tracks there. Any placement must carry the records of two slices and the
+configuration and status buses across the middle of the strip, about 420
+nets, so the outline leaves room for the rest.

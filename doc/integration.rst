@@ -34,18 +34,17 @@ reset release report      each clock domain's release time, recovery and
 Outline and pins
 ----------------
 
-The first cut of the outline is about 4,380 x 1,250 um (3.5:1). It is redone
-from the first synthesis. The width is four slice widths plus 160 um and the
-height is the slice height plus 360 um, so a larger slice grows the block in
-both directions. Each slice is about 1,055 x 890 um, with its logic strip on
-its west side and its banks on its east side.
+The outline follows from the slice's: 4,779.36 x 1,368.36 um (3.49:1) for a
+slice of 1,154.88 x 1,005.48 um, with the four slices in a row 20.16 um above
+the south edge and 39.84 um apart (Balaka-HPU top floorplan notes). A larger
+slice grows the block in both directions.
 
 ==================  =================================================  ==================================
 group               ports                                              edge
 ==================  =================================================  ==================================
-core clock          ``core_clk``                                       north, middle, between the line
-                                                                       buffers
-output stream       ``out_data[63:0]``, ``out_valid``,                 north, middle
+core clock          ``core_clk``                                       north, between the line buffers,
+                                                                       x = 3,241 to 3,391 um
+output stream       ``out_data[63:0]``, ``out_valid``,                 north, between the line buffers
                     ``out_frame_start``, ``out_line_end``,
                     ``out_ready``
 chip reset          ``rst_n``                                          north
@@ -244,8 +243,10 @@ Not yet available
 - The views listed above and the reset release report. None has been built.
 - Sign-off of the slice and the top. The block is not signed off, and the
   netlist soak has not run.
-- Measured clock insertion and skew, and the mean arrival at the port
-  registers that the packetizer must match.
-- Pin positions and layers, the final outline, and how the LEF describes the
-  keep-out.
+- Measured clock insertion and skew from a routed and extracted top. The
+  placed top with its clock tree gives core_clk insertions of 2.90 to 3.78 ns
+  at the slow corner and a mean of 3.49 ns at the top's registers, which the
+  packetizer should match (Balaka-HPU clocking and resets, Top tree as built).
+- How the LEF describes the keep-out. Pin positions and layers are in the
+  top floorplan notes.
 - Scan chain lengths, power and IR-drop figures.

@@ -27,4 +27,8 @@ slice-r2   detailed route,      -0.758    -97.461    +0.030    0         463    
 top-p1     detailed placement   -0.222    -1.126     -0.522    not read  n/a    272,494
 top-p2     detailed placement   -0.035    -0.035     -0.479    14,623    n/a    306,102
 top-p2     clock tree           +0.045    0.000      -0.258    n/a       n/a    354,898
+top-p3     detailed placement   -0.119    -0.121     -0.323    0         n/a    293,251
+top-p3     clock tree           -0.076    -0.093     -0.389    n/a       n/a    348,062
+top-p3     global route,        -0.138    -0.138     -0.900    0         n/a    n/a
+           repair
 =========  ===================  ========  =========  ========  ========  =====  ===========

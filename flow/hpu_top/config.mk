@@ -36,7 +36,7 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lib/$(LINE_BUFFER)_fast_1p32V_m55C.lib \
   $(SLICE_VIEWS)/hpu_slice_fast.lib
 
-export NUM_CORES = 4
+export NUM_CORES = 6
 
 # The platform's quoted default breaks the Tcl copy of these variables that the stages read.
 export REMOVE_CELLS_FOR_LEC = bondpad_70* sg13g2*
@@ -62,7 +62,9 @@ export SLICE_EDGE_MARGIN = 20
 export SLICE_CHANNEL = 40
 export KEEPOUT_GAP = 40
 export KEEPOUT_SIZE = 300
-export RECEIVER_REGION_HEIGHT = 151.2
+export FENCE_DENSITY = 0.45
+export FENCE_CLEARANCE = 20
+export RECEIVER_FENCE_MARGIN = 40
 export LINE_BUFFER_GAP = 150
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -92,6 +94,50 @@ export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
-export ADJUST_METAL2 = 0.4
-export ADJUST_METAL3 = 0.3
-export ADJUST_UPPER = 0.1
+export REPAIR_MAX_SLEW = 0.75
+export REPAIR_MAX_WIRE = 800
+export REPAIR_DONT_USE = sg13g2_buf_1
+# Nets of more loads than the kit's fanout limit get balanced trees of this buffer before repair.
+export TREE_FANOUT = 8
+export TREE_BUFFER = sg13g2_buf_4
+export ADJUST_METAL2 = 0.2
+export ADJUST_METAL3 = 0.15
+export ADJUST_UPPER = 0.05
+
+# CTS
+# The kit's fanout limit of 8 binds clock nets too, so leaves are clusters of eight. CTS_ARGS replaces the
+# separate settings, so it repeats them.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 150
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -buf_list {$(CTS_BUF_LIST)} -root_buf $(CTS_ROOT_BUF) -repair_clock_nets
+# The trunk to the stop gates runs across the strip under the line buffers, six stages to each gate, which
+# spaces the far chains about 370 um apart, as the clocking notes plan. Early gates and the register tree
+# are padded in steps of one buffer.
+export CLOCK_TRUNK_Y = 1200
+export CLOCK_TRUNK_STAGES = 6
+export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
+export CLOCK_PAD_BUFFER = sg13g2_buf_4
+export CLOCK_PAD_DELAY = 0.10
+# The line buffers' clock pins run this much ahead of the registers' mean arrival, for the macro's input
+# hold and its read path.
+export LINE_BUFFER_CLOCK_LEAD = 0.40
+export LINE_BUFFER_CLOCK_BUFFER = sg13g2_buf_8
+export RESET_BUFFER = sg13g2_buf_4
+export HOLD_SLACK_MARGIN = 0.03
+
+# ROUTING
+# The slice's abstract carries no antenna values, so a diode stands beside each of its inputs and each gate
+# that it drives. The adjustments are those of the placement's congestion probe.
+export ANTENNA_CELL = sg13g2_antennanp
+export ROUTE_ADJUST_METAL2 = 0.2
+export ROUTE_ADJUST_METAL3 = 0.15
+export ROUTE_ADJUST_UPPER = 0.05
+export ANTENNA_ITERATIONS = 5
+export DETAILED_ROUTE_ITERATIONS = 64
+# Filler only, since decap cells placed after routing can break spacing to the wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -100,8 +100,24 @@ for {set n 1} {$n < 4} {incr n} {
 }
 
 # LINE BUFFERS
-# Both buffers stand against the north edge, pins facing south, in the middle of the width that the
-# keep-out leaves. The output unit and the stream pins use the gap between them.
+# Both buffers stand against the north edge, pins facing south, east of the merger, which takes the width
+# between the fences of receivers 1 and 2. The output unit and the stream pins use the gap between them. In
+# the middle of the width that the keep-out leaves, the buffers took Metal3 from over the merger and drew the
+# output unit east over slice 2, so that its zone flags crossed the strip with the records of slices 2 and 3.
+# Over the merger, they left too few tracks for the records that converge there (run top-p3).
+proc north_pin_span {inst_name} {
+  global block slice_top
+  set low_x 1e9
+  set high_x 0
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {[microns [$box yMin]] < $slice_top - 2.0} continue
+    set low_x [expr {min($low_x, [microns [$box xMin]])}]
+    set high_x [expr {max($high_x, [microns [$box xMax]])}]
+  }
+  return [list $low_x $high_x]
+}
 set buffers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(LINE_BUFFER)} {
@@ -113,9 +129,12 @@ set buffer_master [[ord::get_db] findMaster $::env(LINE_BUFFER)]
 set buffer_width [microns [$buffer_master getWidth]]
 set buffer_height [microns [$buffer_master getHeight]]
 set gap $::env(LINE_BUFFER_GAP)
-set gap_middle [expr {$keepout_x / 2}]
-set gap_left [on_grid [expr {$gap_middle - $gap / 2}] $x_pitch]
-set gap_right [on_grid [expr {$gap_middle + $gap / 2}] $x_pitch]
+set merger_east [expr {[lindex [north_pin_span [lindex $slices 2]] 0] - $::env(RECEIVER_FENCE_MARGIN) - $::env(FENCE_CLEARANCE)}]
+set gap_left [on_grid [expr {$merger_east + $::env(FENCE_CLEARANCE) + $buffer_width}] $x_pitch]
+set gap_right [on_grid [expr {$gap_left + $gap}] $x_pitch]
+if {$gap_right + $buffer_width > $keepout_x} {
+  error "the line buffers reach the keep-out"
+}
 set buffer_y [expr {floor(($die_height - $core_y - $buffer_height) / $row_height) * $row_height}]
 place_macro -macro_name [lindex $buffers 0] -location [list [expr {$gap_left - $buffer_width}] $buffer_y] -orientation R0 -exact
 place_macro -macro_name [lindex $buffers 1] -location [list $gap_right $buffer_y] -orientation R0 -exact
@@ -233,38 +252,22 @@ foreach inst [$block getInsts] {
   }
 }
 
-# RECEIVER REGIONS
-# Each slice's record receiver and control, with its stop gate, stay over the slice's north pins.
-set region_height $::env(RECEIVER_REGION_HEIGHT)
-foreach name $slices group {0 1 2 3} {
-  set low_x $die_width
-  set high_x 0
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    set box [$iterm getBBox]
-    if {[microns [$box yMin]] < $slice_top - 2.0} continue
-    set low_x [expr {min($low_x, [microns [$box xMin]])}]
-    set high_x [expr {max($high_x, [microns [$box xMax]])}]
-  }
-  set region [odb::dbRegion_create $block region$group]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [expr {round(($low_x - 10.0) * $dbu)}] [expr {round($slice_top * $dbu)}] \
-    [expr {round(($high_x + 10.0) * $dbu)}] [expr {round(($slice_top + $region_height) * $dbu)}]
-  set group_object [odb::dbGroup_create $region group$group]
-  foreach inst [$block getInsts] {
-    if {[string match "u_receiver$group.*" [$inst getName]] || [string match "u_control$group.*" [$inst getName]]} {
-      $group_object addInst $inst
-    }
+# UNITS
+# Synthesis flattens the top, so only registers and a few gates keep their unit's name. A gate joins a unit
+# once every load of its outputs lies in that unit. Gates between units stay free, so that the placer puts
+# them between the fences.
+set unit_of {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  if {[regexp {^(u_[a-z_]+[0-9]*)\.} [string map {\\ {}} [$inst getName]] -> unit]} {
+    dict set unit_of $inst $unit
   }
 }
-
-# Logic whose every load lies in one group joins that group, so that a receiver or control keeps its own
-# gates beside its registers.
 set joined 1
 while {$joined} {
   set joined 0
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+    if {[dict exists $unit_of $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
     set owner ""
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
@@ -275,33 +278,120 @@ while {$joined} {
       }
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue
-        set group [[$load getInst] getGroup]
-        if {$group eq "NULL" || ($owner ne "" && $owner ne [$group getName])} {
+        set unit [expr {[dict exists $unit_of [$load getInst]] ? [dict get $unit_of [$load getInst]] : "none"}]
+        if {$unit eq "none" || ($owner ne "" && $owner ne $unit)} {
           set owner none
           break
         }
-        set owner [$group getName]
+        set owner $unit
       }
+      if {$owner eq "none"} break
     }
     if {$owner ni {"" none}} {
-      [$block findGroup $owner] addInst $inst
+      dict set unit_of $inst $owner
       set joined 1
     }
   }
 }
-foreach group [$block getGroups] {
+
+# FENCES
+# Each fence holds one unit, or a receiver with its slice's control and stop gate, and most are sized for
+# the unit's cells at FENCE_DENSITY. A receiver's fence spans its slice's north pins and RECEIVER_FENCE_MARGIN
+# at each side. The units that carry the records sit where the records flow: each
+# receiver over its slice's north pins, the merger between receivers 1 and 2, and the register file between
+# receivers 0 and 1. Left to the placer, the merger split into clusters at both ends of the strip, so that
+# its nets crossed the middle of the strip twice.
+set fenced_units {u_merger merger u_register_file registers}
+foreach group {0 1 2 3} {
+  lappend fenced_units u_receiver$group receivers$group u_control$group receivers$group
+}
+set members {}
+dict for {inst unit} $unit_of {
+  if {[dict exists $fenced_units $unit]} {
+    dict lappend members [dict get $fenced_units $unit] $inst
+  }
+}
+proc cell_area {insts} {
   set area 0.0
-  foreach inst [$group getInsts] {
+  foreach inst $insts {
     set area [expr {$area + [microns [[$inst getMaster] getWidth]] * [microns [[$inst getMaster] getHeight]]}]
   }
-  set box [lindex [[$group getRegion] getBoundaries] 0]
-  puts [format "%s: x %.1f to %.1f, %d cells, %.0f%% of the region" [[$group getRegion] getName] \
-    [microns [$box xMin]] [microns [$box xMax]] [llength [$group getInsts]] \
-    [expr {100.0 * $area / ([microns [$box getDX]] * [microns [$box getDY]])}]]
+  return $area
+}
+proc add_fence {name boxes} {
+  global members block dbu x_pitch
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  foreach box $boxes {
+    lassign $box low_x low_y high_x high_y
+    odb::dbBox_create $region [expr {round([on_grid $low_x $x_pitch] * $dbu)}] [expr {round($low_y * $dbu)}] \
+      [expr {round([on_grid $high_x $x_pitch] * $dbu)}] [expr {round($high_y * $dbu)}]
+  }
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [dict get $members $name] {
+    $group addInst $inst
+  }
 }
 
+set density $::env(FENCE_DENSITY)
+set clearance $::env(FENCE_CLEARANCE)
+set fence_x {}
+foreach name $slices group {0 1 2 3} {
+  lassign [north_pin_span $name] low_x high_x
+  set low_x [expr {$low_x - $::env(RECEIVER_FENCE_MARGIN)}]
+  set high_x [expr {$high_x + $::env(RECEIVER_FENCE_MARGIN)}]
+  set height [expr {[cell_area [dict get $members receivers$group]] / $density / ($high_x - $low_x)}]
+  add_fence receivers$group [list [list $low_x $slice_top $high_x [expr {$slice_top + $height}]]]
+  dict set fence_x $group [list $low_x $high_x]
+}
+
+# The merger takes the width between the fences of receivers 1 and 2 and the strip's whole height, since no
+# line buffer stands over it. The output unit is left to the placer, which puts it between the line buffers'
+# read pins and the stream pins. Fenced beside the merger or above it, the output unit packed the middle of
+# the strip beyond what its tracks carry (runs top-p2 and top-p3).
+set middle_left [expr {[lindex [dict get $fence_x 1] 1] + $clearance}]
+set middle_right [expr {[lindex [dict get $fence_x 2] 0] - $clearance}]
+add_fence merger [list [list $middle_left $slice_top $middle_right [expr {$die_height - $core_y - $clearance / 2}]]]
+
+set west_left [expr {[lindex [dict get $fence_x 0] 1] + $clearance}]
+set west_right [expr {[lindex [dict get $fence_x 1] 0] - $clearance}]
+set registers_top [expr {$slice_top + [cell_area [dict get $members registers]] / $density / ($west_right - $west_left)}]
+add_fence registers [list [list $west_left $slice_top $west_right $registers_top]]
+
+foreach group [$block getGroups] {
+  set area [cell_area [$group getInsts]]
+  set region_area 0.0
+  set text {}
+  foreach box [[$group getRegion] getBoundaries] {
+    set region_area [expr {$region_area + [microns [$box getDX]] * [microns [$box getDY]]}]
+    lappend text [format "x %.1f to %.1f, y %.1f to %.1f" [microns [$box xMin]] [microns [$box xMax]] \
+      [microns [$box yMin]] [microns [$box yMax]]]
+  }
+  puts [format "fence %s: %s, %d cells, %.0f%% of its area" [$group getName] [join $text "; "] \
+    [llength [$group getInsts]] [expr {100.0 * $area / $region_area}]]
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] eq "NULL" && ![[$inst getMaster] isBlock]} {
+    incr free
+  }
+}
+puts "cells outside fences: $free"
+
 # POWER GRID
+# The slice's abstract leaves TopMetal1 free between the slice's straps, where the core grid would run the
+# top's TopMetal1 straps across the slices. An obstruction over each slice keeps them off while the grid is
+# built, since the TopMetal2 straps feed each slice through its own TopMetal1 pins.
+set top_metal1 [[ord::get_db_tech] findLayer TopMetal1]
+set held {}
+foreach name $slices {
+  set box [[$block findInst $name] getBBox]
+  lappend held [odb::dbObstruction_create $block $top_metal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
 source flow/hpu_top/pdn.tcl
+foreach obstruction $held {
+  odb::dbObstruction_destroy $obstruction
+}
 
 # REPORTS
 report_design_area

@@ -6,14 +6,17 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_CONFIG := flow/hpu_top/config.mk
 TOP_VARS := $(TOP_BUILD)/objects/vars
-TOP_THREADS ?= 4
+TOP_THREADS ?= 6
 
-# The slice's views come from its last placed or later database.
-TOP_SLICE_DATABASE ?= $(lastword $(sort $(wildcard build/hpu_slice/[5-9]_*.odb)))
+# The slice's views come from its final database, before that from its routed one, or before routing from
+# its last placed one.
+TOP_SLICE_DATABASE ?= $(firstword $(wildcard build/hpu_slice/9_final.odb build/hpu_slice/8_route.odb) \
+  $(lastword $(sort $(wildcard build/hpu_slice/[5-7]_*.odb))))
 TOP_SLICE_VIEWS ?= $(TOP_BUILD)/slice
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/hpu_slice.lef
 TOP_SLICE_LIBS := $(TOP_SLICE_VIEWS)/hpu_slice_slow.lib $(TOP_SLICE_VIEWS)/hpu_slice_typ.lib \
   $(TOP_SLICE_VIEWS)/hpu_slice_fast.lib
+TOP_SLICE_INSERTION := $(TOP_SLICE_VIEWS)/hpu_slice_insertion_slow.txt
 
 TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) SLICE_VIEWS=$(abspath $(TOP_SLICE_VIEWS)) \
@@ -26,7 +29,7 @@ TOP_RTL := rtl/common/hpu_pkg.sv rtl/common/hpu_sync.sv rtl/common/hpu_reset_syn
   $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_COMMON := flow/scripts/load.tcl constraints/hpu_top.sdc
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-early top-ci top-force
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-route top-gds top-early top-ci top-force
 top-force:
 
 # ORFS's settings generator appends, so the old copy goes first.
@@ -46,9 +49,11 @@ endef
 # One session a corner, so that no view takes another corner's clock-to-output.
 $(TOP_STAMPS)/abstract.sum: top-force
 	@test -n "$(TOP_SLICE_DATABASE)" || { echo "no placed slice database in build/hpu_slice"; exit 1; }
-	@flow/scripts/stamp.sh $@ $(TOP_SLICE_DATABASE) constraints/hpu_slice.sdc flow/hpu_top/abstract.tcl
+	@flow/scripts/stamp.sh $@ $(TOP_SLICE_DATABASE) constraints/hpu_slice.sdc flow/hpu_top/abstract.tcl \
+	  $(wildcard $(basename $(TOP_SLICE_DATABASE)).spef $(basename $(TOP_SLICE_DATABASE))_*.spef \
+	  $(basename $(TOP_SLICE_DATABASE)).def)
 
-$(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) &: $(TOP_STAMPS)/abstract.sum
+$(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) $(TOP_SLICE_INSERTION) &: $(TOP_STAMPS)/abstract.sum
 	mkdir -p $(TOP_LOGS)
 	for corner in slow typ fast; do \
 	  SLICE_CORNER=$$corner SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_DATABASE=$(TOP_SLICE_DATABASE) \
@@ -56,7 +61,7 @@ $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) &: $(TOP_STAMPS)/abstract.sum
 	    > $(TOP_LOGS)/abstract_$$corner.log 2>&1 || { tail -n 30 $(TOP_LOGS)/abstract_$$corner.log; exit 1; }; \
 	done
 
-top-abstract: $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS)
+top-abstract: $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) $(TOP_SLICE_INSERTION)
 
 # SYNTHESIS
 # The slice is a black box here, so synthesis does not wait for its views.
@@ -92,6 +97,47 @@ $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb flow/hpu_top/picture.tcl flow
 	$(call top_openroad,flow/hpu_top/picture.tcl,3_picture)
 
 top-place: $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.png
+
+# CLOCK TREES, RESET TREES AND REPAIR
+$(TOP_STAMPS)/cts.sum: $(TOP_BUILD)/3_place.odb $(TOP_SLICE_INSERTION) top-force
+	@flow/scripts/stamp.sh $@ $(TOP_BUILD)/3_place.odb $(TOP_SLICE_INSERTION) flow/hpu_top/cts.tcl \
+	  $(TOP_COMMON) $(TOP_CONFIG):DESIGN,PLACEMENT,CTS
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts.sum
+	$(call top_openroad,flow/hpu_top/cts.tcl,4_cts)
+
+top-cts: $(TOP_BUILD)/4_cts.odb
+
+# ROUTING, ANTENNAS AND FILL
+$(TOP_STAMPS)/route.sum: $(TOP_BUILD)/4_cts.odb top-force
+	@flow/scripts/stamp.sh $@ $(TOP_BUILD)/4_cts.odb flow/hpu_top/route.tcl $(TOP_COMMON) \
+	  $(TOP_CONFIG):DESIGN,PLACEMENT,ROUTING
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/route.sum
+	$(call top_openroad,flow/hpu_top/route.tcl,5_route)
+
+top-route: $(TOP_BUILD)/6_final.odb
+
+# GDS AND PICTURE
+# The layout technology names its LEFs relative to the DEF's folder, so it is written for build/hpu_top.
+# Without that the GDS loses its vias with only a warning. The slice's GDS is the one its own flow streams
+# from its routed database.
+TOP_SLICE_GDS := build/hpu_slice/8_route.gds
+TOP_GDS_INPUTS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(LINE_BUFFER).gds $(TOP_SLICE_GDS)
+TOP_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+TOP_LYT = $(TOP_BUILD)/objects/klayout.lyt
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
+	$(top_vars)
+	$(TOP_ORFS_MAKE) do-klayout_tech do-klayout > $(TOP_LOGS)/6_gds.log 2>&1
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=hpu_top -rd in_def=$(TOP_BUILD)/6_final.def \
+	  -rd in_files="$(TOP_GDS_INPUTS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_LYT) \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_LOGS)/6_gds.log 2>&1 \
+	  || { tail -n 30 $(TOP_LOGS)/6_gds.log; exit 1; }
+	! grep -E '^\[?(ERROR|WARNING)' $(TOP_LOGS)/6_gds.log | grep -v 'GDS_ALLOW_EMPTY'
+
+top-gds: $(TOP_BUILD)/6_final.gds
 
 # EARLY SIGN-OFF
 # top-early judges the placed top, top-ci the synthesized netlist, which needs no slice views.

@@ -1,4 +1,5 @@
 source flow/scripts/load.tcl
+source flow/hpu_top/fanout_tree.tcl
 load_stage $::env(RESULTS_DIR)/2_floorplan.odb $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -14,15 +15,17 @@ set_global_routing_layer_adjustment Metal3 $::env(ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ADJUST_UPPER)
 
 # GLOBAL PLACEMENT
-# The global placer counts every other cell as fixed inside a region, so the receiver regions are lifted
-# while it runs. Their members are then moved into their boxes, keeping their order, and the legaliser
-# keeps them there.
-set regions {}
+# The global placer counts the core's row-free area (channels and keep-out) as fixed inside every fence,
+# reaches a negative utilisation there and stops with GPL-0305. The fences are therefore lifted while it
+# runs, and their members are then spread over their boxes in the order the placer gave them.
+set fences {}
 foreach group [$block getGroups] {
   set region [$group getRegion]
-  set box [lindex [$region getBoundaries] 0]
-  dict set regions [$region getName] [list [$region getRegionType] [$group getName] \
-    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$group getInsts]]
+  set boxes {}
+  foreach box [$region getBoundaries] {
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  dict set fences [$region getName] [list [$region getRegionType] [$group getName] $boxes [$group getInsts]]
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
@@ -32,8 +35,27 @@ if {$::env(GPL_TIMING_DRIVEN)} { lappend placement_options -timing_driven }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
 
-dict for {name entry} $regions {
-  lassign $entry type group_name box members
+# Members keep their order along each axis and are spread over the fence's larger box in proportion to
+# their placed spread, so that each logic cone stays together. The spread is taken between the 2nd and 98th
+# percentiles, and the few members beyond go to the box's edge, because a single stray gate would otherwise
+# squeeze the rest into a corner that the legaliser cannot resolve (DPL-0017).
+proc percentiles {values} {
+  set sorted [lsort -integer $values]
+  set last [expr {[llength $sorted] - 1}]
+  return [list [lindex $sorted [expr {int(0.02 * $last)}]] [lindex $sorted [expr {int(ceil(0.98 * $last))}]]]
+}
+
+dict for {name entry} $fences {
+  lassign $entry type group_name boxes members
+  set box {}
+  set largest 0
+  foreach candidate $boxes {
+    lassign $candidate low_x low_y high_x high_y
+    if {($high_x - $low_x) * ($high_y - $low_y) > $largest} {
+      set largest [expr {($high_x - $low_x) * ($high_y - $low_y)}]
+      set box $candidate
+    }
+  }
   lassign $box low_x low_y high_x high_y
   set xs {}
   set ys {}
@@ -41,43 +63,56 @@ dict for {name entry} $regions {
     lappend xs [[$inst getBBox] xMin]
     lappend ys [[$inst getBBox] yMin]
   }
-  set first_x [tcl::mathfunc::min {*}$xs]
-  set first_y [tcl::mathfunc::min {*}$ys]
-  set span_x [expr {max([tcl::mathfunc::max {*}$xs] - $first_x, 1)}]
-  set span_y [expr {max([tcl::mathfunc::max {*}$ys] - $first_y, 1)}]
+  lassign [percentiles $xs] first_x last_x
+  lassign [percentiles $ys] first_y last_y
+  set span_x [expr {max($last_x - $first_x, 1)}]
+  set span_y [expr {max($last_y - $first_y, 1)}]
   foreach inst $members x $xs y $ys {
     set cell [$inst getBBox]
     set room_x [expr {$high_x - $low_x - [$cell getDX]}]
     set room_y [expr {$high_y - $low_y - [$cell getDY]}]
-    $inst setLocation [expr {$low_x + round(double($x - $first_x) / $span_x * $room_x)}] \
-      [expr {$low_y + round(double($y - $first_y) / $span_y * $room_y)}]
+    set fraction_x [expr {min(max(double($x - $first_x) / $span_x, 0.0), 1.0)}]
+    set fraction_y [expr {min(max(double($y - $first_y) / $span_y, 0.0), 1.0)}]
+    $inst setLocation [expr {$low_x + round($fraction_x * $room_x)}] [expr {$low_y + round($fraction_y * $room_y)}]
   }
 }
 
-# The buffers that the timing-driven placer kept were placed for the cells' old places, so all of them go.
-# An incremental pass then places the other cells around the members, which stay where they were put.
+# The buffers that the timing-driven placer kept were placed for the members' old places, so all of them
+# go. An incremental pass then places the other cells around the members, which hold still.
 remove_buffers
-dict for {name entry} $regions {
+dict for {name entry} $fences {
   foreach inst [lindex $entry 3] {
     $inst setPlacementStatus FIRM
   }
 }
 global_placement -incremental -density $::env(PLACE_DENSITY)
-dict for {name entry} $regions {
+dict for {name entry} $fences {
   foreach inst [lindex $entry 3] {
     $inst setPlacementStatus PLACED
   }
 }
 
-dict for {name entry} $regions {
-  lassign $entry type group_name box members
+# The legaliser settles the members inside their fences and moves every other cell out. Repair and clock
+# buffers join no fence, and with the fences in force the legaliser searched for their places for over ten
+# minutes without an end, so the fences are lifted for good once the units stand where they belong.
+dict for {name entry} $fences {
+  lassign $entry type group_name boxes members
   set region [odb::dbRegion_create $block $name]
   $region setRegionType $type
-  odb::dbBox_create $region {*}$box
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
   set group [odb::dbGroup_create $region $group_name]
   foreach inst $members {
     $group addInst $inst
   }
+}
+# A cell left inside the merger fence escapes only sideways, up to half the fence's width.
+detailed_placement -max_displacement {1000 100}
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
 }
 
 # SCAN CHAINS
@@ -153,12 +188,14 @@ proc stitch_chain {flops port} {
   puts "scan_in\[$port\] to scan_out\[$port\]: [llength $flops] flops"
 }
 
+# A flop's domain is the clock that the timer finds at its clock pin, so the ring node's flops behind the
+# ring clock gate count as ring_clk.
 set domains [dict create core_clk {} ring_clk {}]
 foreach inst [$block getInsts] {
   if {![string match "sg13g2_sdf*" [[$inst getMaster] getName]]} continue
-  set clock [[[$inst findITerm CLK] getNet] getName]
+  set clock [get_name [get_property [get_pins "[$inst getName]/CLK"] clocks]]
   if {![dict exists $domains $clock]} {
-    error "scan flop [$inst getName] is clocked by $clock"
+    error "scan flop [$inst getName] is clocked by '$clock'"
   }
   dict lappend domains $clock $inst
 }
@@ -180,9 +217,39 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 stitch_chain [thread_columns [dict get $domains ring_clk] 40.0] [expr {$::env(SCAN_FIRST_PORT) + $chains}]
 
 # PORT BUFFERS AND REPAIR
+# The kit's Liberty allows 2.5 ns of slew, which let a weak gate drive a millimetre of wire across the strip,
+# so repair works to a tighter slew and buffers every long wire. It also strung the load enables of the
+# configuration registers as chains of sg13g2_buf_1, so that buffer is left out.
 estimate_parasitics -placement
 buffer_ports
-repair_design -buffer_gain 4.0
+set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+set_dont_use $::env(REPAIR_DONT_USE)
+
+# repair_design strings a net of many loads as a chain of buffers, each taking up to eight loads and the
+# next buffer, which put seven buffers on the load enable of a control's configuration registers. Every
+# signal net past the fanout limit gets a balanced tree first. Clock nets wait for the clock tree.
+set wide_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set loads 0
+  set clocked 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[$iterm getMTerm] getName] in {CLK A_CLK core_clk tdc_clk}} {
+      set clocked 1
+    }
+  }
+  if {!$clocked && $loads > $::env(TREE_FANOUT)} {
+    lappend wide_nets $net
+  }
+}
+foreach net $wide_nets {
+  build_fanout_tree $net fanout_tree[lsearch $wide_nets $net] $::env(TREE_BUFFER) SIGNAL
+}
+detailed_placement
+estimate_parasitics -placement
+repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)
 
 # DETAILED PLACEMENT
 detailed_placement
@@ -228,6 +295,7 @@ puts [format "utilisation %.1f%% of the core that the slices, line buffers and k
 write_db $::env(RESULTS_DIR)/3_place.odb
 
 # CONGESTION PROBE
-# A global route with the adjustments above shows the overflow that this placement leaves. The routes are
-# not kept.
-global_route -allow_congestion -verbose -congestion_report_file $::env(RESULTS_DIR)/reports/3_place_congestion.rpt
+# A global route with the adjustments above shows the overflow that this placement leaves. Ten rounds of
+# rip-up show whether it clears: with twenty, the overflow of these placements grew tenfold instead. The
+# routes are not kept.
+global_route -allow_congestion -verbose -congestion_iterations 10 -congestion_report_file $::env(RESULTS_DIR)/reports/3_place_congestion.rpt
