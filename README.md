@@ -9,42 +9,59 @@ and streams them to the CSI-2 packetizer. It is built in IHP SG13G2 for a
 137 MHz core clock, as a hardened slice (`hpu_slice`, four two-port SRAMs)
 placed four times under the top (`hpu_top`, two single-port line buffers).
 
-![Placed slice, run slice-p5](runs/slice-p5.png)
+![Routed slice, run slice-r2](runs/slice-r2.png)
 
-*The placed slice (run slice-p5): the bank column on the east side in two
+*The routed slice (run slice-r2): the bank column on the east side in two
 facing pairs, the logic strip on the west.*
 
-**Status: not signed off.** Both levels are synthesised and placed, and the
-slice has a first clock tree and routing (run slice-r1), which still miss
-setup, one bank's input hold and the slice's skew. The top has no clock tree
-or routing yet, and no full sign-off run has been made at either level.
+**Status: not signed off.** The slice has a final database and GDS (run
+slice-r2). It misses setup at the slow corner by 0.758 ns, its skew by 9 ps,
+and DRC and LVS at the banks' edges, and its grid check finds the reset tree
+buffers' supply pins unconnected (the flow now connects them but has not been
+rerun). The top is placed and has its clock tree, and its global route ends
+without overflow (run top-p3), but its detailed route is not clean yet, so it
+has no final database or GDS. Every miss stands
+in `signoff/pending` with its figure. The RTL is frozen at commit 5cd9851
+(see below).
 
 ## Targets and measured results
 
 Figures name the commit whose files produced them and the run that measured
 them. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 220 ps of
-setup uncertainty, scan flops in place and ideal clocks, unless noted.
+setup uncertainty, and hold at the fast corner; routed figures are extracted
+with sign-off's minimum and maximum RC.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core_clk period | 7.30 ns | 7.30 ns in every run | | |
-| slice setup WNS after placement | >= -0.365 ns (5% of the period) | +0.107 ns, TNS 0 | slice-p5 | fbc379f |
-| top setup WNS after placement | >= -0.365 ns | -0.222 ns, TNS -1.126 ns | top-p1 | dfc9529 |
-| slice logic cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,975 (21,583 with buffers, ties and banks) | slice-synth | f95a81f |
-| top logic cells (synthesis, slices apart) | 13,000 planned, 26,000 ceiling | 9,621 | top-p1 | dfc9529 |
-| slice utilisation after placement | 52% at start, no region above 65% | 52.4%, densest region 57.3% | slice-p5 | fbc379f |
-| slice global-route overflow | 0 | 0 | slice-p5 | fbc379f |
-| scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | 0a49fac |
-| mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 95% | slice bench mutants | 0a49fac |
-| mutants caught, top bench | 85% of 30, 70% of 20 control | 96.7%, 90% | top bench mutants | 0a49fac |
-| slice setup WNS after routing, nominal RC | >= 0 | -0.284 ns, TNS -11.569 ns | slice-r1 | 6e8f6ce |
-| slice hold after routing, fast corner | >= 0 | -0.119 ns at bank A0 A_DIN | slice-r1 | 6e8f6ce |
-| core_clk insertion and skew inside the slice | 1.5 ns planned, skew 0.6 ns | 1.264 to 1.931 ns, skew 0.667 ns (slow corner) | slice-r1 | 6e8f6ce |
-| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | top tree not built yet | | |
-| tdc_clk insertion, skew | 2.7 ns, 0.5 ns | 0.588 to 0.724 ns, skew 0.136 ns (slow corner, inside the slice) | slice-r1 | 6e8f6ce |
-| reset release after chip reset | 6 core_clk cycles | core_clk 3 to 4 edges by design; ring_clk and stopped tdc_clk miss (see specification, Resets) | | |
-| static IR drop | 1.0% slice, 2.0% top | not run | | |
-| DRC, LVS | clean | not run | | |
+| slice setup WNS, routed | >= 0 | -0.758 ns, TNS -97.461 ns (263 endpoints); typical +1.943 ns, fast +2.531 ns | slice-r2 | e1a6ad3 |
+| slice hold, routed, every mode and corner | >= 0 | +0.030 ns (func and shift, fast) | slice-r2 | e1a6ad3 |
+| slice slew and capacitance | no miss | 18 slew misses (slow; lane 1 bank address pins, 1.28 ns against 0.60), 1 capacitance (311 fF against 300) | slice-r2 | e1a6ad3 |
+| core_clk insertion and skew inside the slice | skew 0.6 ns | 1.292 to 1.901 ns, skew 0.609 ns (slow); 0.307 ns (fast) | slice-r2, make checks-slice | e1a6ad3 |
+| tdc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.263 to 1.465 ns, skew 0.203 ns (slow) | slice-r2, make checks-slice | e1a6ad3 |
+| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | at most 3.78 ns, skew 0.753 ns (after the top's tree, placement parasitics) | top-p3 | 8c45905 |
+| reset release after chip reset | 6 core_clk cycles (43.8 ns) | slice core_clk 34.5 ns with metastability, tdc_clk 1.2 ns (gated, running or stopped); recovery +2.240 ns, removal +0.614 ns | slice-r2, make checks-slice | e1a6ad3 |
+| slice router violations, antennas | 0 | 0, 0 | slice-r2 | e1a6ad3 |
+| slice DRC (KLayout deck), LVS | clean | 463 markers (M1.b, M1.e, NW) and 2 LVS faults, all at the banks' edges | slice-r2 | e1a6ad3 |
+| slice static IR drop | 1.0% | not counted: reset tree buffers' supply pins on no net | slice-r2 | e1a6ad3 |
+| slice power, workload | | 36.45 mW | slice-r2 | e1a6ad3 |
+| slice cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r2 | e1a6ad3 |
+| slice utilisation, routed | no region above 65% | 56.4% of the free core, regions 60.1 to 62.5% | slice-r2, make checks-slice | e1a6ad3 |
+| top global-route overflow | 0 | 0 (14,623 in top-p2); detailed route stopped at 12,560 violations | top-p3 | 8c45905 |
+| top setup WNS after global route | >= 0 | -0.138 ns (scan_out[12] port budget), hold -0.900 ns at the slices' scan inputs (global-route parasitics) | top-p3 | 8c45905 |
+| scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
+| scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | make checks-slice | e1a6ad3 |
+| soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; netlist not run | make soak | af72bea |
+| coverage, lines and branches | 90% | slice 99.7% and 98.5%, top 99.1% and 97.6% | signoff --only coverage | af72bea |
+| mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants | af72bea |
+| mutants caught, top bench | 85% of 30, 70% of 20 control | 90.0%, 90.0% | signoff --only mutants | af72bea |
+
+## RTL freeze
+
+The RTL is frozen at commit 5cd9851, after the changes that the first full
+pass and the second review of the architecture called for. A later RTL change
+needs a reason from a report, a review or a failing test, given in its commit
+message.
 
 ## Layout of the repository
 
@@ -57,7 +74,7 @@ setup uncertainty, scan flops in place and ideal clocks, unless noted.
 | `tests/cases/` | cases written by `model/gen_cases.py` |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | OpenROAD-flow-scripts settings for synthesis and the project's own Tcl stages |
-| `scripts/` | the project's own checks (floorplan) |
+| `scripts/` | the project's own checks: floorplan, clock trees, reset release, scan shift, four-state simulation, utilisation, flat timing |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design descriptions read by sign-off |
 | `runs/` | run table, run records and layout pictures |
@@ -67,8 +84,9 @@ setup uncertainty, scan flops in place and ideal clocks, unless noted.
 The project needs the installed tools and nothing else: `signoff` (the
 project's sign-off, which judges every level), OpenROAD and
 OpenROAD-flow-scripts with the IHP SG13G2 platform, Yosys with its built-in
-slang front end, Verilator, KLayout and Python 3 with pytest. `.ci/run`
-installs what is missing from Debian's and Python's package registries.
+slang front end, Verilator, Icarus Verilog, OpenSTA, KLayout and Python 3 with
+pytest. `.ci/run` installs what is missing from Debian's and Python's package
+registries.
 
 ## Building and testing
 
@@ -77,13 +95,17 @@ The test command, which CI runs, is
     make ci
 
 It runs the model's self-tests, checks that the committed cases equal the
-generator's output, runs `signoff run --only lock,design,bench,mutants` on
-both levels, takes the slice through synthesis, floorplan, scan replacement,
+generator's output, runs `signoff run --only lock,design,bench,coverage,mutants`
+on both levels, takes the slice through synthesis, floorplan, scan replacement,
 power grid and placement with its CI checks (SDC read strictly, no
 unconstrained endpoint, legal banks, connected supplies, the floorplan check
 and `signoff run --early`), and synthesises the top for its own early run.
 
+`make signoff` builds both levels to GDS and runs `signoff run` on each and
+the own checks (`make checks`). `make soak` runs the top bench's soak and
+`make probes` both benches with their internal clock gate monitors.
 Single stages: `make slice-synth`, `slice-floorplan`, `slice-place`,
-`slice-check`, `slice-scan`, `slice-cts`, `slice-route`, `slice-gds`, and `make top-abstract`, `top-synth`, `top-floorplan`,
-`top-place`. Results land in `build/`, and a stage reruns only when the
-content of its inputs changes.
+`slice-check`, `slice-scan`, `slice-cts`, `slice-route`, `slice-eco`,
+`slice-gds`, and `make top-abstract`, `top-synth`, `top-floorplan`,
+`top-place`, `top-cts`, `top-route`, `top-gds`. Results land in `build/`,
+and a stage reruns only when the content of its inputs changes.
