@@ -71,9 +71,9 @@ correcting.
        and gives its zones no-data records. A stopped slice stays in soft
        reset. A restart clears its banks and index queue, and the slice joins
        at the first pass start after stat_ready.
-     - slice bench ``test=stop``, top bench ``test=stop_restart`` (stops
-       during accumulation with tdc_clk running and stopped) and
-       ``test=abort``, netlist soak (200 stops and restarts)
+     - replaced by finding 13: slice bench ``test=freeze``, top benches
+       ``test=stop_restart`` and ``test=soft_reset``, soak (200 stops and
+       restarts)
    * - 4
      - A stop during a scan misplaces or loses records. Slice 1 stops at scan
        cycle 600 of pass 39 (band 4, rows 8 and 9). If the top fills the
@@ -88,9 +88,9 @@ correcting.
        its gate enable. The merger writes records of the filling band. A
        record of the next band waits in its receiver, and any other record is
        dropped and counted in DROPPED.
-     - slice bench ``test=stop`` (stop_req in each phase of a scan and during
-       a record handshake), top bench ``test=stop_restart`` and
-       ``test=abort``
+     - replaced by findings 13 and 15: slice bench ``test=freeze`` (the gate
+       closed in each phase of a scan and during a record handshake), top
+       benches ``test=stop_restart`` and ``test=late_slice``
    * - 5
      - A soft-reset flop resets its slice while the chains shift. In shift the
        synchronisers are bypassed, so a slice's reset trees follow its rst_n
@@ -116,8 +116,8 @@ correcting.
        running tdc_clk (at most 32 ns) meet the bound. The two misses stand
        with their figures in the specification (Resets), the reset release
        report and the pending list.
-     - reset release report for each domain at both corners, slice and top
-       benches ``test=resets``
+     - replaced by finding 16: reset release report for each domain at both
+       corners, slice and top benches ``test=resets``
    * - 7
      - The slice's logic strip would start at 88 to 97% density. The first cut
        left 515,383 um² free around the banks. The bank channels held only
