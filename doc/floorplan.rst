@@ -47,6 +47,27 @@ overflow, with Metal4 at 9% usage. The placement stage also moves each cell
 east of the strip whose other pins there all lie in one band beyond a bank
 into that band, at the same x. The final placement had no such cell.
 
+The detours also cost time. In slice-r2 the placer had filled the channels'
+spare room with detector and FIFO logic (25,900 um² of cells that serve no
+lane), and their nets to the strip and the north margin ran up to 800 um
+around the banks. Global route then read -1.95 ns of setup before repair,
+against +0.07 ns after the tree, and the extracted slice still missed by
+0.76 ns after three ECO rounds. Global placement now sees a partial blockage
+over each channel beyond its first 40 um, which lets it fill 40% of the
+sites there. The lane's own accumulator, port muxes and read registers still
+fit, while other logic stays in the strip and the north margin (1,600 um²
+left in the channels). The blockages are removed after global placement,
+because the detailed placer reads them as hard.
+
+Logic that serves both lanes still sits in one channel and drives the
+other. In the first route with the blockages a 1x gate in lane 0's channel
+drove lane 1's bank address over a 700 um detour, with 3.3 ns of slew. After
+legalisation each net whose driver lies east of the strip and whose loads
+lie in another band, more than 200 um of detour away, gets an
+``sg13g2_buf_8`` beside its driver (102 nets). Global route then read
+-0.80 ns before repair, and the routed slice met setup with +0.29 ns before
+the ECO (run slice-r3).
+
 ====================  ====================  ==========  ========  ==============
 region                x (um)                y (um)      cells     density
 ====================  ====================  ==========  ========  ==============
@@ -118,7 +139,13 @@ Keep-outs
   190 used pins and the tied test pins of each edge sit on Metal2 at about
   1.9 um pitch, and the band lets the router reach them on Metal2 and Metal3
   without detours.
-- Rows stop 1.92 um (four sites) short of the banks' west and east ends.
+- Rows stop 3.84 um (eight sites) short of the banks' west and east ends.
+  At 1.92 um the filler's N-well came within 1.8 um of the banks' own
+  (NW.b1, 62 markers in slice-r2).
+- Rows that come within 1 um of a bank's upper or lower edge are cut. The
+  lower edges of A1 and both B banks fall on row boundaries, and the rail of
+  the row below ran over the macro's Metal1 there (M1.b and M1.e markers and
+  two LVS shorts in slice-r2).
 - The gap between the pairs is a placement blockage and serves as a routing
   channel.
 

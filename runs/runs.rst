@@ -24,6 +24,11 @@ slice-r2   clock and reset      +0.071    0.000      +0.080    n/a       n/a    
            trees
 slice-r2   detailed route,      -0.758    -97.461    +0.030    0         463    411,564
            ECO
+slice-r3   detailed placement   +0.094    0.000      +0.003    0         n/a    383,668
+slice-r3   global route,        +0.083    0.000      +0.082    0         n/a    n/a
+           repair
+slice-r3   detailed route,      +0.004    0.000      +0.033    0         0      411,650
+           ECO
 top-p1     detailed placement   -0.222    -1.126     -0.522    not read  n/a    272,494
 top-p2     detailed placement   -0.035    -0.035     -0.479    14,623    n/a    306,102
 top-p2     clock tree           +0.045    0.000      -0.258    n/a       n/a    354,898

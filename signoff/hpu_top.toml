@@ -119,10 +119,10 @@ lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_
 gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
-# The slice's views are written by make top-abstract from its routed database, and its GDS is the one that
+# The slice's views are written by make top-abstract from its final database, and its GDS is the one that
 # its own flow streams from that database.
 [[macro]]
 name = "hpu_slice"
 lef = "build/hpu_top/slice/hpu_slice.lef"
-gds = "build/hpu_slice/8_route.gds"
+gds = "build/hpu_slice/9_final.gds"
 lib = { slow = "build/hpu_top/slice/hpu_slice_slow.lib", typical = "build/hpu_top/slice/hpu_slice_typ.lib", fast = "build/hpu_top/slice/hpu_slice_fast.lib" }

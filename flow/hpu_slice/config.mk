@@ -54,7 +54,8 @@ export STRIP_WIDTH = 419.52
 export BANK_CHANNEL = 100
 export BANK_PAIR_GAP = 40
 export BANK_PIN_KEEPOUT = 7.56
-export BANK_SIDE_HALO = 1.92
+export BANK_SIDE_HALO = 3.84
+export BANK_EDGE_HALO = 1.0
 export PIN_LAYER_VERTICAL = Metal4
 export PIN_PITCH = 0.96
 export TIE_SEPARATION = 4.8
@@ -75,7 +76,12 @@ export BANK_STRAP_PITCH = 24.0
 export BANK_STRAP_OFFSET = 3.0
 
 # PLACEMENT
+# Beyond the first 40 um of each lane channel global placement may fill 40% of the sites.
 export PLACE_DENSITY = 0.60
+export CHANNEL_MOUTH = 40
+export CHANNEL_DENSITY = 40
+export DETOUR_BUFFER_LENGTH = 200
+export DETOUR_BUFFER = sg13g2_buf_8
 
 # CHAINS
 # Chains follow a serpentine over bands of eight rows.
@@ -120,6 +126,7 @@ export RESET_TREE_LEAF = sg13g2_buf_4
 export ROUTE_ADJUST_METAL2 = 0.4
 export ROUTE_ADJUST_METAL3 = 0.3
 export ROUTE_ADJUST_UPPER = 0.1
+export ROUTE_SETUP_MARGIN = 0.15
 export ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_ITERATIONS = 64
 # Filler only, since decap cells break Metal1 spacing.

@@ -93,6 +93,45 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   detailed_placement
 }
 
+# DETOUR DRIVERS
+# A net whose driver stands in one band and some load in another runs round the column's west end, which
+# neither repair_design nor repair_timing sees at placement. A 1x gate then drove up to 0.3 pF into a lane 1
+# bank address pin (3.3 ns slew once routed). Each net whose detour exceeds DETOUR_BUFFER_LENGTH gets a
+# strong buffer beside its driver.
+set limit [ord::microns_to_dbu $::env(DETOUR_BUFFER_LENGTH)]
+set detours {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq {} || [[[$driver getInst] getMaster] isBlock]} continue
+  set driver_band [iterm_band $driver]
+  if {$driver_band < 0} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set detour 0
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [iterm_band $iterm] == $driver_band} continue
+    set load_x [lindex [[$iterm getInst] getLocation] 0]
+    set detour [expr {max($detour, $driver_x - $column_x + max(0, $load_x - $column_x))}]
+  }
+  if {$detour > $limit} {
+    lappend detours [list [$net getName] $driver_x $driver_y]
+  }
+}
+set index 0
+foreach entry $detours {
+  lassign $entry name x y
+  insert_buffer -net [get_nets $name] -buffer_cell $::env(DETOUR_BUFFER) -buffer_name detour_buffer_$index \
+    -net_name detour_net_$index -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  incr index
+}
+puts "detour drivers: $index nets buffered"
+detailed_placement
+
 # TIMING REPAIR
 # Legalisation costs the worst paths about 0.25 ns, so setup is repaired on the legal placement, with a
 # small margin, and the changed cells are legalised again.

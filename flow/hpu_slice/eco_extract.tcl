@@ -15,6 +15,7 @@ extract_corners $prefix
 # REPORTS
 utl::teeFileBegin $reports/9_eco_extract_$round.rpt
 set open 0
+set missed 0.0
 foreach corner $::env(CORNERS) {
   set setup [sta::worst_slack -max -corner $corner]
   set hold [sta::worst_slack -min -corner $corner]
@@ -22,17 +23,23 @@ foreach corner $::env(CORNERS) {
   if {$setup < 0 || $hold < 0} {
     set open 1
   }
+  set missed [expr {$missed + max(0.0, -$setup) + max(0.0, -$hold)}]
 }
 report_tns -max -digits 3
 report_tns -min -digits 3
 # Fanout does not change after routing, and the timer's fanout count crashes in this session.
+set electrical 0
 foreach kind {slew capacitance} {
   set count [sta::max_${kind}_violation_count]
   puts "eco round $round $kind violations: $count"
   if {$count > 0} {
     set open 1
   }
+  incr electrical $count
 }
+# A later round can end worse than an earlier one, so the flow keeps the round with the least missed slack
+# summed over corners, then the fewest slew and capacitance misses.
+puts [format "eco score %d %.4f %d" $round $missed $electrical]
 tree_report
 reset_report
 foreach corner $::env(CORNERS) {

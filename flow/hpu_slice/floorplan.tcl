@@ -61,9 +61,11 @@ foreach lane {0 1} {
 }
 
 # ROWS AND KEEP-OUTS
-# Rows stop one site pair short of each bank. Along each pin edge two rows stay free of cells, so that the
-# bank's 190 used pins and its tied test pins are reached on Metal2 and Metal3 without detours.
-cut_rows -halo_width_x $::env(BANK_SIDE_HALO) -halo_width_y 0
+# Rows stop BANK_SIDE_HALO short of each bank's ends, so that filler keeps its N-well clear of the
+# bank's, and rows that touch a bank's upper or lower edge go: the B banks' and A1's lower edges fall on row
+# boundaries, where a row's Metal1 rail would run over the macro's own Metal1. Along each pin edge two rows
+# stay free of cells, so that the bank's 190 used pins and its tied test pins are reached on Metal2 and Metal3 without detours.
+cut_rows -halo_width_x $::env(BANK_SIDE_HALO) -halo_width_y $::env(BANK_EDGE_HALO)
 set keepout [ord::microns_to_dbu $::env(BANK_PIN_KEEPOUT)]
 foreach lane {0 1} {
   foreach set {0 1} {

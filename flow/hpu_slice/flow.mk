@@ -159,7 +159,8 @@ slice-route: $(SLICE_BUILD)/8_route.odb
 # ECO
 # Each round extracts the routed slice in a session of its own, since extraction drops the router's
 # patches, and repairs and reroutes it in the next. The rounds stop when the extraction finds nothing to
-# repair, or after ECO_ROUNDS; the last database is the final one.
+# repair, or after ECO_ROUNDS. The final database is the round with the least missed slack summed over the
+# corners, then the fewest slew and capacitance misses, and the earlier round on a tie.
 SLICE_ECO := $(SLICE_BUILD)/eco
 
 $(SLICE_STAMPS)/eco.sum: $(SLICE_BUILD)/8_route.odb slice-force
@@ -168,7 +169,7 @@ $(SLICE_STAMPS)/eco.sum: $(SLICE_BUILD)/8_route.odb slice-force
 
 $(SLICE_BUILD)/9_final.odb: $(SLICE_STAMPS)/eco.sum
 	$(slice_vars)
-	rm -rf $(SLICE_ECO)
+	rm -rf $(SLICE_ECO) $(SLICE_LOGS)/9_eco_extract_*.log
 	mkdir -p $(SLICE_ECO)
 	cp $(SLICE_BUILD)/8_route.odb $(SLICE_ECO)/round_0.odb
 	round=0; \
@@ -183,6 +184,10 @@ $(SLICE_BUILD)/9_final.odb: $(SLICE_STAMPS)/eco.sum
 	    -exit flow/hpu_slice/eco.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
 	  round=$$((round + 1)); \
 	done; \
+	round=$$(cat $(SLICE_LOGS)/9_eco_extract_*.log | awk '/^eco score /{print $$3, $$4, $$5}' \
+	  | sort -k2,2g -k3,3n -k1,1n | head -n 1 | cut -d' ' -f1); \
+	[ -n "$$round" ] || { echo "no eco score in the extraction logs"; exit 1; }; \
+	echo "eco: round $$round is the final database"; \
 	cp $(SLICE_ECO)/round_$$round.odb $(SLICE_BUILD)/9_final.odb; \
 	cp $(SLICE_ECO)/round_$$round.def $(SLICE_BUILD)/9_final.def; \
 	for corner in slow typ fast; do \

@@ -37,11 +37,11 @@ report_checks -path_delay max -corner slow -group_path_count 3 -fields {slew cap
 utl::teeFileEnd
 
 # REPAIR AT GLOBAL ROUTE
-# Global-route parasitics read worse than placement's, so the paths that they break are repaired here. An
-# incremental route of the changed nets ended congested, which the detailed router refuses, so the whole
-# slice is routed again; that takes under a minute.
+# Global-route parasitics read worse than placement's, so the paths that they break are repaired here, with
+# a margin for the extracted wires, which read worse again. An incremental route of the changed nets ended
+# congested, which the detailed router refuses, so the whole slice is routed again; that takes under a minute.
 repair_design
-repair_timing -setup -setup_margin 0 -verbose
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 global_route -congestion_report_file $reports/8_congestion_repair.rpt
