@@ -111,3 +111,8 @@ DRC markers            463          0
 LVS faults             2            0
 power                  36.45 mW     35.96 mW
 =====================  ===========  ===========
+
+With those rows removed, ``signoff run signoff/hpu_slice.toml --record``
+on the same database ended::
+
+    SIGNOFF PASS hpu_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

@@ -121,8 +121,8 @@ top-route: $(TOP_BUILD)/6_final.odb
 # GDS AND PICTURE
 # The layout technology names its LEFs relative to the DEF's folder, so it is written for build/hpu_top.
 # Without that the GDS loses its vias with only a warning. The slice's GDS is the one its own flow streams
-# from its routed database.
-TOP_SLICE_GDS := build/hpu_slice/8_route.gds
+# from its final database.
+TOP_SLICE_GDS := build/hpu_slice/9_final.gds
 TOP_GDS_INPUTS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(LINE_BUFFER).gds $(TOP_SLICE_GDS)
 TOP_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

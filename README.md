@@ -9,18 +9,17 @@ and streams them to the CSI-2 packetizer. It is built in IHP SG13G2 for a
 137 MHz core clock, as a hardened slice (`hpu_slice`, four two-port SRAMs)
 placed four times under the top (`hpu_top`, two single-port line buffers).
 
-![Routed slice, run slice-r2](runs/slice-r2.png)
+![Routed slice, run slice-r3](runs/slice-r3.png)
 
-*The routed slice (run slice-r2): the bank column on the east side in two
+*The routed slice (run slice-r3): the bank column on the east side in two
 facing pairs, the logic strip on the west.*
 
-**Status: not signed off.** The slice has a final database and GDS (run
-slice-r2). It misses setup at the slow corner by 0.758 ns, its skew by 9 ps,
-and DRC and LVS at the banks' edges, and its grid check finds the reset tree
-buffers' supply pins unconnected (the flow now connects them but has not been
-rerun). The top is placed and has its clock tree, and its global route ends
+**Status: not signed off.** The slice passes sign-off (SIGNOFF PASS
+hpu_slice, run slice-r3, commit 0bb7b35); of the own checks it misses only the
+routed utilisation of two regions. The top is placed and has its clock tree, and its global route ends
 without overflow (run top-p3), but its detailed route is not clean yet, so it
-has no final database or GDS. Every miss stands
+has no final database or GDS. Its slice views still come from slice-r2 and
+are rewritten from slice-r3 when the top is next run. Every miss stands
 in `signoff/pending` with its figure. The RTL is frozen at commit 5cd9851
 (see below).
 
@@ -34,23 +33,23 @@ with sign-off's minimum and maximum RC.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core_clk period | 7.30 ns | 7.30 ns in every run | | |
-| slice setup WNS, routed | >= 0 | -0.758 ns, TNS -97.461 ns (263 endpoints); typical +1.943 ns, fast +2.531 ns | slice-r2 | e1a6ad3 |
-| slice hold, routed, every mode and corner | >= 0 | +0.030 ns (func and shift, fast) | slice-r2 | e1a6ad3 |
-| slice slew and capacitance | no miss | 18 slew misses (slow; lane 1 bank address pins, 1.28 ns against 0.60), 1 capacitance (311 fF against 300) | slice-r2 | e1a6ad3 |
-| core_clk insertion and skew inside the slice | skew 0.6 ns | 1.292 to 1.901 ns, skew 0.609 ns (slow); 0.307 ns (fast) | slice-r2, make checks-slice | e1a6ad3 |
-| tdc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.263 to 1.465 ns, skew 0.203 ns (slow) | slice-r2, make checks-slice | e1a6ad3 |
+| slice setup WNS, routed | >= 0 | +0.004 ns; typical +1.569 ns, fast +2.268 ns | slice-r3 | 0bb7b35 |
+| slice hold, routed, every mode and corner | >= 0 | +0.033 ns (fast) | slice-r3 | 0bb7b35 |
+| slice slew and capacitance | no miss | no miss | slice-r3 | 0bb7b35 |
+| core_clk insertion and skew inside the slice | skew 0.6 ns | 1.287 to 1.854 ns, skew 0.566 ns (slow); 0.289 ns (fast) | slice-r3, make checks-slice | 0bb7b35 |
+| tdc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.117 to 1.144 ns, skew 0.027 ns (slow) | slice-r3, make checks-slice | 0bb7b35 |
 | core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | at most 3.78 ns, skew 0.753 ns (after the top's tree, placement parasitics) | top-p3 | 8c45905 |
-| reset release after chip reset | 6 core_clk cycles (43.8 ns) | slice core_clk 34.5 ns with metastability, tdc_clk 1.2 ns (gated, running or stopped); recovery +2.240 ns, removal +0.614 ns | slice-r2, make checks-slice | e1a6ad3 |
-| slice router violations, antennas | 0 | 0, 0 | slice-r2 | e1a6ad3 |
-| slice DRC (KLayout deck), LVS | clean | 463 markers (M1.b, M1.e, NW) and 2 LVS faults, all at the banks' edges | slice-r2 | e1a6ad3 |
-| slice static IR drop | 1.0% | not counted: reset tree buffers' supply pins on no net | slice-r2 | e1a6ad3 |
-| slice power, workload | | 36.45 mW | slice-r2 | e1a6ad3 |
-| slice cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r2 | e1a6ad3 |
-| slice utilisation, routed | no region above 65% | 56.4% of the free core, regions 60.1 to 62.5% | slice-r2, make checks-slice | e1a6ad3 |
+| reset release after chip reset | 6 core_clk cycles (43.8 ns) | slice core_clk 34.4 ns with metastability, tdc_clk 1.05 ns (gated, running or stopped); recovery +2.365 ns, removal +0.574 ns | slice-r3, make checks-slice | 0bb7b35 |
+| slice router violations, antennas | 0 | 0, 0 | slice-r3 | 0bb7b35 |
+| slice DRC (KLayout deck), LVS | clean | clean, clean (banks are black boxes; sign-off did not check density) | slice-r3 | 0bb7b35 |
+| slice static IR drop | 1.0% | passes sign-off's ir check | slice-r3 | 0bb7b35 |
+| slice power, workload | | 35.96 mW | slice-r3 | 0bb7b35 |
+| slice cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r3 | 0bb7b35 |
+| slice utilisation, routed | no region above 65% | miss: logic strip 68.3%, north margin 67.7% (at placement 63.6% and 62.5%, 52.5% overall) | slice-r3, make checks-slice | 0bb7b35 |
 | top global-route overflow | 0 | 0 (14,623 in top-p2); detailed route stopped at 12,560 violations | top-p3 | 8c45905 |
 | top setup WNS after global route | >= 0 | -0.138 ns (scan_out[12] port budget), hold -0.900 ns at the slices' scan inputs (global-route parasitics) | top-p3 | 8c45905 |
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
-| scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | make checks-slice | e1a6ad3 |
+| scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
 | soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; netlist not run | make soak | af72bea |
 | coverage, lines and branches | 90% | slice 99.7% and 98.5%, top 99.1% and 97.6% | signoff --only coverage | af72bea |
 | mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants | af72bea |
