@@ -47,7 +47,7 @@ with sign-off's minimum and maximum RC.
 | slice cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r3 | 0bb7b35 |
 | slice utilisation, routed | no region above 65% | miss: logic strip 68.3%, north margin 67.7% (at placement 63.6% and 62.5%, 52.5% overall) | slice-r3, make checks-slice | 0bb7b35 |
 | top global-route overflow | 0 | 0 (14,623 in top-p2); detailed route stopped at 12,560 violations | top-p3 | 8c45905 |
-| top setup WNS after global route | >= 0 | -0.138 ns (scan_out[12] port budget), hold -0.900 ns at the slices' scan inputs (global-route parasitics) | top-p3 | 8c45905 |
+| top setup WNS after global route | >= 0 | -0.138 ns (scan_out[12] port budget), hold -0.900 ns at the slices' scan inputs (global-route parasitics, both corners in one session; +0.70 ns with one corner a session, trial top-p4) | top-p3 | 8c45905 |
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
 | scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
 | soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; netlist not run | make soak | af72bea |
