@@ -91,6 +91,8 @@ export LINE_BUFFER_STRAP_OFFSET = 9.0
 
 # PLACEMENT
 export PLACE_DENSITY = 0.35
+# Fenced units are spread over their fences in columns of this width (um), evenly by cell area.
+export FENCE_COLUMN = 10
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SETUP_SLACK_MARGIN = 0.0
@@ -139,5 +141,5 @@ export ROUTE_ADJUST_METAL3 = 0.15
 export ROUTE_ADJUST_UPPER = 0.05
 export ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_ITERATIONS = 64
-# Filler only, since decap cells placed after routing can break spacing to the wires.
+# Filler only, without decap cells, placed ahead of detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -407,7 +407,12 @@ report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
 utl::teeFileEnd
 
 # TIMING REPAIR
-# Repair works to the placement's slew limit and without its weakest buffer.
+# Repair works to the placement's slew limit and without its weakest buffer. The stop gates' generated
+# clocks are dropped first: with both corners in one session each takes its latency from whichever corner
+# is worse for the check, which showed up to 1.2 ns of false hold at the slices' pins, and repair put about
+# 2,000 hold buffers over the slices' pin rows for it (run top-p3). core_clk reaches the slices through the
+# gates all the same, with each corner's own latency. Sign-off keeps the generated clocks.
+delete_generated_clock [get_clocks slice_clk*]
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 set_dont_use $::env(REPAIR_DONT_USE)
 repair_design -max_wire_length $::env(REPAIR_MAX_WIRE)

@@ -6,7 +6,7 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 TOP_LOGS := $(TOP_BUILD)/logs
 TOP_CONFIG := flow/hpu_top/config.mk
 TOP_VARS := $(TOP_BUILD)/objects/vars
-TOP_THREADS ?= 6
+TOP_THREADS ?= 8
 
 # The slice's views come from its final database, before that from its routed one, or before routing from
 # its last placed one.

@@ -35,14 +35,60 @@ if {$::env(GPL_TIMING_DRIVEN)} { lappend placement_options -timing_driven }
 if {$::env(GPL_ROUTABILITY_DRIVEN)} { lappend placement_options -routability_driven }
 global_placement {*}$placement_options
 
-# Members keep their order along each axis and are spread over the fence's larger box in proportion to
-# their placed spread, so that each logic cone stays together. The spread is taken between the 2nd and 98th
-# percentiles, and the few members beyond go to the box's edge, because a single stray gate would otherwise
-# squeeze the rest into a corner that the legaliser cannot resolve (DPL-0017).
-proc percentiles {values} {
-  set sorted [lsort -integer $values]
-  set last [expr {[llength $sorted] - 1}]
-  return [list [lindex $sorted [expr {int(0.02 * $last)}]] [lindex $sorted [expr {int(ceil(0.98 * $last))}]]]
+# Members keep their order along each axis and are spread evenly over the fence's larger box, so that each
+# logic cone stays together at the fence's density. They are cut by x into columns of equal cell area, each
+# column FENCE_COLUMN wide, and each column's members are stacked by y over the box's height in proportion to
+# their cell area. Spread in proportion to their placed coordinates instead, the receivers came out packed
+# near 100% over the slices' pin rows, where the placer had drawn them together, and the detailed router
+# stalled there at over a thousand violations (trial top-p4).
+proc spread_members {members box} {
+  lassign $box low_x low_y high_x high_y
+  set column_width [expr {round($::env(FENCE_COLUMN) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set columns [expr {max(1, int(($high_x - $low_x) / $column_width))}]
+  set column_width [expr {($high_x - $low_x) / $columns}]
+  set keyed {}
+  set total 0.0
+  foreach inst $members {
+    set cell [$inst getBBox]
+    set area [expr {double([$cell getDX]) * [$cell getDY]}]
+    set total [expr {$total + $area}]
+    lappend keyed [list [$cell xMin] [$cell yMin] $area $inst]
+  }
+  set share [expr {$total / $columns}]
+  set column 0
+  set filled 0.0
+  set groups [dict create]
+  foreach item [lsort -integer -index 0 $keyed] {
+    if {$filled >= $share * ($column + 1) && $column < $columns - 1} {
+      incr column
+    }
+    dict lappend groups $column $item
+    set filled [expr {$filled + [lindex $item 2]}]
+  }
+  dict for {column items} $groups {
+    set column_area 0.0
+    foreach item $items {
+      set column_area [expr {$column_area + [lindex $item 2]}]
+    }
+    set xs {}
+    foreach item $items {
+      lappend xs [lindex $item 0]
+    }
+    set first_x [tcl::mathfunc::min {*}$xs]
+    set span_x [expr {max([tcl::mathfunc::max {*}$xs] - $first_x, 1)}]
+    set column_low [expr {$low_x + $column * $column_width}]
+    set below 0.0
+    foreach item [lsort -integer -index 1 $items] {
+      lassign $item x y area inst
+      set cell [$inst getBBox]
+      set room_x [expr {max($column_width - [$cell getDX], 0)}]
+      set room_y [expr {$high_y - $low_y - [$cell getDY]}]
+      set fraction_y [expr {($below + $area / 2.0) / $column_area}]
+      set below [expr {$below + $area}]
+      $inst setLocation [expr {round($column_low + double($x - $first_x) / $span_x * $room_x)}] \
+        [expr {round($low_y + $fraction_y * $room_y)}]
+    }
+  }
 }
 
 dict for {name entry} $fences {
@@ -56,25 +102,7 @@ dict for {name entry} $fences {
       set box $candidate
     }
   }
-  lassign $box low_x low_y high_x high_y
-  set xs {}
-  set ys {}
-  foreach inst $members {
-    lappend xs [[$inst getBBox] xMin]
-    lappend ys [[$inst getBBox] yMin]
-  }
-  lassign [percentiles $xs] first_x last_x
-  lassign [percentiles $ys] first_y last_y
-  set span_x [expr {max($last_x - $first_x, 1)}]
-  set span_y [expr {max($last_y - $first_y, 1)}]
-  foreach inst $members x $xs y $ys {
-    set cell [$inst getBBox]
-    set room_x [expr {$high_x - $low_x - [$cell getDX]}]
-    set room_y [expr {$high_y - $low_y - [$cell getDY]}]
-    set fraction_x [expr {min(max(double($x - $first_x) / $span_x, 0.0), 1.0)}]
-    set fraction_y [expr {min(max(double($y - $first_y) / $span_y, 0.0), 1.0)}]
-    $inst setLocation [expr {$low_x + round($fraction_x * $room_x)}] [expr {$low_y + round($fraction_y * $room_y)}]
-  }
+  spread_members $members $box
 }
 
 # The buffers that the timing-driven placer kept were placed for the members' old places, so all of them

@@ -6,6 +6,11 @@ set reports $::env(RESULTS_DIR)/reports
 set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 set_dont_use $::env(REPAIR_DONT_USE)
 
+# The stop gates' generated clocks are dropped for this stage. With both corners in one session, each takes
+# its latency from whichever corner is worse for the check, so repair saw up to 0.9 ns of false hold at the
+# slice pins and 1.3 ns of false setup into them. core_clk reaches the slices through the gates all the same.
+delete_generated_clock [get_clocks slice_clk*]
+
 proc timing_summary {title} {
   puts "$title"
   report_worst_slack -max -digits 3
@@ -89,23 +94,27 @@ utl::teeFileEnd
 # ANTENNAS
 repair_antennas -iterations $::env(ANTENNA_ITERATIONS)
 check_placement -verbose
+
+# FILL
+# Filler goes in before detailed routing, so that the router sees the final rows.
+filler_placement $::env(FILL_CELLS)
+check_placement
 global_connect
 write_db $::env(RESULTS_DIR)/5_1_global_route.odb
 
 # DETAILED ROUTE
 detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 
-# Diodes that the routed antennas still need cost one more detailed route each round.
+# Diodes that the routed antennas still need cost one more detailed route each round, and room among the
+# filler.
 for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
+  remove_fillers
   repair_antennas
+  filler_placement $::env(FILL_CELLS)
+  global_connect
   detailed_route -output_drc $reports/5_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $reports/5_antennas.log
-
-# FILL
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
 
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
