@@ -67,7 +67,9 @@
       "+test=stop_restart",
       "+test=soft_reset",
       "+test=resets",
-      "+test=stall"
+      "+test=stall",
+      "+test=restart",
+      "+test=lockstep"
     ]
   },
   "spec": "doc/specification.rst",

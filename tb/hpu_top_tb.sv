@@ -201,6 +201,7 @@ module hpu_top_tb;
 
   // CORE SIDE STATE
   int unsigned cycle = 0;
+  real         core_edge_time = 0.0;
   int unsigned since_release = 0;
   real         reset_fall_time = 0.0;
   int          ready_mode = READY_HIGH;
@@ -281,6 +282,15 @@ module hpu_top_tb;
       default: return stream3[position];
     endcase
   endfunction
+
+  task automatic stream_word_set(input int k, input int position, input logic [31:0] word);
+    case (k)
+      0: stream0[position] = word;
+      1: stream1[position] = word;
+      2: stream2[position] = word;
+      default: stream3[position] = word;
+    endcase
+  endtask
 
   task automatic load_case(input string name);
     string dir;
@@ -381,6 +391,7 @@ module hpu_top_tb;
     bit          ready_next;
 
     cycle = cycle + 1;
+    core_edge_time = $realtime;
     word = {2'b00, out_frame_start, out_line_end, out_data};
 
     // RESET STATE
@@ -1066,6 +1077,158 @@ module hpu_top_tb;
 `endif
   endtask
 
+  // RESTART AGAINST A PASS START
+  // One SLICE_RUN write stops slice 1 and restarts slices 2 and 3, and a single pass start is swept
+  // across it in steps of one core_clk cycle, from a chip reset each time. The stop acts from the
+  // cycle in which the write lands, and the restart lowers stop_req 2 cycles after it opens the gate,
+  // so exactly two steps reach none of the three, and the two restarted slices take the same passes.
+  // A slice that took the pass holds it open, since no marker follows, and reads as not idle.
+  localparam int RESTART_FIRST = 5;
+  localparam int RESTART_LAST = 12;
+
+  // Waits for a ring_clk edge at one fixed phase against core_clk, so that every step sees the same
+  // crossing of the write into core_clk. The two periods repeat their phases every 3.65 us.
+  task automatic align_ring();
+    real phase;
+    for (int edges = 0; edges < 200; edges++) begin
+      @(posedge ring_clk);
+      phase = $realtime - core_edge_time;
+      if (phase >= 3.0 && phase < 3.1)
+        return;
+    end
+    fail("ring_clk never met its phase against core_clk");
+  endtask
+
+  task automatic test_restart();
+    logic [15:0] status;
+    logic [3:0]  took;
+    bit          stop_seen = 1'b0;
+    bit          restart_seen = 1'b0;
+    int          last_stopped = -1;
+    int          first_restarted = -1;
+
+    case_name = "restart";
+    passes[0] = 8'h01;
+    ready_mode = READY_HIGH;
+    for (int step = RESTART_FIRST; step <= RESTART_LAST; step++) begin
+      clear_streams();
+      out_limit = 0;
+      chip_reset(3);
+      spacing_from_reset = 1'b1;
+      #(RING_QUIET);
+      core_cycles(READY_CYCLES);
+      reg_write(REG_SLICE_RUN, 16'h0003);
+      align_ring();
+      fork
+        reg_write(REG_SLICE_RUN, 16'h000D);
+        begin
+          // the write's last data bit is sampled on the 37th ring_clk edge from here
+          repeat (36) @(posedge ring_clk);
+          repeat (step) @(posedge core_clk);
+          #(1.0);
+          ps_line = 0;
+          ps_early = 1'b1;
+          ps_request = 1'b1;
+        end
+      join
+
+      // with every slice running again, STATUS shows which slices hold the pass
+      reg_write(REG_SLICE_RUN, 16'h000F);
+      reg_read(REG_STATUS, status);
+      took = ~status[11:8];
+      $display("restart step %0d: STATUS 0x%04h", step, status);
+      if (status[7:0] != 8'hFF || !took[0])
+        fail($sformatf("restart step %0d: STATUS 0x%04h, expected every slice ready and open and slice 0 busy",
+                       step, status));
+      if (took[2] != took[3])
+        fail($sformatf("restart step %0d: slices 2 and 3 were restarted together, and only slice %0d took the pass",
+                       step, took[2] ? 2 : 3));
+
+      // slice 1 takes the early steps and slice 3 the late ones, never both
+      if ((took[1] && (stop_seen || took[3])) || (!took[3] && restart_seen))
+        fail($sformatf("restart step %0d: slices %b took the pass, out of order", step, took));
+      stop_seen = stop_seen || !took[1];
+      restart_seen = restart_seen || took[3];
+      if (took[1])
+        last_stopped = step;
+      if (took[3] && first_restarted < 0)
+        first_restarted = step;
+    end
+
+    if (last_stopped < 0 || first_restarted < 0 || !stop_seen)
+      fail($sformatf("restart: the sweep missed the write (last step to slice 1 %0d, first to slice 3 %0d)",
+                     last_stopped, first_restarted));
+    else if (first_restarted - last_stopped != 3)
+      fail($sformatf("restart: %0d steps reached no slice between the stop and the restart, expected 2",
+                     first_restarted - last_stopped - 1));
+  endtask
+
+  // TWO SLICES IN STEP
+  // Slices 2 and 3 get one marker each on the same tdc_clk, and one SLICE_RUN write stops both in the
+  // middle of the scan and the next restarts both. Each gate closes 8 cycles after its stop_req, so the
+  // two slices stay in step and end the pass in the same cycle. A STATUS read is swept across that
+  // cycle, one core_clk cycle a step, and must never find one of them idle and the other busy.
+  localparam int STEP_PASSES = 8;
+  localparam int STEP_READ_EDGE = 196;   // ring_clk edges from the aligned edge to the STATUS read
+
+  task automatic test_lockstep();
+    logic [15:0] status;
+    bit          idle_seen = 1'b0;
+    bit          busy_seen = 1'b0;
+
+    case_name = "lockstep";
+    passes[0] = 8'hF1;
+    ready_mode = READY_HIGH;
+    for (int step = 0; step < STEP_PASSES; step++) begin
+      clear_streams();
+      out_limit = 0;
+
+      // groups 2 and 3 send a marker 100 tdc_clk cycles after the pass start, groups 0 and 1 nothing
+      stream_word_set(0, 0, 32'hC000_0000);
+      stream_word_set(1, 0, 32'hC000_0000);
+      for (int k = 2; k < SLICES; k++) begin
+        stream_word_set(k, 0, 32'h4000_0000);
+        stream_word_set(k, 1, 32'h8000_0064);
+        stream_word_set(k, 2, 32'h0010_0000);
+        stream_word_set(k, 3, 32'hC000_0000);
+      end
+      chip_reset(3);
+      spacing_from_reset = 1'b1;
+      #(RING_QUIET);
+      core_cycles(READY_CYCLES);
+      stream_run = 1'b1;
+      align_ring();
+      fork
+        begin
+          repeat (step) @(posedge core_clk);
+          #(1.0);
+          ps_line = 0;
+          ps_early = 1'b0;
+          ps_request = 1'b1;
+        end
+        begin
+          repeat (40) @(posedge ring_clk);
+          reg_write(REG_SLICE_RUN, 16'h0003);
+          reg_write(REG_SLICE_RUN, 16'h000F);
+        end
+        begin
+          repeat (STEP_READ_EDGE) @(posedge ring_clk);
+          reg_read(REG_STATUS, status);
+        end
+      join
+      $display("lockstep step %0d: STATUS 0x%04h", step, status);
+      if (status[7:0] != 8'hFF)
+        fail($sformatf("lockstep step %0d: STATUS 0x%04h with every slice running", step, status));
+      if (status[10] != status[11])
+        fail($sformatf("lockstep step %0d: slice %0d is idle and the other, stopped and restarted with it, is not",
+                       step, status[10] ? 2 : 3));
+      idle_seen = idle_seen || status[10];
+      busy_seen = busy_seen || !status[10];
+    end
+    if (!idle_seen || !busy_seen)
+      fail("lockstep: the STATUS reads missed the end of the pass");
+  endtask
+
   // SOAK
   // Run outside CI for its length. It prints the cycles from the reset release to the last
   // output word.
@@ -1328,6 +1491,8 @@ module hpu_top_tb;
       tdc_period[2] = 8.06;
       tdc_period[3] = 8.01;
     end
+    if (test == "lockstep")
+      tdc_phase[3] = tdc_phase[2];
 
     clocks_set = 1'b1;
     $display("test %s: core_clk %0.3f ns", test, core_period);
@@ -1359,6 +1524,10 @@ module hpu_top_tb;
       test_resets();
     else if (test == "stall")
       test_stall();
+    else if (test == "restart")
+      test_restart();
+    else if (test == "lockstep")
+      test_lockstep();
     else
       fail({"unknown test ", test});
 
