@@ -143,3 +143,15 @@ export ANTENNA_ITERATIONS = 5
 export DETAILED_ROUTE_ITERATIONS = 64
 # Filler only, without decap cells, placed ahead of detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ECO
+# Repair rounds on the routed top run on extracted parasitics at the flow's two corners, extracted as
+# sign-off does: the kit's nominal rules, its own via resistances in ohms, and capacitance scaled for the
+# slow and fast corners.
+export EXTRACT_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+export EXTRACT_SCALE_SLOW = 1.12
+export EXTRACT_SCALE_FAST = 0.88
+export ECO_CORNERS = slow fast
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 0.03
+export ECO_HOLD_MARGIN = 0.03

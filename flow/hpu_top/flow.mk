@@ -29,7 +29,7 @@ TOP_RTL := rtl/common/hpu_pkg.sv rtl/common/hpu_sync.sv rtl/common/hpu_reset_syn
   $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 TOP_COMMON := flow/scripts/load.tcl constraints/hpu_top.sdc
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-route top-gds top-early top-ci top-force
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-route top-eco top-gds top-early top-ci top-force
 top-force:
 
 # ORFS's settings generator appends, so the old copy goes first.
@@ -113,18 +113,61 @@ $(TOP_STAMPS)/route.sum: $(TOP_BUILD)/4_cts.odb top-force
 	@flow/scripts/stamp.sh $@ $(TOP_BUILD)/4_cts.odb flow/hpu_top/route.tcl $(TOP_COMMON) \
 	  $(TOP_CONFIG):DESIGN,PLACEMENT,ROUTING
 
-$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/route.sum
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route.sum
 	$(call top_openroad,flow/hpu_top/route.tcl,5_route)
 
-top-route: $(TOP_BUILD)/6_final.odb
+top-route: $(TOP_BUILD)/5_route.odb
+
+# ECO
+# Each round extracts the routed top in a session of its own, since extraction drops the router's patches,
+# and repairs and reroutes it in the next. The rounds stop when the extraction finds nothing to repair, or
+# after ECO_ROUNDS. The final database is the round with the least missed slack summed over the corners,
+# then the fewest slew and capacitance misses, and the earlier round on a tie.
+TOP_ECO := $(TOP_BUILD)/eco
+
+$(TOP_STAMPS)/eco.sum: $(TOP_BUILD)/5_route.odb top-force
+	@flow/scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb flow/hpu_top/eco.tcl flow/hpu_top/eco_extract.tcl \
+	  flow/scripts/parasitics.tcl $(TOP_COMMON) $(TOP_CONFIG):DESIGN,PLACEMENT,CTS,ROUTING,ECO
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/eco.sum
+	$(top_vars)
+	rm -rf $(TOP_ECO) $(TOP_LOGS)/6_eco_extract_*.log $(TOP_LOGS)/6_eco_[0-9]*.log
+	mkdir -p $(TOP_ECO)
+	cp $(TOP_BUILD)/5_route.odb $(TOP_ECO)/round_0.odb
+	round=0; \
+	while :; do \
+	  log=$(TOP_LOGS)/6_eco_extract_$$round.log; \
+	  FLOW_VARS=$(TOP_VARS).tcl ECO_ROUND=$$round openroad -no_init -threads $(TOP_THREADS) \
+	    -exit flow/hpu_top/eco_extract.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  grep '^eco ' $$log; \
+	  grep -q '^eco round .*: open$$' $$log || break; \
+	  log=$(TOP_LOGS)/6_eco_$$((round + 1)).log; \
+	  FLOW_VARS=$(TOP_VARS).tcl ECO_ROUND=$$round openroad -no_init -threads $(TOP_THREADS) \
+	    -exit flow/hpu_top/eco.tcl > $$log 2>&1 || { tail -n 30 $$log; exit 1; }; \
+	  round=$$((round + 1)); \
+	done; \
+	round=$$(cat $(TOP_LOGS)/6_eco_extract_*.log | awk '/^eco score /{print $$3, $$4, $$5}' \
+	  | sort -k2,2g -k3,3n -k1,1n | head -n 1 | cut -d' ' -f1); \
+	[ -n "$$round" ] || { echo "no eco score in the extraction logs"; exit 1; }; \
+	echo "eco: round $$round is the final database"; \
+	cp $(TOP_ECO)/round_$$round.odb $(TOP_BUILD)/6_final.odb; \
+	cp $(TOP_ECO)/round_$$round.def $(TOP_BUILD)/6_final.def; \
+	for corner in slow fast; do \
+	  cp $(TOP_ECO)/round_$${round}_$$corner.spef $(TOP_BUILD)/6_final_$$corner.spef; \
+	done; \
+	cp $(TOP_BUILD)/reports/6_eco_extract_$$round.rpt $(TOP_BUILD)/reports/6_final_timing.rpt
+
+top-eco: $(TOP_BUILD)/6_final.odb
 
 # GDS AND PICTURE
 # The layout technology names its LEFs relative to the DEF's folder, so it is written for build/hpu_top.
 # Without that the GDS loses its vias with only a warning. The slice's GDS is the one its own flow streams
 # from its final database.
 TOP_SLICE_GDS := build/hpu_slice/9_final.gds
+# The line buffer's name is set once, in the flow's configuration.
+TOP_LINE_BUFFER := $(shell sed -n 's/^export LINE_BUFFER = *//p' $(TOP_CONFIG))
 TOP_GDS_INPUTS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
-  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(LINE_BUFFER).gds $(TOP_SLICE_GDS)
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(TOP_LINE_BUFFER).gds $(TOP_SLICE_GDS)
 TOP_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 TOP_LYT = $(TOP_BUILD)/objects/klayout.lyt
 

@@ -116,18 +116,18 @@ for {set round 1} {$round <= 2 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $reports/5_antennas.log
 
-write_db $::env(RESULTS_DIR)/6_final.odb
-write_def $::env(RESULTS_DIR)/6_final.def
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_def $::env(RESULTS_DIR)/5_route.def
 
 # REPORTS
 # The router's patches are gone after extraction, so the database and DEF are written first.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
+write_spef $::env(RESULTS_DIR)/5_route.spef
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
-utl::teeFileBegin $reports/6_final_timing.rpt
+utl::teeFileBegin $reports/5_route_timing.rpt
 timing_summary "routed, extracted"
 report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -digits 3
 report_checks -path_delay min -corner fast -group_path_count 3 -digits 3
