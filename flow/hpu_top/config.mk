@@ -153,5 +153,9 @@ export EXTRACT_SCALE_SLOW = 1.12
 export EXTRACT_SCALE_FAST = 0.88
 export ECO_CORNERS = slow fast
 export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 0.03
+# Setup margin by round, the last for every later round. With 0.03, rounds read about 0.15 ns better after
+# repair than at the next extraction on the merger's step register (run top-r1). From the second round on,
+# repair also skips pin swapping, which crashed in a global router callback on a third round.
+export ECO_SETUP_MARGIN = 0.03 0.2
+export ECO_SKIP_PIN_SWAP_FROM = 1
 export ECO_HOLD_MARGIN = 0.03

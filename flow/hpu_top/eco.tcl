@@ -214,7 +214,12 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
 utl::teeFileBegin $reports/6_eco_$round.rpt
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+set margins $::env(ECO_SETUP_MARGIN)
+set setup_options [list -setup_margin [lindex $margins [expr {min($round, [llength $margins] - 1)}]]]
+if {$round >= $::env(ECO_SKIP_PIN_SWAP_FROM)} {
+  lappend setup_options -skip_pin_swap
+}
+repair_timing -setup {*}$setup_options
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 utl::teeFileEnd
 foreach pin $macro_pins {
