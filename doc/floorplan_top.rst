@@ -97,6 +97,16 @@ removes the placer's buffers, places the other cells again around the members
 and legalises with the fences in force. The fences are then lifted, because
 the repair and clock buffers join none of them (see run top-p2).
 
+The members are spread evenly: cut by x into columns 10 um wide of equal cell
+area, and stacked by y in each column in proportion to their area, so that
+every part of a fence holds its members at the fence's density. Until run
+top-p4 they were spread in proportion to their placed coordinates, which kept
+the placer's clusters: the receivers and controls filled 40 um squares over
+the slices' pin rows to 100%, and the detailed router stalled there at over a
+thousand Metal2 violations after 14 passes. Spread evenly, the densest such
+square holds 0.95 of its area, most of it repair buffers on the long record
+nets, and the receivers stand at 45% (run top-r1, placement).
+
 Pins
 ~~~~
 

@@ -36,4 +36,10 @@ top-p3     detailed placement   -0.119    -0.121     -0.323    0         n/a    
 top-p3     clock tree           -0.076    -0.093     -0.389    n/a       n/a    348,062
 top-p3     global route,        -0.138    -0.138     -0.900    0         n/a    n/a
            repair
+top-r1     detailed placement   0.000     0.000      n/a       0         n/a    295,526
+top-r1     clock tree           +0.055    0.000      +0.031    n/a       n/a    315,864
+top-r1     global route,        +0.017    0.000      +0.031    0         n/a    n/a
+           repair
+top-r1b    routed, ECO round 1  -0.129    -0.350     -0.005    0         open   332,949
+top-r1c    routed, ECO round 2  +0.124    0.000      +0.055    0         n/a    333,418
 =========  ===================  ========  =========  ========  ========  =====  ===========

@@ -180,7 +180,11 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
 	  || { tail -n 30 $(TOP_LOGS)/6_gds.log; exit 1; }
 	! grep -E '^\[?(ERROR|WARNING)' $(TOP_LOGS)/6_gds.log | grep -v 'GDS_ALLOW_EMPTY'
 
-top-gds: $(TOP_BUILD)/6_final.gds
+# The routed picture in runs/ is this one, drawn by the slice's script.
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.gds flow/hpu_slice/picture_route.py
+	$(PYTHON_EXE) flow/hpu_slice/picture_route.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ 1400
+
+top-gds: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.png
 
 # EARLY SIGN-OFF
 # top-early judges the placed top, top-ci the synthesized netlist, which needs no slice views.

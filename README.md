@@ -16,12 +16,22 @@ facing pairs, the logic strip on the west.*
 
 **Status: not signed off.** The slice passes sign-off (SIGNOFF PASS
 hpu_slice, run slice-r3, commit 0bb7b35); of the own checks it misses only the
-routed utilisation of two regions. The top is placed and has its clock tree, and its global route ends
-without overflow (run top-p3), but its detailed route is not clean yet, so it
-has no final database or GDS. Its slice views still come from slice-r2 and
-are rewritten from slice-r3 when the top is next run. Every miss stands
-in `signoff/pending` with its figure. The RTL is frozen at commit 5cd9851
-(see below).
+routed utilisation of two regions. The top is routed, repaired by a scripted
+ECO and streamed to GDS (run top-r1). Its full sign-off run (top-r1b, commit
+43c7e58) misses only slack: setup by 0.129 ns at the slow corner and hold by
+0.005 ns at the fast corner. One more ECO round, now part of the flow (commit
+0c73c18), extracts clean at +0.124 ns and +0.029 ns (run top-r1c), where
+sign-off's timing checks were run but not its full set. The own checks miss
+core_clk's block skew (1.086 ns against 0.8) and, in flat shift timing, hold
+between tdc_clk and core_clk inside the slices. Every miss stands in
+`signoff/pending` with its figure. The RTL is frozen at commit 5cd9851 (see
+below).
+
+![Routed top, run top-r1](runs/top-r1.png)
+
+*The routed top (run top-r1): four slices along the south edge, the strip
+with the receivers, merger and register file above them, and the two line
+buffers at its east end, beside the keep-out.*
 
 ## Targets and measured results
 
@@ -38,7 +48,6 @@ with sign-off's minimum and maximum RC.
 | slice slew and capacitance | no miss | no miss | slice-r3 | 0bb7b35 |
 | core_clk insertion and skew inside the slice | skew 0.6 ns | 1.287 to 1.854 ns, skew 0.566 ns (slow); 0.289 ns (fast) | slice-r3, make checks-slice | 0bb7b35 |
 | tdc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.117 to 1.144 ns, skew 0.027 ns (slow) | slice-r3, make checks-slice | 0bb7b35 |
-| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | at most 3.78 ns, skew 0.753 ns (after the top's tree, placement parasitics) | top-p3 | 8c45905 |
 | reset release after chip reset | 6 core_clk cycles (43.8 ns) | slice core_clk 34.4 ns with metastability, tdc_clk 1.05 ns (gated, running or stopped); recovery +2.365 ns, removal +0.574 ns | slice-r3, make checks-slice | 0bb7b35 |
 | slice router violations, antennas | 0 | 0, 0 | slice-r3 | 0bb7b35 |
 | slice DRC (KLayout deck), LVS | clean | clean, clean (banks are black boxes; sign-off did not check density) | slice-r3 | 0bb7b35 |
@@ -46,14 +55,24 @@ with sign-off's minimum and maximum RC.
 | slice power, workload | | 35.96 mW | slice-r3 | 0bb7b35 |
 | slice cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r3 | 0bb7b35 |
 | slice utilisation, routed | no region above 65% | miss: logic strip 68.3%, north margin 67.7% (at placement 63.6% and 62.5%, 52.5% overall) | slice-r3, make checks-slice | 0bb7b35 |
-| top global-route overflow | 0 | 0 (14,623 in top-p2); detailed route stopped at 12,560 violations | top-p3 | 8c45905 |
-| top setup WNS after global route | >= 0 | -0.138 ns (scan_out[12] port budget), hold -0.900 ns at the slices' scan inputs (global-route parasitics, both corners in one session; +0.70 ns with one corner a session, trial top-p4) | top-p3 | 8c45905 |
+| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | miss: 3.347 to 4.433 ns, skew 1.086 ns (slow); fast passes | top-r1, make checks-top | 43c7e58 |
+| top setup WNS, routed, every mode and corner | >= 0 | +0.124 ns (slow; sign-off's timing checks only); -0.129 ns in the full run before the last ECO round (top-r1b, 43c7e58) | top-r1c | 0c73c18 |
+| top hold, routed, every mode and corner | >= 0 | +0.055 ns (sign-off's timing checks only); -0.005 ns in top-r1b | top-r1c | 0c73c18 |
+| top slew, capacitance, fanout | no miss | no miss (13 line buffer outputs over 64 fF and a clock root with fanout 16 before the ECO) | top-r1c | 0c73c18 |
+| top global-route overflow, router violations, antennas | 0, 0, 0 | 0, 0, 0 (sign-off's antenna check passes) | top-r1 | 532f407 |
+| top DRC (KLayout deck), LVS | clean | DRC not finished when this table was written (run top-r1b, after 2 hours); LVS clean (slices and line buffers are black boxes) | top-r1b | 43c7e58 |
+| top static IR drop | 2.0% | 0.09% VDD, 0.11% VSS from the TopMetal2 pins | top-r1b | 43c7e58 |
+| power, workload (top with four slices) | | 168.56 mW | top-r1c | 0c73c18 |
+| top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 23.8% overall | top-r1, make checks-top | 43c7e58 |
+| top reset release | 6 core_clk cycles (43.8 ns) | top core_clk 32.2 ns (39.5 ns with metastability); ring_clk and tdc_clk pass | top-r1, make checks-top | 43c7e58 |
+| flat timing, top with four slices | no miss | miss: shift hold -2.037 ns (slow), -0.869 ns (fast), tdc_clk to core_clk inside the slices; functional as sign-off | top-r1, make checks-top | 43c7e58 |
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
 | scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
-| soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; netlist not run | make soak | af72bea |
+| scan shift on the routed top | every chain | all 20 chains shift clean | top-r1, make checks-top | 43c7e58 |
+| soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; routed netlists of top-r1 (43c7e58, no delays): 39,302 cycles, 200 stops, BENCH PASS | make soak | af72bea |
 | coverage, lines and branches | 90% | slice 99.7% and 98.5%, top 99.1% and 97.6% | signoff --only coverage | af72bea |
 | mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants | af72bea |
-| mutants caught, top bench | 85% of 30, 70% of 20 control | 90.0%, 90.0% | signoff --only mutants | af72bea |
+| mutants caught, top bench | 85% of 30, 70% of 20 control | 93.3%, 95.0% (survivors 5, 21 and 104 judged equivalent in run record top-r1) | top-r1b | 29cb522 |
 
 ## RTL freeze
 
@@ -106,5 +125,5 @@ the own checks (`make checks`). `make soak` runs the top bench's soak and
 Single stages: `make slice-synth`, `slice-floorplan`, `slice-place`,
 `slice-check`, `slice-scan`, `slice-cts`, `slice-route`, `slice-eco`,
 `slice-gds`, and `make top-abstract`, `top-synth`, `top-floorplan`,
-`top-place`, `top-cts`, `top-route`, `top-gds`. Results land in `build/`,
+`top-place`, `top-cts`, `top-route`, `top-eco`, `top-gds`. Results land in `build/`,
 and a stage reruns only when the content of its inputs changes.
