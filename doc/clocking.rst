@@ -157,6 +157,16 @@ that spread, as the flow now does, should bring the block to about 0.78 ns.
 These figures rest on the slice's timing views and on placement parasitics,
 so they stay estimates until the top is routed and extracted.
 
+Routed and extracted (run top-r1), core_clk's block arrives over 3.35 to
+4.43 ns at the slow corner, a skew of 1.09 ns. The stop gates, balanced on
+placement estimates, arrive 0.35 ns apart once their trunks are routed, so
+they need balancing again on the extracted wires. The ring node's tree was
+1.1 ns (fast) to 2.5 ns (slow) ahead of the top's registers, which shift mode,
+with all clocks in phase, turned into hold misses between the two domains.
+The ECO puts a chain of ``sg13g2_buf_4`` pads (20 in run top-r1) in front of
+the ring clock's tree, which brings the ring node's mean arrival to within
+0.03 ns of the top registers' mean.
+
 Banks
 -----
 
