@@ -187,7 +187,9 @@ On the kept round (``make checks-top``, commit 43c7e58):
   placement estimates at the tree stage, now arrive 0.35 ns apart (slice 0
   first, slice 2 last), and the top's registers start 0.17 ns before slice 0.
   The gates need rebalancing on the routed parasitics, as the ring clock now
-  is.
+  is: pads worth 0.35, 0.18 and 0.13 ns in front of the gates of slices 0, 1
+  and 3, and about 0.5 ns in front of the top's register tree, would put the
+  block within the slices' own 0.57 ns.
 - Flat timing of the top with its four slices repeats sign-off's functional
   misses (setup -0.129 ns, hold -0.005 ns), and in shift mode finds hold
   misses inside every slice that sign-off, reading the slice's timing view,
