@@ -200,6 +200,11 @@ On the kept round (``make checks-top``, commit 43c7e58):
   the trunk's delay at the top, or the shift constraints limit the
   cross-domain hold to what shift captures.
 
+On round 2 (commit 0c73c18) the same checks give the same results, except
+that flat timing of the functional mode now passes at both corners, in line
+with sign-off's timing on that round; the block skew reads 1.087 ns and the
+shift hold -2.038 ns.
+
 Netlist soak and antennas
 -------------------------
 

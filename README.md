@@ -55,7 +55,7 @@ with sign-off's minimum and maximum RC.
 | slice power, workload | | 35.96 mW | slice-r3 | 0bb7b35 |
 | slice cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r3 | 0bb7b35 |
 | slice utilisation, routed | no region above 65% | miss: logic strip 68.3%, north margin 67.7% (at placement 63.6% and 62.5%, 52.5% overall) | slice-r3, make checks-slice | 0bb7b35 |
-| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | miss: 3.347 to 4.433 ns, skew 1.086 ns (slow); fast passes | top-r1, make checks-top | 43c7e58 |
+| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | miss: 3.347 to 4.434 ns, skew 1.087 ns (slow); fast passes | top-r1c, make checks-top | 0c73c18 |
 | top setup WNS, routed, every mode and corner | >= 0 | +0.124 ns (slow; sign-off's timing checks only); -0.129 ns in the full run before the last ECO round (top-r1b, 43c7e58) | top-r1c | 0c73c18 |
 | top hold, routed, every mode and corner | >= 0 | +0.055 ns (sign-off's timing checks only); -0.005 ns in top-r1b | top-r1c | 0c73c18 |
 | top slew, capacitance, fanout | no miss | no miss (13 line buffer outputs over 64 fF and a clock root with fanout 16 before the ECO) | top-r1c | 0c73c18 |
@@ -65,7 +65,7 @@ with sign-off's minimum and maximum RC.
 | power, workload (top with four slices) | | 168.56 mW | top-r1c | 0c73c18 |
 | top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 23.8% overall | top-r1, make checks-top | 43c7e58 |
 | top reset release | 6 core_clk cycles (43.8 ns) | top core_clk 32.2 ns (39.5 ns with metastability); ring_clk and tdc_clk pass | top-r1, make checks-top | 43c7e58 |
-| flat timing, top with four slices | no miss | miss: shift hold -2.037 ns (slow), -0.869 ns (fast), tdc_clk to core_clk inside the slices; functional as sign-off | top-r1, make checks-top | 43c7e58 |
+| flat timing, top with four slices | no miss | functional mode passes at both corners; miss: shift hold -2.038 ns (slow), -0.869 ns (fast), tdc_clk to core_clk inside the slices | top-r1c, make checks-top | 0c73c18 |
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
 | scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
 | scan shift on the routed top | every chain | all 20 chains shift clean | top-r1, make checks-top | 43c7e58 |
