@@ -200,6 +200,17 @@ On the kept round (``make checks-top``, commit 43c7e58):
   the trunk's delay at the top, or the shift constraints limit the
   cross-domain hold to what shift captures.
 
+A trial on round 2 (top-r1d, not in the flow) balanced the gates on the
+slices' extracted pin arrivals, with 3, 2, 0 and 1 pads in front of the
+gates of slices 0 to 3, and put 3 pads in front of the top's register tree
+to bring its mean to the middle of the slices' spread. It extracted clean
+(setup +0.117 ns, hold +0.046 ns) and brought the slices' earliest flops
+within 0.10 ns of each other (3.868 to 3.971 ns), but the block still spread
+over 3.536 to 4.537 ns, a skew of 1.001 ns. The top's registers spread
+0.538 ns, mostly below their mean, so the tree must be balanced on their
+earliest arrival, which needs to reach about 3.74 ns, rather than on their
+mean.
+
 On round 2 (commit 0c73c18) the same checks give the same results, except
 that flat timing of the functional mode now passes at both corners, in line
 with sign-off's timing on that round; the block skew reads 1.087 ns and the
