@@ -22,7 +22,7 @@ ECO and streamed to GDS (run top-r1). Its full sign-off run (top-r1b, commit
 0.005 ns at the fast corner. One more ECO round, now part of the flow (commit
 0c73c18), extracts clean at +0.124 ns and +0.029 ns (run top-r1c), where
 sign-off's timing checks were run but not its full set. The own checks miss
-core_clk's block skew (1.086 ns against 0.8) and, in flat shift timing, hold
+core_clk's block skew (1.087 ns against 0.8) and, in flat shift timing, hold
 between tdc_clk and core_clk inside the slices. Every miss stands in
 `signoff/pending` with its figure. The RTL is frozen at commit 5cd9851 (see
 below).
