@@ -40,6 +40,7 @@ top-r1     detailed placement   0.000     0.000      n/a       0         n/a    
 top-r1     clock tree           +0.055    0.000      +0.031    n/a       n/a    315,864
 top-r1     global route,        +0.017    0.000      +0.031    0         n/a    n/a
            repair
-top-r1b    routed, ECO round 1  -0.129    -0.350     -0.005    0         open   332,949
+top-r1b    routed, ECO round 1  -0.129    -0.350     -0.005    0         0 (LU  332,949
+                                                                         open)
 top-r1c    routed, ECO round 2  +0.124    0.000      +0.055    0         n/a    333,418
 =========  ===================  ========  =========  ========  ========  =====  ===========

@@ -234,7 +234,9 @@ Not run
   power, IR and constraint checks pass (``signoff run --only``, verdict
   PARTIAL). DRC, LVS, gate-level simulation, grid, mutants and the rest ran
   on round 1 in top-r1b.
-- DRC of the top: top-r1b's KLayout run had not ended after two hours when
-  this record was written. The trial top-r1a, on the routed database before
-  the ECO, was stopped after 100 minutes with no marker in the parts that had
-  finished.
+- DRC of the top in full: in top-r1b every part of the KLayout deck that
+  ended found no marker (front and back end, wells and five of the six extra
+  parts, the longest after 115 minutes), but the latch-up part (LU.c) was
+  still running after two hours when this record was written. The trial
+  top-r1a, on the routed database before the ECO, was stopped after 100
+  minutes, also with no marker in the parts that had ended.

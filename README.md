@@ -60,7 +60,7 @@ with sign-off's minimum and maximum RC.
 | top hold, routed, every mode and corner | >= 0 | +0.055 ns (sign-off's timing checks only); -0.005 ns in top-r1b | top-r1c | 0c73c18 |
 | top slew, capacitance, fanout | no miss | no miss (13 line buffer outputs over 64 fF and a clock root with fanout 16 before the ECO) | top-r1c | 0c73c18 |
 | top global-route overflow, router violations, antennas | 0, 0, 0 | 0, 0, 0 (sign-off's antenna check passes) | top-r1 | 532f407 |
-| top DRC (KLayout deck), LVS | clean | DRC not finished when this table was written (run top-r1b, after 2 hours); LVS clean (slices and line buffers are black boxes) | top-r1b | 43c7e58 |
+| top DRC (KLayout deck), LVS | clean | DRC: no marker in every part of the deck that ended, and the latch-up rules (LU.c) still running after 2 hours when this table was written; LVS clean (slices and line buffers are black boxes) | top-r1b | 43c7e58 |
 | top static IR drop | 2.0% | 0.09% VDD, 0.11% VSS from the TopMetal2 pins | top-r1b | 43c7e58 |
 | power, workload (top with four slices) | | 168.56 mW | top-r1c | 0c73c18 |
 | top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 23.8% overall | top-r1, make checks-top | 43c7e58 |
