@@ -125,6 +125,8 @@ export CLOCK_TRUNK_STAGES = 6
 export CLOCK_TRUNK_BUFFER = sg13g2_buf_16
 export CLOCK_PAD_BUFFER = sg13g2_buf_4
 export CLOCK_PAD_DELAY = 0.10
+# The ECO puts this buffer between each stop gate and its slice's clock pin.
+export SLICE_CLOCK_DRIVER = sg13g2_buf_16
 # The line buffers' clock pins run this much ahead of the registers' mean arrival, for the macro's input
 # hold and its read path.
 export LINE_BUFFER_CLOCK_LEAD = 0.40
@@ -152,10 +154,13 @@ export EXTRACT_CUT_RESISTANCE = Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.
 export EXTRACT_SCALE_SLOW = 1.12
 export EXTRACT_SCALE_FAST = 0.88
 export ECO_CORNERS = slow fast
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 4
 # Setup margin by round, the last for every later round. With 0.03, rounds read about 0.15 ns better after
 # repair than at the next extraction on the merger's step register (run top-r1). From the second round on,
 # repair also skips pin swapping, which crashed in a global router callback on a third round.
 export ECO_SETUP_MARGIN = 0.03 0.2
 export ECO_SKIP_PIN_SWAP_FROM = 1
 export ECO_HOLD_MARGIN = 0.03
+# A round whose extracted core_clk block skew exceeds this stays open; the specification's bound is 0.8 ns,
+# and the margin covers the difference between this estimate and the clock report.
+export CORE_SKEW_TARGET = 0.76

@@ -134,13 +134,217 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner ${prefix}_$corner.spef
 }
 
+# CORE CLOCK BALANCE
+# core_clk's block skew counts the top's registers, the line buffers' clock pins and every slice's
+# registers, which arrive at the slice's clock pin plus the slice's own insertion (make top-abstract, slow
+# corner). The tree stage balanced them on placement estimates and on the top registers' mean; once routed,
+# the slice pins arrived 0.35 ns apart and the block skew was 1.087 ns against the 0.8 ns of the
+# specification (run top-r1c). A trial that padded the gates on routed arrivals and kept the mean left
+# 1.001 ns, with the top's sinks at 3.536 to 4.074 ns and the slices' registers at 3.868 to 4.537 ns (run
+# top-r1d). So each round sets the pad chains that the tree stage built, in front of the stop gates
+# (core_clk_pad<slice>) and of the register tree's root (core_clk_delay), from the extracted arrivals:
+# first the gates, until each slice pin is within half a pad of the latest, then the root, until the middle
+# of the top sinks' spread is within half a pad of the middle of the slices' registers' spread. Two passes,
+# the second with the pad delay that the first measured.
+set source [open $::env(SLICE_VIEWS)/hpu_slice_insertion_slow.txt]
+lassign [read $source] slice_low slice_mean slice_high
+close $source
+set gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && [regexp {^u_control(\d)\.} [$inst getName] -> slice]} {
+    dict set gates $slice $inst
+  }
+}
+if {[lsort [dict keys $gates]] ne {0 1 2 3}} {
+  error "stop gates found for slices [lsort [dict keys $gates]], not 0 to 3"
+}
+# Placement estimates for the nets that an edit makes, extracted parasitics for the rest.
+proc estimate_again {prefix} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner ${prefix}_$corner.spef
+  }
+}
+
+# SLICE CLOCK DRIVERS
+# Each stop gate (sg13g2_slgcp_1, the kit's only gate with a test enable, of drive 1) drove its slice's
+# clock pin, 0.13 pF, alone: 0.83 to 0.92 ns of slew there at the slow corner (ECO trial on top-r1c). The
+# slice's own tree then started about 0.2 ns later than the insertion of its timing view, which the slice
+# measures from a sharp edge, so the block skew read 0.2 ns better here than in the clock report (0.738
+# against 0.942 ns). A SLICE_CLOCK_DRIVER beside the gate now drives the pin, and the gate drives only it.
+foreach slice {0 1 2 3} {
+  set pin [[$block findInst u_slice$slice] findITerm core_clk]
+  set net [$pin getNet]
+  set gate_output [[dict get $gates $slice] findITerm GCLK]
+  if {[$block findInst slice_clk_driver$slice] ne "NULL"} continue
+  if {[$gate_output getNet] ne $net} {
+    error "u_slice$slice/core_clk is not on its stop gate's output"
+  }
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SLICE_CLOCK_DRIVER)] slice_clk_driver$slice]
+  set gated [odb::dbNet_create $block slice_clk_driver${slice}_in]
+  $gated setSigType CLOCK
+  $gate_output disconnect
+  $gate_output connect $gated
+  [$driver findITerm A] connect $gated
+  [$driver findITerm X] connect $net
+  lassign [[dict get $gates $slice] getLocation] x y
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  puts "eco round $round: slice_clk_driver$slice drives u_slice$slice/core_clk"
+}
+global_connect
+estimate_again $prefix
+
+set register_root [$block findInst core_clk_registers]
+if {$register_root eq "NULL"} {
+  error "no register tree root core_clk_registers"
+}
+
+# Late arrivals, which with both corners loaded are the slow corner's.
+proc late_arrival {name} {
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# The top's core_clk sinks: edge-triggered registers and the line buffers' clock pins, as the clock report
+# of make checks-top counts them.
+proc top_core_arrivals {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "hpu_slice"} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(LINE_BUFFER)" *] \
+      -filter "is_register_clock==1"] {
+    dict set pins [get_full_name $pin] $pin
+  }
+  set arrivals {}
+  foreach pin [dict values $pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc slice_pin_arrivals {} {
+  set arrivals {}
+  foreach slice {0 1 2 3} {
+    dict set arrivals $slice [late_arrival u_slice$slice/core_clk]
+  }
+  return $arrivals
+}
+
+proc chain_length {prefix} {
+  set block [ord::get_db_block]
+  set length 0
+  while {[$block findInst ${prefix}_$length] ne "NULL"} {
+    incr length
+  }
+  return $length
+}
+
+# A chain of CLOCK_PAD_BUFFER pads named PREFIX_n in front of PINS, which share one net, is made COUNT long.
+# Pads are added or taken off at the pins' end, so the pads that stay keep their places and their wires.
+proc set_chain {pins prefix count} {
+  set block [ord::get_db_block]
+  set length [chain_length $prefix]
+  while {$length > $count} {
+    incr length -1
+    set pad [$block findInst ${prefix}_$length]
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] eq $pad} continue
+      $iterm disconnect
+      $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+  }
+  if {$length < $count} {
+    set net [[lindex $pins 0] getNet]
+    foreach pin $pins {
+      $pin disconnect
+    }
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    while {$length < $count} {
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)] ${prefix}_$length]
+      set out [odb::dbNet_create $block ${prefix}_${length}_out]
+      $out setSigType CLOCK
+      [$pad findITerm A] connect $net
+      [$pad findITerm X] connect $out
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      set net $out
+      incr length
+    }
+    foreach pin $pins {
+      $pin connect $net
+    }
+  }
+  global_connect
+}
+
+set pad_delay $::env(CLOCK_PAD_DELAY)
+foreach pass {first second} {
+  set pins [slice_pin_arrivals]
+  set latest [tcl::mathfunc::max {*}[dict values $pins]]
+  set changes {}
+  foreach slice {0 1 2 3} {
+    set length [chain_length core_clk_pad$slice]
+    set count [expr {max(0, $length + int(round(($latest - [dict get $pins $slice]) / $pad_delay)))}]
+    if {$count != $length} {
+      set_chain [[dict get $gates $slice] findITerm CLK] core_clk_pad$slice $count
+      dict set changes $slice [expr {$count - $length}]
+    }
+  }
+  if {[dict size $changes] > 0} {
+    estimate_again $prefix
+    set after [slice_pin_arrivals]
+    set moved 0.0
+    set added 0
+    dict for {slice change} $changes {
+      set moved [expr {$moved + [dict get $after $slice] - [dict get $pins $slice]}]
+      incr added $change
+    }
+    if {$added != 0 && $moved / $added > 0.02} {
+      set pad_delay [expr {$moved / $added}]
+    }
+    set pins $after
+  }
+  set slice_early [expr {[tcl::mathfunc::min {*}[dict values $pins]] + $slice_low}]
+  set slice_late [expr {[tcl::mathfunc::max {*}[dict values $pins]] + $slice_high}]
+  set top [top_core_arrivals]
+  set top_early [tcl::mathfunc::min {*}$top]
+  set top_late [tcl::mathfunc::max {*}$top]
+  set change [expr {int(round((($slice_early + $slice_late) - ($top_early + $top_late)) / 2.0 / $pad_delay))}]
+  set root_pads [chain_length core_clk_delay]
+  if {$change != 0} {
+    set root_pads [expr {max(0, $root_pads + $change)}]
+    set_chain [$register_root findITerm A] core_clk_delay $root_pads
+    estimate_again $prefix
+    set top [top_core_arrivals]
+    set top_early [tcl::mathfunc::min {*}$top]
+    set top_late [tcl::mathfunc::max {*}$top]
+  }
+  set text {}
+  foreach slice {0 1 2 3} {
+    lappend text [format "%d %.3f" $slice [dict get $pins $slice]]
+  }
+  set early [expr {min($top_early, $slice_early)}]
+  set late [expr {max($top_late, $slice_late)}]
+  puts [format "eco round %d, core balance %s pass: gate pads %s, root pads %d, %.3f ns a pad; slice pins %s;\
+    top %.3f to %.3f ns, slices %.3f to %.3f ns, block skew %.3f ns" $round $pass \
+    [join [lmap slice {0 1 2 3} {chain_length core_clk_pad$slice}] /] $root_pads $pad_delay [join $text ", "] \
+    $top_early $top_late $slice_early $slice_late [expr {$late - $early}]]
+}
+
 # RING CLOCK BALANCE
 # The tester clocks ring_clk and core_clk in phase in shift, and the ring node's short tree put its flops
 # 1.1 ns (fast) to 2.7 ns (slow) ahead of the top's registers (sign-off run top-r1a). Hold repair for that
 # put delay cells on the ring node's access address, which then broke the 7.3 ns bound of the read path
-# (run top-r1, first ECO). A chain of pads in front of the ring tree's root brings the ring node's mean
-# arrival to the top's registers' mean instead. The first pass takes CLOCK_PAD_DELAY a pad, the second the
-# delay that the first measured.
+# (run top-r1, first ECO). A chain of pads (ring_clk_pad) in front of the ring tree's roots brings the ring
+# node's mean arrival to the top's registers' mean instead. Each round sets its length again, after the core
+# clock balance has moved the top's registers, in two passes as above.
 proc register_mean {clock} {
   set arrivals {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -151,59 +355,33 @@ proc register_mean {clock} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set ring_port_net [[$block findBTerm ring_clk] getNet]
-set ring_sinks {}
-set pads 0
-foreach iterm [$ring_port_net getITerms] {
-  if {[string match ring_clk_pad_* [[$iterm getInst] getName]]} {
-    set pads -1
-  }
-  lappend ring_sinks $iterm
+set ring_pads [chain_length ring_clk_pad]
+set ring_end [[$block findBTerm ring_clk] getNet]
+if {$ring_pads > 0} {
+  set ring_end [[[$block findInst ring_clk_pad_[expr {$ring_pads - 1}]] findITerm X] getNet]
 }
-set gap [expr {[register_mean core_clk] - [register_mean ring_clk]}]
-puts [format "eco round %d: ring_clk registers %.3f ns ahead of core_clk's" $round $gap]
-set pad_delay $::env(CLOCK_PAD_DELAY)
-if {$pads == 0 && $gap > $pad_delay} {
-  lassign [[[lindex $ring_sinks 0] getInst] getLocation] x y
-  foreach pass {first second} {
-    set count [expr {max(1, $pads + int(round($gap / $pad_delay)))}]
-    foreach inst [$block getInsts] {
-      if {[string match ring_clk_pad_* [$inst getName]]} {
-        set net [[$inst findITerm X] getNet]
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-      }
-    }
-    foreach iterm $ring_sinks {
-      $iterm disconnect
-    }
-    set net $ring_port_net
-    for {set stage 0} {$stage < $count} {incr stage} {
-      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)] ring_clk_pad_$stage]
-      set out [odb::dbNet_create $block ring_clk_pad_${stage}_out]
-      $out setSigType CLOCK
-      [$pad findITerm A] connect $net
-      [$pad findITerm X] connect $out
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
-      set net $out
-    }
-    foreach iterm $ring_sinks {
-      $iterm connect $net
-    }
-    global_connect
-    estimate_parasitics -placement
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner ${prefix}_$corner.spef
-    }
-    set before $gap
-    set gap [expr {[register_mean core_clk] - [register_mean ring_clk]}]
-    puts [format "eco round %d, %s pass: %d pads, ring_clk registers %.3f ns ahead of core_clk's" $round $pass $count $gap]
-    if {$count > $pads && $before > $gap} {
-      set pad_delay [expr {($before - $gap) / ($count - $pads)}]
-    }
-    set pads $count
+set ring_sinks {}
+foreach iterm [$ring_end getITerms] {
+  if {[$iterm isInputSignal] && ![string match ring_clk_pad_* [[$iterm getInst] getName]]} {
+    lappend ring_sinks $iterm
   }
+}
+# The pad delay that the core clock balance measured serves here first.
+foreach pass {first second} {
+  set gap [expr {[register_mean core_clk] - [register_mean ring_clk]}]
+  set count [expr {max(0, $ring_pads + int(round($gap / $pad_delay)))}]
+  if {$count != $ring_pads} {
+    set_chain $ring_sinks ring_clk_pad $count
+    estimate_again $prefix
+    set after [expr {[register_mean core_clk] - [register_mean ring_clk]}]
+    if {($gap - $after) / ($count - $ring_pads) > 0.02} {
+      set pad_delay [expr {($gap - $after) / ($count - $ring_pads)}]
+    }
+    set ring_pads $count
+    set gap $after
+  }
+  puts [format "eco round %d, ring balance %s pass: %d pads, ring_clk registers %.3f ns ahead of core_clk's" \
+    $round $pass $ring_pads $gap]
 }
 
 # REPAIR

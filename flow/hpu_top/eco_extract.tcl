@@ -54,8 +54,45 @@ foreach kind {slew capacitance} {
   }
   incr electrical $count
 }
+# CORE CLOCK SKEW
+# The block skew of core_clk at the slow corner, as the clock report of make checks-top counts it: the top's
+# registers and line buffer clock pins, and each slice's registers at its clock pin plus the slice's own
+# insertion (make top-abstract). A skew over CORE_SKEW_TARGET keeps the round open, and what it exceeds the
+# specification's 0.8 ns by counts as missed slack.
+set source [open $::env(SLICE_VIEWS)/hpu_slice_insertion_slow.txt]
+lassign [read $source] slice_low slice_mean slice_high
+close $source
+set sinks {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne "hpu_slice"} {
+    dict set sinks [get_full_name $pin] $pin
+  }
+}
+foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $::env(LINE_BUFFER)" *] \
+    -filter "is_register_clock==1"] {
+  dict set sinks [get_full_name $pin] $pin
+}
+set top {}
+foreach pin [dict values $sinks] {
+  lappend top [get_property $pin arrival_max_rise]
+}
+set slices {}
+foreach slice {0 1 2 3} {
+  set pin [get_property [get_pins u_slice$slice/core_clk] arrival_max_rise]
+  lappend slices [expr {$pin + $slice_low}] [expr {$pin + $slice_high}]
+}
+set all [concat $top $slices]
+set skew [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+puts [format "eco round %d core_clk: top %d sinks %.3f to %.3f ns, slices %.3f to %.3f ns, block skew %.3f ns" \
+  $round [llength $top] [tcl::mathfunc::min {*}$top] [tcl::mathfunc::max {*}$top] [tcl::mathfunc::min {*}$slices] \
+  [tcl::mathfunc::max {*}$slices] $skew]
+if {$skew > $::env(CORE_SKEW_TARGET)} {
+  set open 1
+}
+set missed [expr {$missed + max(0.0, $skew - 0.8)}]
+
 # A later round can end worse than an earlier one, so the flow keeps the round with the least missed slack
-# summed over corners, then the fewest slew and capacitance misses.
+# summed over corners, the block skew's excess included, then the fewest slew and capacitance misses.
 puts [format "eco score %d %.4f %d" $round $missed $electrical]
 foreach corner $::env(CORNERS) {
   puts "corner $corner"
