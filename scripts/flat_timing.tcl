@@ -22,6 +22,27 @@ proc flat_timing {} {
     result [expr {$worst >= 0}] [format "%-5s WNS %7.3f ns, TNS %9.3f ns" $check $worst $total]
     report_checks -path_delay $side -group_path_count 5 -format end -digits 3
   }
+  # Hold misses by the endpoint's pin, over every endpoint, so that a reader can tell a miss at a scan
+  # input (SCD), which shift captures, from one at a functional input (D), which scan_en deselects there.
+  sta::redirect_string_begin
+  report_checks -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -format end -slack_max 0 -digits 3
+  set text [sta::redirect_string_end]
+  set pins {}
+  set misses 0
+  foreach line [split $text \n] {
+    if {![string match "*(VIOLATED)*" $line]} continue
+    incr misses
+    if {![regexp {^(\S+)/([^/\s]+)\s} $line -> endpoint pin] && ![regexp {^(\S+)\s} $line -> pin]} {
+      error "unparsed endpoint line: $line"
+    }
+    dict incr pins $pin
+  }
+  set listed {}
+  dict for {pin count} $pins {
+    lappend listed "$pin $count"
+  }
+  puts [format "hold misses by endpoint pin: %d in all%s" $misses \
+    [expr {$misses > 0 ? ", [join [lsort $listed] {, }]" : ""}]]
   report_checks -path_delay max -digits 3
   report_checks -path_delay min -digits 3
   report_check_types -max_slew -max_capacitance -max_fanout -violators
