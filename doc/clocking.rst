@@ -167,6 +167,26 @@ The ECO puts a chain of ``sg13g2_buf_4`` pads (20 in run top-r1) in front of
 the ring clock's tree, which brings the ring node's mean arrival to within
 0.03 ns of the top registers' mean.
 
+The ECO (``flow/hpu_top/eco.tcl``) now balances core_clk on the extracted
+wires in every round (run top-r1f):
+
+- A ``sg13g2_buf_16`` drives each slice's clock pin from its stop gate (see
+  Stop gates below). Without it the gate's 0.83 to 0.92 ns edge made the
+  slice's own tree about 0.2 ns slower than its timing view says.
+- Pads in front of each gate until the four slice pins are within half a
+  pad (about 0.13 ns) of the latest.
+- Pads in front of the register tree's root until the middle of the top
+  sinks' spread, the line buffers' clock pins included, is within half a pad
+  of the middle of the slices' registers' spread. The top's spread is
+  0.54 ns and leans early, so balancing its mean, as the tree stage does,
+  left the block at 1.0 ns.
+- The ring clock's pads again, after the top's registers have moved.
+
+Routed and extracted after four rounds, the block arrives over 3.88 to
+4.54 ns at the slow corner, a skew of 0.66 ns, and over 1.63 to 2.01 ns at
+the fast corner (0.39 ns). The balance only adds delay, so each round moves
+the whole tree a little later; the insertion stays well inside 5.1 ns.
+
 Banks
 -----
 
@@ -340,9 +360,12 @@ Stop gates
 Each slice's core_clk passes through a stop gate, the hpu_clock_gate wrapper
 around sg13g2_slgcp_1. Its latch is transparent while CLK is low, so GATE can
 change only in the low phase and GCLK does not glitch. SCE is test_mode, which
-opens the gates in shift. The gate sits over the slice's clock pin and drives
-the pin and the slice's root buffer, about 25 to 30 fF, since only the 1x
-strength exists.
+opens the gates in shift. The gate sits over the slice's clock pin. Only the 1x
+strength exists, and the pin with its wire and antenna diode loads it with
+0.131 pF once routed, which gave 0.83 to 0.92 ns of slew at the slow corner.
+The ECO therefore puts an ``sg13g2_buf_16`` between the gate and the pin
+(``slice_clk_driver0`` to ``3``), so the slice's tree starts from a sharp
+edge, as its own sign-off and timing views assume.
 
 GATE comes from the slice control register in the top, whose clock arrives
 at about 3.6 ns, while the gate's CLK arrives at about 1.8 ns. The gating
@@ -433,6 +456,28 @@ in the top. The insertions of core_clk (about 3.6 ns), tdc_clk (about 1.5 ns)
 and ring_clk differ by up to about 3 ns, which a shift path between domains
 could not meet for hold at 25 MHz without lockup latches. With one domain a
 chain, none is needed.
+
+Flat timing of the top with its four slices (``make check-flat-top``) times
+shift with all clocks in phase, and finds hold misses inside every slice:
+-2.148 ns at the slow corner and -1.029 ns at the fast one, at 176 endpoints
+(run top-r1f). Every one is a D pin of a core_clk flop of the event FIFO or
+of a synchroniser, fed from a tdc_clk flop. At the top, core_clk reaches the
+slices' flops 2.7 to 3.4 ns after tdc_clk (slow corner), through the trunk,
+the stop gate and the slice's tree, where the slice alone sees them about
+0.5 ns apart. Sign-off of the top reads the slice's timing view, which holds
+no internal path, so only the flat check sees these paths.
+
+In shift, scan_en holds SCE at 1 in every flop, so a D pin captures nothing
+and these paths carry no shifted data; but the kit's Liberty gives the D
+pin's hold arc no condition on SCE, so the timer still checks it. The paths
+do matter for a capture pulse with both clocks in phase: a core_clk flop
+would take the tdc_clk flop's new value. The miss therefore stays open. Two
+ways to settle it: give each slice's tdc_clk pin, in test_mode, the slice's
+gated core clock (a clock mux at the top, an RTL change), or pulse the TDC
+and core domains in separate capture cycles and constrain shift's
+cross-domain hold to what shift captures, with that written as a test
+procedure. Delaying tdc_clk at the top by the 2.2 ns needed would break
+tdc_clk's 2.7 ns insertion limit.
 
 scan_in and scan_out are on the west edge, with 10 ns each way in the 40 ns
 period. The farthest chain starts in slice 3, about 4 mm from its pin, which

@@ -43,4 +43,12 @@ top-r1     global route,        +0.017    0.000      +0.031    0         n/a    
 top-r1b    routed, ECO round 1  -0.129    -0.350     -0.005    0         0 (LU  332,949
                                                                          open)
 top-r1c    routed, ECO round 2  +0.124    0.000      +0.055    0         n/a    333,418
+top-r1e    routed, ECO round 2  +0.124    0.000      +0.055    0         see    333,418
+                                                                         text
+top-r1f    routed, ECO round 4  +0.212    0.000      +0.040    0         see    336,996
+                                                                         text
 =========  ===================  ========  =========  ========  ========  =====  ===========
+
+top-r1e is sign-off on top-r1c's database, every check but drc, with
+drc run apart. top-r1f repeats the ECO with core_clk balanced in every
+round; its run record gives its DRC as far as it had run.

@@ -13,16 +13,16 @@ hpu_slice,setup_slack_ns,0.004388
 hpu_slice,synth_cells,21329
 hpu_slice,timed_endpoints,17648
 hpu_slice,wire_length_um,1.11749e+06
-hpu_top,cell_area_um2,333418
+hpu_top,cell_area_um2,336996
 hpu_top,core_area_um2,6.49069e+06
 hpu_top,die_area_um2,6.53989e+06
 hpu_top,excepted_endpoints,4768
 hpu_top,exceptions,14
-hpu_top,hold_slack_ns,0.055112
+hpu_top,hold_slack_ns,0.039801
 hpu_top,max_delays_ns,7.3
 hpu_top,period_ns,7.3
-hpu_top,power_mw,168.557
-hpu_top,setup_slack_ns,0.123965
+hpu_top,power_mw,168.827
+hpu_top,setup_slack_ns,0.212128
 hpu_top,synth_cells,10409
 hpu_top,timed_endpoints,14457
-hpu_top,wire_length_um,2.85626e+06
+hpu_top,wire_length_um,2.87627e+06

@@ -1,0 +1,146 @@
+top-r1f: core_clk balanced on the routed top
+============================================
+
+This run repeats the top's ECO stage (``make top-eco``, commit eede272) from
+the routed database of top-r1, with the core clock balanced on extracted
+arrivals in every round, and streams the result to GDS (``make top-gds``).
+The RTL, netlists, floorplan, tree and route are those of top-r1. Every
+stage runs on 8 threads.
+
+Sign-off on the previous final round (top-r1e)
+----------------------------------------------
+
+Before this change, sign-off ran on ECO round 2 of commit 0c73c18 (the
+database of top-r1c) with every check but drc (``signoff run --only
+function,logic,layout,lvs,timing,project --record``): all 28 checks that ran
+passed, and the run wrote the top's first figures to runs/signoff.csv
+(setup +0.124 ns, hold +0.055 ns, 168.56 mW). A run of drc alone on its GDS
+(``--only drc``) is described under "DRC" below.
+
+Why the block skew was missed
+-----------------------------
+
+The own clock report missed core_clk's block skew: 1.087 ns against 0.8 ns
+at the slow corner (top-r1c). A trial ECO round on top-r1c (not kept) padded
+the stop gates and the top's register tree on the extracted arrivals, and its
+own estimate gave 0.738 ns, but the clock report on its database read
+0.942 ns. The slices' registers came out 0.2 ns later in the flat report
+than the slice pin's arrival plus the slice's insertion from its timing view.
+The cause was the stop gate: ``sg13g2_slgcp_1``, the kit's only clock gate
+with a test enable and of drive 1, drove the slice's clock pin, 0.131 pF
+with the wire and its antenna diode, alone::
+
+     2    0.131    0.825    0.660    9.672 ^ u_control0.u_gate.u_cell/GCLK (sg13g2_slgcp_1)
+                   0.825    0.008    9.680 ^ u_slice0/core_clk (hpu_slice)
+
+0.83 to 0.92 ns of slew at the four pins (slow corner), where the slice
+measures its own insertion (1.084 to 1.650 ns) from a sharp edge.
+
+Fix
+---
+
+- Each ECO round puts an ``sg13g2_buf_16`` (``slice_clk_driver0`` to ``3``)
+  between the gate and the slice's pin, once; the gate then drives only that
+  buffer.
+- Each round sets the pad chains that the tree stage built, from the
+  extracted arrivals: pads in front of each stop gate until the slice pins
+  are within half a pad of the latest, then pads in front of the register
+  tree's root until the middle of the top sinks' spread (registers and line
+  buffer clock pins) is within half a pad of the middle of the slices'
+  registers' spread. The tree stage had balanced the register tree's mean,
+  which lies low in its spread. Two passes, the second with the measured
+  pad delay (0.128 to 0.130 ns).
+- The ring clock's pad chain is set again after that in every round, so the
+  ring node's registers follow the top's registers (shift mode).
+- The extraction reports the block skew as the clock report counts it; a
+  round over 0.76 ns stays open, and the excess over 0.8 ns adds to the
+  round's missed slack, by which the flow picks the final round.
+- Four rounds in place of three: round 3's repair pushed one line buffer
+  output (``u_line_buffer0.u_sram/A_DOUT[15]``) just over its 64 fF, and
+  its buffer comes in the round after the extraction that finds it.
+
+Rounds, extracted (slow setup and hold, fast hold; block skew at the slow
+corner as the extraction counts it):
+
+=====  =========  =========  =========  ==========  ====================
+round  setup      hold slow  hold fast  block skew  pads: gates 0-3,
+       (ns)       (ns)       (ns)       (ns)        register root, ring
+=====  =========  =========  =========  ==========  ====================
+0      -1.214     -1.670     -0.747     0.894       tree stage's
+1      -0.369     +0.119     -0.021     0.900       4/6/7/8, 5, 20
+2      +0.012     +0.106     -0.044     0.673       6/8/9/9, 8, 22
+3      +0.203     +0.196     +0.021     0.711       7/8/10/9, 9, 21
+4      +0.202     +0.197     +0.047     0.659       7/9/10/10, 10, 22
+=====  =========  =========  =========  ==========  ====================
+
+Round 4 is clean and is the final database. Its estimate within the round
+and its extraction now agree: on round 3 the extraction read 0.711 ns and
+the clock report 0.713 ns.
+
+Sign-off of the final round
+---------------------------
+
+``signoff run signoff/hpu_top.toml --only
+function,logic,layout,lvs,timing,project --record`` on round 4 (commit
+eede272): all 28 checks that ran pass, among them slack (setup +0.212 ns,
+hold +0.040 ns), clocks, electrical, equivalence, rtl, LVS, gate-level
+simulation (20 runs), power (168.83 mW), IR, antenna and mutants. Verdict
+PARTIAL, since drc ran apart (below). The figures are in runs/signoff.csv.
+
+Own checks
+----------
+
+``make checks-top`` on round 4:
+
+- Clock trees pass at both corners. core_clk's block arrives over 3.881 to
+  4.544 ns at the slow corner, a skew of 0.663 ns against 0.8 ns
+  (insertion against 5.1 ns), and over 1.626 to 2.014 ns at the fast
+  corner (0.388 ns). Each slice keeps its own 0.566 ns (slow).
+- Reset release passes at both corners; scan shift passes through all 20
+  chains.
+
+DRC
+---
+
+``signoff run signoff/hpu_top.toml --only drc`` on the final GDS (4 cores):
+the KLayout parts front, back, wells and extra1, extra2, extra3 and extra5
+ended within 35 minutes, and every one wrote no marker. extra0 and extra4,
+the latter with the latch-up rules (LU.c), run flat on one thread each; they
+had not ended when this record was written, so the drc check has no verdict
+yet and the pending row hpu_top:drc stays. The same run on top-r1e's GDS
+(round 2 of the earlier flow) ended the same seven parts with no marker, and
+its extra0 and extra4 had run over two and a half hours.
+
+Flat timing
+-----------
+
+Flat timing of the top with its four slices (each level read with its own
+extracted parasitics) passes the functional mode at both corners: setup
++0.005 ns at the slow corner, hold +0.035 ns at the fast one. The worst
+setup path is the slice's own, into a bank's write data (A_DIN[27]) in each
+slice, as in the slice's sign-off (+0.004 ns, slice-r3); the top's own worst
+is +0.212 ns, as sign-off reads it.
+
+Shift mode misses hold inside every slice: -2.148 ns (slow) and -1.029 ns
+(fast), against -2.038 ns and -0.869 ns on top-r1c. The check now counts its
+misses by endpoint pin: 176 at each corner, every one a D pin of a core_clk
+flop fed from a tdc_clk flop (event FIFO, marker synchronisers). In shift
+scan_en deselects those D pins, but the timing arcs carry no condition on
+it; a capture pulse with both clocks in phase would meet the same race. The
+clocking notes (Shift mode) give the two ways to settle it. The balance made
+it 0.11 ns worse at the slow corner, since the slices' registers now arrive
+later.
+
+Weaknesses
+----------
+
+- The balance only adds delay: every round pads the early gates up to the
+  latest, so core_clk's insertion rose from 4.43 ns (top-r1c) to 4.54 ns,
+  still inside 5.1 ns.
+- The pads step in about 0.13 ns, so the four slice pins stay up to about
+  0.1 ns apart; an estimate within a round differs from the next
+  extraction by up to 0.15 ns on the new pads' wires, which the later rounds
+  correct.
+- Flat shift timing still finds the hold misses inside the slices (above).
+- The slice's own setup margin, 4 to 5 ps at the slow corner on its bank
+  write data, is unchanged at the top.

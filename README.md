@@ -17,19 +17,21 @@ facing pairs, the logic strip on the west.*
 **Status: not signed off.** The slice passes sign-off (SIGNOFF PASS
 hpu_slice, run slice-r3, commit 0bb7b35); of the own checks it misses only the
 routed utilisation of two regions. The top is routed, repaired by a scripted
-ECO and streamed to GDS (run top-r1). Its full sign-off run (top-r1b, commit
-43c7e58) misses only slack: setup by 0.129 ns at the slow corner and hold by
-0.005 ns at the fast corner. One more ECO round, now part of the flow (commit
-0c73c18), extracts clean at +0.124 ns and +0.029 ns (run top-r1c), where
-sign-off's timing checks were run but not its full set. The own checks miss
-core_clk's block skew (1.087 ns against 0.8) and, in flat shift timing, hold
-between tdc_clk and core_clk inside the slices. Every miss stands in
-`signoff/pending` with its figure. The RTL is frozen at commit 5cd9851 (see
-below).
+ECO that also balances core_clk on the extracted wires, and streamed to GDS
+(run top-r1f, commit eede272). On that database sign-off passes all 28 checks
+that ran (every check but drc: setup +0.212 ns, hold +0.040 ns), and the own
+checks pass except flat shift timing, which finds hold misses between tdc_clk
+and core_clk inside the slices, at D pins that scan_en deselects in shift
+(see the clocking notes, Shift mode). Sign-off's drc, run apart on the same
+GDS, found no marker in every part of the kit's deck that ended (the main
+rules and four of the six extra parts); its two longest extra parts, the
+latch-up rules among them, had not ended when this was written. Every miss
+stands in `signoff/pending` with its figure. The RTL is frozen at commit
+5cd9851 (see below).
 
-![Routed top, run top-r1](runs/top-r1.png)
+![Routed top, run top-r1f](runs/top-r1f.png)
 
-*The routed top (run top-r1): four slices along the south edge, the strip
+*The routed top (run top-r1f): four slices along the south edge, the strip
 with the receivers, merger and register file above them, and the two line
 buffers at its east end, beside the keep-out.*
 
@@ -55,24 +57,24 @@ with sign-off's minimum and maximum RC.
 | slice power, workload | | 35.96 mW | slice-r3 | 0bb7b35 |
 | slice cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r3 | 0bb7b35 |
 | slice utilisation, routed | no region above 65% | miss: logic strip 68.3%, north margin 67.7% (at placement 63.6% and 62.5%, 52.5% overall) | slice-r3, make checks-slice | 0bb7b35 |
-| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | miss: 3.347 to 4.434 ns, skew 1.087 ns (slow); fast passes | top-r1c, make checks-top | 0c73c18 |
-| top setup WNS, routed, every mode and corner | >= 0 | +0.124 ns (slow; sign-off's timing checks only); -0.129 ns in the full run before the last ECO round (top-r1b, 43c7e58) | top-r1c | 0c73c18 |
-| top hold, routed, every mode and corner | >= 0 | +0.055 ns (sign-off's timing checks only); -0.005 ns in top-r1b | top-r1c | 0c73c18 |
-| top slew, capacitance, fanout | no miss | no miss (13 line buffer outputs over 64 fF and a clock root with fanout 16 before the ECO) | top-r1c | 0c73c18 |
+| core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | 3.881 to 4.544 ns, skew 0.663 ns (slow); 1.626 to 2.014 ns, 0.388 ns (fast) | top-r1f, make checks-top | eede272 |
+| top setup WNS, routed, every mode and corner | >= 0 | +0.212 ns (slow) | top-r1f | eede272 |
+| top hold, routed, every mode and corner | >= 0 | +0.040 ns | top-r1f | eede272 |
+| top slew, capacitance, fanout | no miss | no miss (13 line buffer outputs over 64 fF and a clock root with fanout 16 before the ECO) | top-r1f | eede272 |
 | top global-route overflow, router violations, antennas | 0, 0, 0 | 0, 0, 0 (sign-off's antenna check passes) | top-r1 | 532f407 |
-| top DRC (KLayout deck), LVS | clean | DRC: no marker in every part of the deck that ended, and the latch-up rules (LU.c) still running after 2 hours when this table was written; LVS clean (slices and line buffers are black boxes) | top-r1b | 43c7e58 |
-| top static IR drop | 2.0% | 0.09% VDD, 0.11% VSS from the TopMetal2 pins | top-r1b | 43c7e58 |
-| power, workload (top with four slices) | | 168.56 mW | top-r1c | 0c73c18 |
-| top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 23.8% overall | top-r1, make checks-top | 43c7e58 |
-| top reset release | 6 core_clk cycles (43.8 ns) | top core_clk 32.2 ns (39.5 ns with metastability); ring_clk and tdc_clk pass | top-r1, make checks-top | 43c7e58 |
-| flat timing, top with four slices | no miss | functional mode passes at both corners; miss: shift hold -2.038 ns (slow), -0.869 ns (fast), tdc_clk to core_clk inside the slices | top-r1c, make checks-top | 0c73c18 |
+| top DRC (KLayout deck), LVS | clean | DRC: no marker in the main rules and in four of the six extra parts; two extra parts (extra0, and extra4 with the latch-up rules) still running when this table was written; LVS clean (slices and line buffers are black boxes) | top-r1f | eede272 |
+| top static IR drop | 2.0% | 0.09% VDD, 0.11% VSS from the TopMetal2 pins | top-r1f | eede272 |
+| power, workload (top with four slices) | | 168.83 mW | top-r1f | eede272 |
+| top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 24.1% overall | top-r1f, make checks-top | eede272 |
+| top reset release | 6 core_clk cycles (43.8 ns) | top core_clk 32.4 ns (39.7 ns with metastability), slices up to 33.7 ns (41.0 ns); ring_clk and tdc_clk pass | top-r1f, make checks-top | eede272 |
+| flat timing, top with four slices | no miss | functional mode passes at both corners (setup +0.005 ns slow, hold +0.035 ns fast); miss: shift hold -2.148 ns (slow), -1.029 ns (fast), 176 endpoints, all at D pins of core_clk flops in the slices fed from tdc_clk flops; scan_en deselects those pins in shift | top-r1f, make checks-top | eede272 |
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
 | scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
-| scan shift on the routed top | every chain | all 20 chains shift clean | top-r1, make checks-top | 43c7e58 |
+| scan shift on the routed top | every chain | all 20 chains shift clean | top-r1f, make checks-top | eede272 |
 | soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; routed netlists of top-r1 (43c7e58, no delays): 39,302 cycles, 200 stops, BENCH PASS | make soak | af72bea |
 | coverage, lines and branches | 90% | slice 99.7% and 98.5%, top 99.1% and 97.6% | signoff --only coverage | af72bea |
 | mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants | af72bea |
-| mutants caught, top bench | 85% of 30, 70% of 20 control | 93.3%, 95.0% (survivors 5, 21 and 104 judged equivalent in run record top-r1) | top-r1b | 29cb522 |
+| mutants caught, top bench | 85% of 30, 70% of 20 control | 93.3%, 95.0% (survivors 5, 21 and 104 judged equivalent in run record top-r1) | top-r1f | eede272 |
 
 ## RTL freeze
 
