@@ -51,4 +51,5 @@ top-r1f    routed, ECO round 4  +0.212    0.000      +0.040    0         see    
 
 top-r1e is sign-off on top-r1c's database, every check but drc, with
 drc run apart. top-r1f repeats the ECO with core_clk balanced in every
-round; its run record gives its DRC as far as it had run.
+round. In both, sign-off stopped the DRC deck's latch-up part at its
+180-minute time-out, and every other part found no marker.

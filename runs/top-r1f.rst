@@ -96,20 +96,29 @@ Own checks
   4.544 ns at the slow corner, a skew of 0.663 ns against 0.8 ns
   (insertion against 5.1 ns), and over 1.626 to 2.014 ns at the fast
   corner (0.388 ns). Each slice keeps its own 0.566 ns (slow).
-- Reset release passes at both corners; scan shift passes through all 20
-  chains.
+- Reset release passes at both corners (the top's core_clk flops released
+  32.4 ns after rst_n, 39.7 ns with metastability, the slices' up to
+  33.7 ns and 41.0 ns, against 43.8 ns); scan shift passes through all 20
+  chains; the four-state runs of the RTL and the netlist pass; utilisation
+  by region passes (densest 37.9%, 24.1% overall).
+- The top bench's soak on the final netlists of both levels (``make soak``
+  with the netlists and cell models from Liberty, no delays) ran 39,302
+  cycles with 200 stops and restarts and passed (BENCH PASS, 20 minutes).
 
 DRC
 ---
 
-``signoff run signoff/hpu_top.toml --only drc`` on the final GDS (4 cores):
-the KLayout parts front, back, wells and extra1, extra2, extra3 and extra5
-ended within 35 minutes, and every one wrote no marker. extra0 and extra4,
-the latter with the latch-up rules (LU.c), run flat on one thread each; they
-had not ended when this record was written, so the drc check has no verdict
-yet and the pending row hpu_top:drc stays. The same run on top-r1e's GDS
-(round 2 of the earlier flow) ended the same seven parts with no marker, and
-its extra0 and extra4 had run over two and a half hours.
+``signoff run signoff/hpu_top.toml --only drc`` on the final GDS (4 cores,
+patience 3): the KLayout parts front, back, wells and extra1, extra2, extra3
+and extra5 ended within 35 minutes, and extra0 after 143 minutes; none wrote
+a marker. extra4, which holds the latch-up rules (LU.c), runs flat on one
+thread, and sign-off stopped it at its time-out of 180 minutes, so the drc
+check has no verdict and the pending row hpu_top:drc stays. The same run on
+top-r1e's GDS (round 2 of the earlier flow) ended the same way: every other
+part clean (extra0 after 151 minutes), extra4 stopped at 180 minutes
+(``OPEN drc, 2 of 3 items passed``). The top's configuration now sets
+patience 8, which allows the deck 8 hours; no run at that patience has been
+made.
 
 Flat timing
 -----------

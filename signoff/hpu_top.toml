@@ -1,5 +1,9 @@
 include = "signoff/hpu_top.limits.toml"
 design = "designs/hpu_top.json"
+# The kit's latch-up rules (the DRC deck's part extra4, LU.c) run flat on one thread, and on the top's
+# GDS they did not end within the 180 minutes that the default patience of 3 allows (run top-r1e). Every
+# tool's time-out is 8 times its base here.
+patience = 8
 
 # A run on an earlier stage's database takes -D stage=3_place, for example.
 [vars]

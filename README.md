@@ -23,10 +23,12 @@ that ran (every check but drc: setup +0.212 ns, hold +0.040 ns), and the own
 checks pass except flat shift timing, which finds hold misses between tdc_clk
 and core_clk inside the slices, at D pins that scan_en deselects in shift
 (see the clocking notes, Shift mode). Sign-off's drc, run apart on the same
-GDS, found no marker in every part of the kit's deck that ended (the main
-rules and four of the six extra parts); its two longest extra parts, the
-latch-up rules among them, had not ended when this was written. Every miss
-stands in `signoff/pending` with its figure. The RTL is frozen at commit
+GDS, found no marker in every part of the kit's deck that ended, the main
+rules and five of the six extra parts; the sixth, the latch-up rules, runs
+flat on one thread and did not end within sign-off's time-out of 180 minutes,
+so drc stays open. The top's configuration now allows 8 times the base
+time-outs, and no run has been made at that patience yet. Every miss stands
+in `signoff/pending` with its figure. The RTL is frozen at commit
 5cd9851 (see below).
 
 ![Routed top, run top-r1f](runs/top-r1f.png)
@@ -62,7 +64,7 @@ with sign-off's minimum and maximum RC.
 | top hold, routed, every mode and corner | >= 0 | +0.040 ns | top-r1f | eede272 |
 | top slew, capacitance, fanout | no miss | no miss (13 line buffer outputs over 64 fF and a clock root with fanout 16 before the ECO) | top-r1f | eede272 |
 | top global-route overflow, router violations, antennas | 0, 0, 0 | 0, 0, 0 (sign-off's antenna check passes) | top-r1 | 532f407 |
-| top DRC (KLayout deck), LVS | clean | DRC: no marker in the main rules and in four of the six extra parts; two extra parts (extra0, and extra4 with the latch-up rules) still running when this table was written; LVS clean (slices and line buffers are black boxes) | top-r1f | eede272 |
+| top DRC (KLayout deck), LVS | clean | DRC: no marker in the main rules and in five of the six extra parts; the latch-up part (extra4, LU.c) did not end within the 180-minute time-out (patience 3), so no verdict; LVS clean (slices and line buffers are black boxes) | top-r1f | eede272 |
 | top static IR drop | 2.0% | 0.09% VDD, 0.11% VSS from the TopMetal2 pins | top-r1f | eede272 |
 | power, workload (top with four slices) | | 168.83 mW | top-r1f | eede272 |
 | top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 24.1% overall | top-r1f, make checks-top | eede272 |
@@ -71,7 +73,7 @@ with sign-off's minimum and maximum RC.
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
 | scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
 | scan shift on the routed top | every chain | all 20 chains shift clean | top-r1f, make checks-top | eede272 |
-| soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; routed netlists of top-r1 (43c7e58, no delays): 39,302 cycles, 200 stops, BENCH PASS | make soak | af72bea |
+| soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; routed netlists of top-r1f (eede272, no delays): 39,302 cycles, 200 stops, BENCH PASS | make soak | af72bea (RTL), eede272 (netlists) |
 | coverage, lines and branches | 90% | slice 99.7% and 98.5%, top 99.1% and 97.6% | signoff --only coverage | af72bea |
 | mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants | af72bea |
 | mutants caught, top bench | 85% of 30, 70% of 20 control | 93.3%, 95.0% (survivors 5, 21 and 104 judged equivalent in run record top-r1) | top-r1f | eede272 |
