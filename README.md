@@ -64,7 +64,7 @@ with sign-off's minimum and maximum RC.
 | top hold, routed, every mode and corner | >= 0 | +0.040 ns | top-r1f | eede272 |
 | top slew, capacitance, fanout | no miss | no miss (13 line buffer outputs over 64 fF and a clock root with fanout 16 before the ECO) | top-r1f | eede272 |
 | top global-route overflow, router violations, antennas | 0, 0, 0 | 0, 0, 0 (sign-off's antenna check passes) | top-r1 | 532f407 |
-| top DRC (KLayout deck), LVS | clean | DRC: no marker in the main rules and in five of the six extra parts; the latch-up part (extra4, LU.c) did not end within the 180-minute time-out (patience 3), so no verdict; LVS clean (slices and line buffers are black boxes) | top-r1f | eede272 |
+| top DRC (KLayout deck), LVS | clean | DRC: no marker in the main rules and in five of the six extra parts; the latch-up part (extra4, LU.c) did not end within the 180-minute time-out (patience 3), so no verdict; sign-off did not check density; LVS clean (slices and line buffers are black boxes) | top-r1f | eede272 |
 | top static IR drop | 2.0% | 0.09% VDD, 0.11% VSS from the TopMetal2 pins | top-r1f | eede272 |
 | power, workload (top with four slices) | | 168.83 mW | top-r1f | eede272 |
 | top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 24.1% overall | top-r1f, make checks-top | eede272 |
