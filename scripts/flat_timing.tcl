@@ -8,6 +8,10 @@ proc flat_timing {} {
   set level $::env(CHECK_LEVEL)
   load_timing $level views $::env(CHECK_CORNER) $::env(CHECK_MODE)
   puts "flat timing, $level, corner $::corner, mode $::mode, extracted parasitics"
+  if {$level eq "hpu_top" && $::mode eq "shift"} {
+    puts "shift: D pins not timed at $::shift_deselected scan flops whose SCE is at constant 1;\
+      D pins timed at $::shift_timed_d scan flops whose SCE is not"
+  }
 
   set endpoints [llength [concat [all_registers -data_pins] [all_outputs]]]
   if {$endpoints == 0} {

@@ -134,7 +134,8 @@ proc check_annotation {} {
 # The top's SDC times each slice as a Liberty cell, so the slice's own exceptions are missing in a flat
 # session. They are given here against the top's clocks, with the slice's reasons.
 proc flat_exceptions {mode} {
-  if {$mode ne "func"} {
+  if {$mode eq "shift"} {
+    shift_exceptions
     return
   }
   set crossing_bound [expr {0.5 * 7.30}]
@@ -154,6 +155,38 @@ proc flat_exceptions {mode} {
     # The slice synchronises the release, so the path has no hold check.
     set_false_path -hold -through [get_pins u_slice$slice/rst_n]
   }
+}
+
+# SHIFT
+# The kit's scan flops store (SCE*SCD)+(SCE'*D) (their Liberty's next_state), so with SCE at 1 a flop takes SCD
+# and its D pin captures nothing. The Liberty's setup and hold arcs on D carry no condition on SCE, so the
+# case analysis on scan_en does not remove them, and flat, tdc_clkN's flops feed core_clk flops' D pins inside
+# each slice with core_clk 2.7 to 3.4 ns later. Shift's paths to D therefore have no setup or hold check, which
+# stands in for the condition that the Liberty lacks. The exception reaches only a flop whose SCE pin the
+# timer, with the mode's case analysis, holds at constant 1 in this session; any other flop keeps D timed.
+# Capture pulses are not this mode: the test procedure in the integration notes pulses tdc_clkN apart from
+# core_clk.
+proc shift_exceptions {} {
+  set deselected {}
+  set ::shift_timed_d 0
+  foreach cell [all_registers -cells] {
+    set name [get_full_name $cell]
+    set sce [get_pins -quiet $name/SCE]
+    set d [get_pins -quiet $name/D]
+    if {$sce eq "" || $d eq ""} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $sce] eq "1"} {
+      lappend deselected $d
+    } else {
+      incr ::shift_timed_d
+    }
+  }
+  if {[llength $deselected] == 0} {
+    error "no scan flop has SCE at constant 1 in shift"
+  }
+  set ::shift_deselected [llength $deselected]
+  set_false_path -to $deselected
 }
 
 # RESULTS
