@@ -458,26 +458,40 @@ could not meet for hold at 25 MHz without lockup latches. With one domain a
 chain, none is needed.
 
 Flat timing of the top with its four slices (``make check-flat-top``) times
-shift with all clocks in phase, and finds hold misses inside every slice:
--2.148 ns at the slow corner and -1.029 ns at the fast one, at 176 endpoints
-(run top-r1f). Every one is a D pin of a core_clk flop of the event FIFO or
-of a synchroniser, fed from a tdc_clk flop. At the top, core_clk reaches the
-slices' flops 2.7 to 3.4 ns after tdc_clk (slow corner), through the trunk,
-the stop gate and the slice's tree, where the slice alone sees them about
-0.5 ns apart. Sign-off of the top reads the slice's timing view, which holds
-no internal path, so only the flat check sees these paths.
+shift with all clocks in phase. At the top, core_clk reaches the slices'
+flops 2.7 to 3.4 ns after tdc_clk (slow corner), through the trunk, the stop
+gate and the slice's tree, where the slice alone sees them about 0.5 ns
+apart. Every path from a tdc_clk flop to a core_clk flop inside a slice (the
+event FIFO and the marker synchronisers) therefore misses hold when the
+D pin is timed: -2.148 ns at the slow corner and -1.029 ns at the fast one,
+at 176 D pins (run top-r1f, before the exception below). Sign-off of the top
+reads the slice's timing view, which holds no internal path, so only the flat
+check sees these paths.
 
-In shift, scan_en holds SCE at 1 in every flop, so a D pin captures nothing
-and these paths carry no shifted data; but the kit's Liberty gives the D
-pin's hold arc no condition on SCE, so the timer still checks it. The paths
-do matter for a capture pulse with both clocks in phase: a core_clk flop
-would take the tdc_clk flop's new value. The miss therefore stays open. Two
-ways to settle it: give each slice's tdc_clk pin, in test_mode, the slice's
-gated core clock (a clock mux at the top, an RTL change), or pulse the TDC
-and core domains in separate capture cycles and constrain shift's
-cross-domain hold to what shift captures, with that written as a test
-procedure. Delaying tdc_clk at the top by the 2.2 ns needed would break
-tdc_clk's 2.7 ns insertion limit.
+The kit's scan flops store (SCE*SCD)+(SCE'*D), so with SCE at 1 a flop takes
+its scan input and its D pin captures nothing. The kit's Liberty gives the
+setup and hold arcs of D no condition on SCE, so case analysis on scan_en
+does not remove them. The flat check's shift session therefore takes the D
+pins out of timing (``set_false_path -to``), which stands in for the missing
+condition, and only at flops whose SCE pin the timer holds at constant 1
+under the mode's case analysis in that session; any other scan flop keeps
+its D pin timed, and a session that finds no such flop fails. On the run
+top-r1f databases it reaches all 14,829 scan flops and leaves none timed, and
+shift then passes at both corners (hold +0.197 ns slow, +0.035 ns fast). The
+scan shift simulation (``make check-scan-top``) shows the same behaviour: all
+20 chains shift clean, every flop taking SCD.
+
+A capture pulse is not shift. With scan_en at 0 a core_clk flop inside a
+slice would take its tdc_clk neighbour's new value if both clocks pulsed
+together, so the test procedure pulses the TDC clocks and core_clk in
+separate capture cycles (see the integration notes, Shift mode). core_clk and
+ring_clk may capture together: shift at the top times their paths with D
+pins included and passes. Delaying tdc_clk at the top by the 2.2 ns that a
+joint capture would need would break tdc_clk's 2.7 ns insertion limit, and
+feeding each slice's tdc_clk pin from its gated core clock in test mode
+would need an RTL change past the freeze. No capture-mode timing is run: the
+plan's modes are func and shift, and the capture procedure rests on the
+argument above, not on a timed mode.
 
 scan_in and scan_out are on the west edge, with 10 ns each way in the 40 ns
 period. The farthest chain starts in slice 3, about 4 mm from its pin, which
@@ -642,13 +656,16 @@ Flat timing
 
 ``flat_timing.tcl`` gives the worst and total negative slack for setup and
 hold of the top with its four slices, in each corner and mode, with the
-worst endpoints and paths. A negative worst slack is a miss.
+worst endpoints and paths, and counts the hold misses by endpoint pin. A
+negative worst slack is a miss. In shift, the D pins of scan flops whose SCE
+is at constant 1 are not timed (see Shift mode above), and the log gives how
+many flops that reaches and how many keep D timed.
 
 Bad inputs
 ~~~~~~~~~~
 
-Each check was seen to fail once on a copy of the slice's routed netlist or
-on a database that does not suit it.
+Each check was seen to fail once on a copy of the slice's routed netlist, on
+a database that does not suit it, or on a changed copy of a constraint file.
 
 ================  ==========================================  ====================================
 check             bad input                                   result
@@ -665,6 +682,9 @@ utilization       the floorplan database, cells not placed    19,776 cells not p
 flat timing       the parasitics of another netlist           warnings while reading, error
 flat timing       one routed net left out of the parasitics   "drivers with loads have no
                                                               parasitics", error
+flat timing,      a copy of the top's shift SDC that holds    slice 0's 3,160 flops keep D
+shift             SCE at 1 at every scan flop but slice 0's,  timed; hold -2.095 ns at 44 D
+                  in place of the case on scan_en (slow)      pins, miss
 all top checks    no routed top database yet                  "no database", error
 ================  ==========================================  ====================================
 

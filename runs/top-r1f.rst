@@ -140,6 +140,28 @@ clocking notes (Shift mode) give the two ways to settle it. The balance made
 it 0.11 ns worse at the slow corner, since the slices' registers now arrive
 later.
 
+Flat shift timing, D pins deselected (commit d51a1e6)
+-----------------------------------------------------
+
+``make check-flat-top`` again on the same databases, after the shift session
+took out of timing the D pins of scan flops whose SCE the timer holds at
+constant 1 (clocking notes, Shift mode). The log's own lines::
+
+    shift: D pins not timed at 14829 scan flops whose SCE is at constant 1; D pins timed at 0 scan flops whose SCE is not
+    PASS setup WNS   0.566 ns, TNS     0.000 ns
+    PASS hold  WNS   0.197 ns, TNS     0.000 ns
+    flat timing hpu_top slow shift: 0 misses
+
+and at the fast corner setup +4.656 ns, hold +0.035 ns, 0 misses. The
+functional mode is unchanged (setup +0.005 ns slow, hold +0.035 ns fast).
+On a copy of the shift SDC that holds SCE at 1 at every scan flop but slice
+0's, in place of the case on scan_en, slice 0's 3,160 flops keep D timed
+and the slow session misses hold by -2.095 ns at 44 D pins, so the check
+still finds such paths wherever SCE is not held. check-flat-top is off the
+pending list. A capture pulse on core_clk and tdc_clkN together would still
+race; the integration notes' test procedure pulses them apart, and no
+capture mode is timed.
+
 Weaknesses
 ----------
 
@@ -150,6 +172,8 @@ Weaknesses
   0.1 ns apart; an estimate within a round differs from the next
   extraction by up to 0.15 ns on the new pads' wires, which the later rounds
   correct.
-- Flat shift timing still finds the hold misses inside the slices (above).
+- Flat shift timing passes only with the D pins of scan flops out of timing
+  (above); capture with core_clk and tdc_clkN pulsed together is unsafe and
+  is excluded by the test procedure, not by the design.
 - The slice's own setup margin, 4 to 5 ps at the slow corner on its bank
   write data, is unchanged at the top.

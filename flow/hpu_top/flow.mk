@@ -193,3 +193,34 @@ top-early: $(TOP_BUILD)/3_place.odb
 
 top-ci: $(TOP_BUILD)/1_2_yosys.v
 	signoff run signoff/hpu_top.toml --early $<
+
+# HAND-OFF VIEWS
+# build/handoff holds what chip integration reads: the GDS with the slices and SRAMs in it, the abstract LEF,
+# Liberty at each corner, the netlists of the block and of the slice, their SPEF at each corner, and each
+# mode's SDC with every name and delay resolved. One session a corner and mode (flow/hpu_top/handoff.tcl).
+HANDOFF := build/handoff
+HANDOFF_SLICE := build/hpu_slice/9_final
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,hpu_top.gds hpu_top.lef hpu_top_slow.lib hpu_top_fast.lib hpu_top.v \
+  hpu_slice.v hpu_top_func.sdc hpu_top_shift.sdc hpu_top_slow.spef hpu_top_fast.spef hpu_slice_slow.spef \
+  hpu_slice_fast.spef)
+
+$(HANDOFF_VIEWS) &: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(HANDOFF_SLICE).odb flow/hpu_top/handoff.tcl \
+  constraints/hpu_top.sdc constraints/hpu_top_shift.sdc
+	$(top_vars)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	for part in slow,func fast,func slow,shift slow,netlist; do \
+	  corner=$${part%,*}; mode=$${part#*,}; database=$(TOP_BUILD)/6_final.odb; \
+	  [ $$mode != netlist ] || database=$(HANDOFF_SLICE).odb; \
+	  FLOW_VARS=$(TOP_VARS).tcl HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF) \
+	    HANDOFF_DATABASE=$$database openroad -no_init -threads $(TOP_THREADS) -exit flow/hpu_top/handoff.tcl \
+	    > $(TOP_LOGS)/handoff_$${corner}_$$mode.log 2>&1 || { tail -n 30 $(TOP_LOGS)/handoff_$${corner}_$$mode.log; exit 1; }; \
+	done
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/hpu_top.gds
+	for corner in slow fast; do \
+	  cp $(TOP_BUILD)/6_final_$$corner.spef $(HANDOFF)/hpu_top_$$corner.spef; \
+	  cp $(HANDOFF_SLICE)_$$corner.spef $(HANDOFF)/hpu_slice_$$corner.spef; \
+	done
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)

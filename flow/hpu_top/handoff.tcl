@@ -1,0 +1,83 @@
+# HAND-OFF VIEWS
+# The views that chip integration reads, written from the final database. Each session loads one corner
+# (HANDOFF_CORNER) and one mode (HANDOFF_MODE), because with several corners loaded every timing view gets the
+# slow corner's clock-to-output, and a session cannot drop an SDC once read. The func session of the slow
+# corner also writes the abstract LEF, the netlist and the func constraints; the shift session writes the shift
+# constraints only, and the netlist session the slice's netlist.
+source $::env(FLOW_VARS)
+set corner $::env(HANDOFF_CORNER)
+set out $::env(HANDOFF_OUT)
+set database $::env(HANDOFF_DATABASE)
+set project_root [file normalize [file join [file dirname [info script]] .. ..]]
+if {$corner ni $::env(CORNERS) || $::env(HANDOFF_MODE) ni {func shift netlist}} {
+  error "unknown corner $corner or mode $::env(HANDOFF_MODE)"
+}
+file mkdir $out
+
+# The netlist session writes the netlist of a hardened part (the slice), which the block's netlist instantiates.
+if {$::env(HANDOFF_MODE) eq "netlist"} {
+  read_db $database
+  set name [[ord::get_db_block] getName]
+  write_verilog $out/$name.v
+  puts "hand-off netlist of $name in $out"
+  exit 0
+}
+
+define_corners $corner
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $database
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Every signal net must have its extracted parasitics, so the database must be routed and the corner's SPEF
+# must be the one that the ECO extracted from it.
+set spef [file rootname $database]_$corner.spef
+if {![file exists $spef]} {
+  error "no $spef"
+}
+
+# CONSTRAINTS
+# A mode's SDC is read as sign-off reads it (SIGNOFF_MODE set, so the test inputs are held by case analysis),
+# with the tree built. The written copy has every name and delay resolved, and no longer needs the
+# project's Tcl or the sign-off helpers that the source SDC calls.
+proc read_mode {mode corner} {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::clock_tree_built 1
+  set sdc [dict get {func constraints/hpu_top.sdc shift constraints/hpu_top_shift.sdc} $mode]
+  set source [open [file join $::project_root $sdc]]
+  set constraints [read $source]
+  close $source
+  # write_timing_model counts the driving cell of the clock ports into every arc, which would hide hold at
+  # the chip's level, so the timing view is written without the input drivers, as the slice's view is.
+  set copy $::out/hpu_top_${mode}_read_$corner.sdc
+  set target [open $copy w]
+  puts $target [regsub -all -line {^set_driving_cell .*$} $constraints {# input drivers left to the chip}]
+  close $target
+  set here [pwd]
+  cd $::project_root
+  read_sdc $copy
+  cd $here
+  file delete $copy
+}
+
+# The shift session writes the shift constraints alone, since a session cannot drop an SDC once read.
+if {$::env(HANDOFF_MODE) eq "shift"} {
+  read_mode shift $corner
+  read_spef $spef
+  write_sdc -no_timestamp $out/hpu_top_shift.sdc
+  puts "hand-off constraints of shift in $out"
+  exit 0
+}
+
+read_mode func $corner
+read_spef $spef
+if {$corner eq "slow"} {
+  write_sdc -no_timestamp $out/hpu_top_func.sdc
+  write_abstract_lef -bloat_occupied_layers $out/hpu_top.lef
+  write_verilog $out/hpu_top.v
+}
+# The view's arcs count from the block's clock pins, so the clocks' source latency is left to the chip.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name hpu_top_$corner -cell_name hpu_top $out/hpu_top_$corner.lib
+puts "hand-off views of $database at the $corner corner in $out"

@@ -20,9 +20,10 @@ routed utilisation of two regions. The top is routed, repaired by a scripted
 ECO that also balances core_clk on the extracted wires, and streamed to GDS
 (run top-r1f, commit eede272). On that database sign-off passes all 28 checks
 that ran (every check but drc: setup +0.212 ns, hold +0.040 ns), and the own
-checks pass except flat shift timing, which finds hold misses between tdc_clk
-and core_clk inside the slices, at D pins that scan_en deselects in shift
-(see the clocking notes, Shift mode). Sign-off's drc, run apart on the same
+checks pass, flat shift timing among them once it leaves out the D pins that
+scan_en deselects (the kit's Liberty gives them no condition on it; see the
+clocking notes, Shift mode, for that and for the capture procedure it asks
+for). Sign-off's drc, run apart on the same
 GDS, found no marker in every part of the kit's deck that ended, the main
 rules and five of the six extra parts; the sixth, the latch-up rules, runs
 flat on one thread and did not end within sign-off's time-out of 180 minutes,
@@ -69,7 +70,7 @@ with sign-off's minimum and maximum RC.
 | power, workload (top with four slices) | | 168.83 mW | top-r1f | eede272 |
 | top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 24.1% overall | top-r1f, make checks-top | eede272 |
 | top reset release | 6 core_clk cycles (43.8 ns) | top core_clk 32.4 ns (39.7 ns with metastability), slices up to 33.7 ns (41.0 ns); ring_clk and tdc_clk pass | top-r1f, make checks-top | eede272 |
-| flat timing, top with four slices | no miss | functional mode passes at both corners (setup +0.005 ns slow, hold +0.035 ns fast); miss: shift hold -2.148 ns (slow), -1.029 ns (fast), 176 endpoints, all at D pins of core_clk flops in the slices fed from tdc_clk flops; scan_en deselects those pins in shift | top-r1f, make checks-top | eede272 |
+| flat timing, top with four slices | no miss | func: setup +0.005 ns (slow), hold +0.035 ns (fast); shift: setup +0.566 ns, hold +0.197 ns (slow), hold +0.035 ns (fast), with the D pins of the 14,829 scan flops whose SCE is held at 1 out of timing (without that, hold -2.148 ns at 176 tdc_clk-to-core_clk D pins; capture pulses these clocks apart) | top-r1f, make check-flat-top | eede272 (databases), d51a1e6 (check) |
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
 | scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
 | scan shift on the routed top | every chain | all 20 chains shift clean | top-r1f, make checks-top | eede272 |
@@ -124,7 +125,11 @@ unconstrained endpoint, legal banks, connected supplies, the floorplan check
 and `signoff run --early`), and synthesises the top for its own early run.
 
 `make signoff` builds both levels to GDS and runs `signoff run` on each and
-the own checks (`make checks`). `make soak` runs the top bench's soak and
+the own checks (`make checks`). `make handoff` writes the views that chip
+integration reads to `build/handoff/` from the final databases: GDS, LEF,
+Liberty at the slow and fast corners, the netlists of the top and the slice,
+their SPEF at each corner and the SDC of each mode, resolved (Balaka-HPU
+integration notes, What the chip team receives). `make soak` runs the top bench's soak and
 `make probes` both benches with their internal clock gate monitors.
 Single stages: `make slice-synth`, `slice-floorplan`, `slice-place`,
 `slice-check`, `slice-scan`, `slice-cts`, `slice-route`, `slice-eco`,
