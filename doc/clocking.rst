@@ -404,24 +404,26 @@ register's clock-to-Q and its tree, about 2 ns, plus the delay of rst_n to
 the synchroniser, up to about 2 ns for a slice.
 
 ===================  =================  =====================  =============
-domain               release edge       worst case after       six cycles
-                                        rst_n rises            (43.8 ns)
+domain               release edge       last flop after rst_n  six cycles
+                                        rises (slow corner)    (43.8 ns)
 ===================  =================  =====================  =============
-core_clk, top        3rd, 4th with      21.9 (29.2) ns, about  met
-                     metastability      31 ns with the tree
-core_clk, slice      3rd (4th)          about 33 ns with the   met
-                                        tree and rst_n path
-tdc_clkN, running    at the release,    the reset tree, about  met
-or stopped           gate closed        1.3 ns
-ring_clk             3rd (4th)          150 (200) ns           not met
+core_clk, top        3rd, 4th with      32.4 (39.7) ns         met
+                     metastability
+core_clk, slices     3rd (4th)          33.7 (41.0) ns at      met
+                                        most (slice 3)
+tdc_clkN, running    at the release,    4.96 ns at most        met
+or stopped           gate closed        (tdc_clk3)
+ring_clk             at the release,    1.56 ns                met
+                     gate closed
 ===================  =================  =====================  =============
 
-The tdc_clk flops are released straight from rst_n while their clock gate
-is closed, and the gate opens on the third tdc_clk edge after the release at
-the earliest (Balaka-HPU specification, Resets). The last row cannot meet the
-bound without releasing a flop on another clock's edge, which would not be
-safe. It stands with its figures in the
-specification, the reset release report and the pending list.
+The figures are those of the reset release report on the routed top (run
+top-r1f, ``make check-reset-top``). The tdc_clk and ring_clk flops are
+released straight from rst_n while their clock gate is closed, and the gate
+opens on the third edge of its clock after the release at the earliest
+(Balaka-HPU specification, Resets), so no flop of these domains is released
+on another clock's edge. A stopped tdc_clk leaves its domain released by the
+tree alone, and the gate opens once the clock runs.
 
 Recovery and removal. The distribution register is clocked near its domain's
 mean arrival, so its sinks lead or lag it by at most about 0.3 ns.
@@ -468,7 +470,7 @@ at 176 D pins (run top-r1f, before the exception below). Sign-off of the top
 reads the slice's timing view, which holds no internal path, so only the flat
 check sees these paths.
 
-The kit's scan flops store (SCE*SCD)+(SCE'*D), so with SCE at 1 a flop takes
+The kit's scan flops store ``(SCE*SCD)+(SCE'*D)``, so with SCE at 1 a flop takes
 its scan input and its D pin captures nothing. The kit's Liberty gives the
 setup and hold arcs of D no condition on SCE, so case analysis on scan_en
 does not remove them. The flat check's shift session therefore takes the D
@@ -509,22 +511,22 @@ failure, and ``make signoff`` runs them too. Each check writes its log under
 missing database or file, a warning while the netlist, parasitics or
 constraints are read, an unparsed line or an empty group.
 
-=========================  =====================================================
-target                     what it checks
-=========================  =====================================================
-``check-clocks-slice``,    core_clk and tdc_clk insertion and skew, both corners
+===========================  =====================================================
+target                       what it checks
+===========================  =====================================================
+``check-clocks-slice``,      core_clk and tdc_clk insertion and skew, both corners
 ``check-clocks-top``
-``check-reset-slice``,     recovery, removal and release time of every reset
-``check-reset-top``        domain, both corners
-``check-scan-slice``,      a shift through every chain of the routed netlist
+``check-reset-slice``,       recovery, removal and release time of every reset
+``check-reset-top``          domain, both corners
+``check-scan-slice``,        a shift through every chain of the routed netlist
 ``check-scan-top``
-``check-fourstate-slice``, no unknown control output after reset, on the RTL
-``check-fourstate-top``    and on the netlist
-``check-util-slice``,      cell density of each region
+``check-fourstate-slice``,   no unknown control output after reset, on the RTL
+``check-fourstate-top``      and on the netlist
+``check-util-slice``,        cell density of each region
 ``check-util-top``
-``check-flat-top``         the top with its four slices, both corners, func and
-                           shift
-=========================  =====================================================
+``check-flat-top``           the top with its four slices, both corners, func and
+                             shift
+===========================  =====================================================
 
 The slice checks read ``build/hpu_slice/9_final.odb`` and the top checks
 ``build/hpu_top/6_final.odb`` (``CHECK_SLICE_DB`` and ``CHECK_TOP_DB``). They
@@ -688,11 +690,11 @@ shift             SCE at 1 at every scan flop but slice 0's,  timed; hold -2.095
 all top checks    no routed top database yet                  "no database", error
 ================  ==========================================  ====================================
 
-Not yet measured
-----------------
+Measured and estimated figures
+------------------------------
 
-The slice's trees are measured (Slice trees as built). The other figures
-here are estimates. The first clock tree's insertion and skew
-report, placed timing at the slow corner with scan flops, OCV and
-uncertainty, and the reset release report at both corners will replace them,
-and the runs' records will carry the measured values.
+The trees and the reset release are measured on the routed slice (run
+slice-r3) and the routed top (run top-r1f): see Slice trees as built, the
+routed balance above, and the tables of this section. The figures in the
+planning paragraphs (insertions "about", wire delays) are the estimates that
+the floorplan was cut from, and are kept as such.

@@ -8,28 +8,53 @@ the records to the CSI-2 packetizer in raster order. Four hardened copies of
 top logic lie along its north edge. It holds about 81,000 placed cells and 18
 SRAMs (an estimate).
 
-The block is not signed off yet, and none of its views has been built. Every
-figure on this page is a target from the requirements or an estimate from
-the floorplan and the clocking notes (Balaka-HPU clocking and resets) until a
-run record gives the measured value.
+The slice passes sign-off (run slice-r3). The top is routed, repaired by the
+ECO and streamed to GDS (run top-r1f, commit eede272), and ``make handoff``
+builds the views below from the final databases of those two runs. The top's
+sign-off is open; see the README's status. Every measured figure on this page
+names the run that made it. The others are targets from the specification.
 
 What the chip team receives
 ---------------------------
 
-========================  ====================================================
-view                      content
-========================  ====================================================
-GDS                       the block's layout, slices and SRAMs included
-LEF                       outline, pins, obstructions and supply pins
-Liberty                   slow corner (1.08 V, 125 °C) and fast corner
-                          (1.32 V, −40 °C)
-netlist                   final Verilog netlist of ``hpu_top`` and
-                          ``hpu_slice``
-SPEF                      one for each corner, maximum and minimum RC
-SDC                       one for each mode, ``func`` and ``shift``
-reset release report      each clock domain's release time, recovery and
-                          removal at both corners
-========================  ====================================================
+``make handoff`` writes these files to ``build/handoff/``.
+
+=========================  ===================================================
+file                       content
+=========================  ===================================================
+``hpu_top.gds``            the block's layout, with the slices and SRAMs in it
+``hpu_top.lef``            abstract: outline, pins, obstructions and supply
+                           pins
+``hpu_top_slow.lib``,      timing views of the func mode at the slow corner
+``hpu_top_fast.lib``       (1.08 V, 125 °C) and the fast corner (1.32 V,
+                           −40 °C), written in one session per corner
+``hpu_top.v``,             final netlists; ``hpu_top`` instantiates
+``hpu_slice.v``            ``hpu_slice`` four times
+``hpu_top_slow.spef``,     extracted parasitics of the top at each corner
+``hpu_top_fast.spef``
+``hpu_slice_slow.spef``,   extracted parasitics of the slice at each corner,
+``hpu_slice_fast.spef``    one file for all four copies
+``hpu_top_func.sdc``,      each mode's constraints as sign-off reads them
+``hpu_top_shift.sdc``
+=========================  ===================================================
+
+The Liberty views leave out the input drivers and set the clocks' source
+latency to 0, so each arc counts from the block's clock pin, with the
+block's own clock tree inside the arc. There is no Liberty view of shift.
+
+The SPEF files are the ECO's extraction of each level's final round: the
+kit's nominal rules with sign-off's via resistances, and capacitance scaled
+by 1.12 for the slow corner and by 0.88 for the fast corner.
+
+The SDC files are written out by the timer after it has read the project's
+constraints, with every name and delay resolved, so they need no script of
+the project. ``test_mode`` and ``scan_en`` are held by case analysis, at 0 in
+func and at 1 in shift.
+
+The reset release report is not in ``build/handoff/``. It is the log of the
+project's own check, ``make check-reset-top``, one file per corner
+(``build/checks/hpu_top/reset_report-hpu_top-slow.log`` and ``-fast.log``),
+with each domain's release time, recovery and removal.
 
 Outline and pins
 ----------------
@@ -63,16 +88,26 @@ port is in the Balaka-HPU interface, Top ports.
 Clocks
 ------
 
-==============  ===================  ==============================  ===================
-clock           period               insertion                       skew
-==============  ===================  ==============================  ===================
-``core_clk``    7.30 ns (137 MHz)    at most 5.1 ns to every flop    0.8 ns over the
-                                     and SRAM clock pin, about       block, 0.6 ns
-                                     3.6 ns planned                  within a slice
-``tdc_clkN``    8.00 ns (125 MHz),   at most 2.7 ns, about 1.5 ns    0.5 ns
-                may stop             planned
-``ring_clk``    50 ns (20 MHz)       no target                       no target
-==============  ===================  ==============================  ===================
+The slow corner is 1.08 V and 125 °C, the fast corner 1.32 V and −40 °C. The
+measured figures come from the project's clock report (``make
+check-clocks-top`` and ``make check-clocks-slice``) on the routed and
+extracted databases.
+
+==============  ===================  ===========================  ====================================
+clock           period               target                       measured
+==============  ===================  ===========================  ====================================
+``core_clk``    7.30 ns (137 MHz)    insertion at most 5.1 ns to  3.881 to 4.544 ns, skew 0.663 ns
+                                     every flop and SRAM clock    (slow), 1.626 to 2.014 ns, skew
+                                     pin, skew 0.8 ns over the    0.388 ns (fast), 0.566 ns within
+                                     block and 0.6 ns within a    each slice (slow), run top-r1f
+                                     slice
+``tdc_clkN``    8.00 ns (125 MHz),   insertion at most 2.7 ns,    1.127 to 1.154 ns, skew 0.027 ns
+                may stop             skew 0.5 ns                  (slow), 0.481 to 0.497 ns, skew
+                                                                  0.016 ns (fast), each group, run
+                                                                  top-r1f
+``ring_clk``    50 ns (20 MHz)       none                         4.297 to 4.358 ns (slow), 1.780 to
+                                                                  1.799 ns (fast), run top-r1f
+==============  ===================  ===========================  ====================================
 
 The three kinds of clock are asynchronous to each other. Each clock is timed
 with 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% OCV.
@@ -80,10 +115,18 @@ with 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% OCV.
 The 5.1 ns cap keeps the block's core_clk insertion in balance with the TDC
 array and the packetizer, which take core_clk from the same PLL. The stream's
 budgets below count from the mean clock arrival at the block's port
-registers, so the packetizer's registers must be clocked at that arrival,
-about 3.6 ns at the slow corner. The clock tree report will give the measured
-figure. A tdc_clk must stop and start in whole cycles, with no shortened
-high or low phase.
+registers, so the packetizer's registers must be clocked at that arrival. The
+top's own core_clk registers arrive over 3.949 to 4.489 ns (slow) and 1.626
+to 1.882 ns (fast), run top-r1f; the clock report gives that range but not
+the mean. The
+func SDC counts the budgets from the clock pin of one register at core_clk's
+mean arrival, the top's reset distribution register
+(``-reference_pin [get_pins {u_core_reset.distribution$_DFF_PN0_/CLK}]`` in
+``hpu_top_func.sdc``), and a timing report of that pin at each corner gives
+the figure to match.
+
+A tdc_clk must stop and start in whole cycles, with no shortened high or low
+phase.
 
 Port budgets
 ------------
@@ -109,40 +152,55 @@ ports                           clock         budget                          co
 
 Inputs are timed with a sg13g2_buf_4 driver, and outputs with a 20 fF load.
 Minimum delays are 0 ns apart from the event inputs. Sign-off holds the port
-registers within 300 ps of the mean arrival at both corners.
+registers within 300 ps of the mean arrival at both corners, and its clock
+check passed in run top-r1f.
 
 Reset
 -----
 
 ``rst_n`` asserts asynchronously and must stay low for at least three
-core_clk periods (21.9 ns). Each clock domain then releases through its
-synchroniser, on an edge of its own clock. The requirement is that the last
-flop is released within six core_clk cycles (43.8 ns) of ``rst_n`` rising.
+core_clk periods (21.9 ns). The requirement is that the last flop is
+released within six core_clk cycles (43.8 ns) of ``rst_n`` rising. The
+reset release report of run top-r1f passes every domain at both corners,
+recovery and removal included. Its release times at the slow corner are
+these.
 
-====================  ====================================  ===============
-domain                released                              six cycles
-====================  ====================================  ===============
-core_clk, top and     3rd edge, 4th with metastability,     met
-slices                about 33 ns at most
-tdc_clkN, running     3rd edge, 4th with metastability,     met
-                      about 36 ns at most
-tdc_clkN, stopped     4th edge after the clock starts       not met
-ring_clk              3rd edge, up to 150 ns (200 ns with   not met
-                      metastability)
-====================  ====================================  ===============
+====================  ==========================================  ===============
+domain                released                                    six cycles
+====================  ==========================================  ===============
+core_clk, top         3rd edge, 4th with metastability, last      met
+                      flop 32.4 ns (39.7 ns) after ``rst_n``
+core_clk, slices      3rd edge, 4th with metastability, last      met
+                      flop up to 33.7 ns (41.0 ns)
+tdc_clkN, running     at the release, through the reset tree      met
+or stopped            alone, behind the closed clock gate
+ring_clk              at the release, through the reset tree      met
+                      alone, behind the closed clock gate
+====================  ==========================================  ===============
 
-The two misses are accepted, because a flop released on another clock's
-edge would not be safe. They stand in the reset release report and the
-pending list with their figures. At chip level they mean:
+The core_clk domains release through a synchroniser of two stages and a
+distribution register, on an edge of core_clk. The ring_clk and tdc_clk
+flops are released straight from ``rst_n`` while their clock gate is closed,
+and the report measures their release as the arrival of ``rst_n`` at their
+reset pins. The gate's enable comes through a two-stage synchroniser that
+the reset clears, so the gate opens on the third edge of the domain's clock
+after the release at the earliest, or once a stopped clock runs (Balaka-HPU
+specification, Resets). A stopped tdc_clk therefore does not hold its domain
+in reset.
 
-- A slice ignores events until it has cleared its banks, 256 core_clk cycles
-  after its release. Passes started in the first 1.9 us or so after
-  ``rst_n`` rises reach no slice, and their zones come out as no-data
-  records.
-- A group whose tdc_clk is stopped at the release delivers no events until
-  four of its edges after the clock starts.
-- The ring node may leave reset up to 200 ns after ``rst_n`` rises, so the
-  configuration master should send its first frame no earlier.
+At chip level this means:
+
+- A slice takes no events until it has cleared its banks. It raises
+  ``stat_ready`` at most 270 core_clk cycles (1.97 us) after its core_clk
+  reset is released (Balaka-HPU specification, Pass control). Passes started
+  before then reach no slice, and their zones come out as no-data records.
+- A TDC group's events are written only once its slice's tdc_clk gate is
+  open, from the third tdc_clk edge after the release, or after the clock
+  starts if it was stopped.
+- The ring node's gate opens on the third ring_clk edge after the release at
+  the earliest. The configuration master must send no frame until 5 ring_clk
+  cycles (250 ns) after ``rst_n`` rises (Balaka-HPU specification, Register
+  ring).
 
 After reset the taps, ambient window and threshold are zero, and records
 carry no peaks until the configuration has been written and committed.
@@ -202,18 +260,43 @@ Shift mode
 ----------
 
 In shift all six clock pins carry 25 MHz in phase, and ``test_mode`` and
-``scan_en`` are 1. ``test_mode`` opens the stop gates, holds the soft resets
-inactive and bypasses the reset synchronisers, so all resets follow the
-``rst_n`` pin, which must stay high while the chains shift. Each of the 20
-chains stays inside one clock domain.
+``scan_en`` are 1. ``test_mode`` opens the stop gates and the ring_clk and
+tdc_clk gates, holds the soft resets inactive and bypasses the reset
+synchronisers, so all resets follow the ``rst_n`` pin, which must stay high
+while the chains shift. Each of the 20 chains stays inside one clock domain.
+The chain lengths were measured by the scan shift check, in which all 20
+chains shift clean (make check-scan-top, run top-r1f; the slice's chains
+also in run slice-r3).
 
-==================================  =========================================
-scan_in and scan_out bits           chains
-==================================  =========================================
-4i to 4i+2                          core_clk of slice i
-4i+3                                tdc_clk of slice i
-16 to 19                            top, three core_clk and one ring_clk
-==================================  =========================================
+==========================  ================================  =============
+scan_in and scan_out bits   chain                             flops
+==========================  ================================  =============
+4i, 4i+1, 4i+2              core_clk of slice i               897 each
+4i+3                        tdc_clk of slice i                469
+16, 17, 18                  core_clk of the top               710, 710, 708
+19                          ring_clk of the top               61
+==========================  ================================  =============
+
+While ``scan_en`` is 1, every scan flop takes its scan input. For capture
+``scan_en`` goes to 0, and the tester must pulse the TDC clocks
+(``tdc_clk0`` to ``tdc_clk3``) and ``core_clk`` in separate capture cycles.
+At the top core_clk reaches the slices' flops 2.7 to 3.4 ns after tdc_clkN
+(slow corner, run top-r1f), so a core_clk flop inside a slice that is fed
+from a tdc_clk flop would take the new value if both clocks pulsed together.
+``core_clk`` and ``ring_clk`` may pulse together, because shift timing at
+the top, D pins included, passes between them. No capture mode is timed. The
+block's modes are func and shift, and the capture procedure rests on the
+reasoning in Balaka-HPU clocking and resets, Shift mode.
+
+A flat shift analysis at chip level must allow for the kit's Liberty, which
+gives the setup and hold arcs of a scan flop's D pin no condition on SCE. The
+D pins of scan flops whose SCE is at constant 1 must be taken out of timing,
+as the project's flat check does (Balaka-HPU clocking and resets, Shift
+mode). Without that the analysis reports hold misses of -2.148 ns (slow) and
+-1.029 ns (fast) at 176 D pins inside the slices. With it, flat shift timing
+passes with hold +0.197 ns (slow) and +0.035 ns (fast) (run top-r1f). A flat
+analysis also needs each slice's own exceptions against the top's clocks
+(Balaka-HPU clocking and resets, Netlists and parasitics).
 
 In functional mode ``test_mode`` and ``scan_en`` must be held at 0.
 
@@ -227,6 +310,20 @@ pins are on TopMetal2, and the analysis feeds each rail there, so the drop
 in the chip's grid up to those pins is not part of the 3%. Signals inside the
 block route up to TopMetal1, and TopMetal2 carries only the supply grid.
 
+The figures below are sign-off's, with the power for the testbench's
+workload.
+
+=====================================  ==========================  ==========
+figure                                 measured                    run
+=====================================  ==========================  ==========
+power, top with its four slices        168.83 mW                   top-r1f
+power, one slice                       35.96 mW                    slice-r3
+static IR drop in the top, from the    0.09% VDD, 0.11% VSS        top-r1f
+TopMetal2 pins
+static IR drop in the slice            within 1.0%, no figure      slice-r3
+                                       recorded
+=====================================  ==========================  ==========
+
 Fuse-bank keep-out
 ------------------
 
@@ -237,16 +334,21 @@ ends 40 um above slice 3. Since the block surrounds it on the west and south,
 the fuse bank's connections must leave through the north or east side of the
 square.
 
+The LEF does not show the square as free. Each layer from Metal1 to
+TopMetal2 has one obstruction over the whole outline, the keep-out included.
+A chip-level tool that reads the LEF will therefore see the fuse bank
+overlap the block, and the GDS is the reference for what the square holds.
+
 Not yet available
 -----------------
 
-- The views listed above and the reset release report. None has been built.
-- Sign-off of the slice and the top. The block is not signed off, and the
-  netlist soak has not run.
-- Measured clock insertion and skew from a routed and extracted top. The
-  placed top with its clock tree gives core_clk insertions of 2.90 to 3.78 ns
-  at the slow corner and a mean of 3.49 ns at the top's registers, which the
-  packetizer should match (Balaka-HPU clocking and resets, Top tree as built).
-- How the LEF describes the keep-out. Pin positions and layers are in the
-  top floorplan notes.
-- Scan chain lengths, power and IR-drop figures.
+- A full sign-off of the top. Every check but DRC passed on run top-r1f,
+  and DRC has no verdict yet. The top's sign-off is open; see the README's
+  status.
+- Density. Sign-off's DRC did not check it at either level.
+- The slice's routed utilisation. Its logic strip holds 68.3% and its north
+  margin 67.7% of their free area, against the 65% that the project holds
+  every region to after routing (run slice-r3). The slice passes sign-off.
+- The mean core_clk arrival at the top's port registers, which the clock
+  report does not give (it gives the range, under Clocks).
+- Timing of a capture cycle. No capture mode is timed (see Shift mode).

@@ -21,17 +21,16 @@ of cells that serve no lane into the channels. We classified every cell by
 the registers it reaches (lane 0, lane 1 or other) and tried three ways of
 keeping the others out, judged by global route without repair:
 
-==========================================  ============  ==========
-global placement                            WNS at GR     TNS (ns)
-                                            (ns)
-==========================================  ============  ==========
-as slice-r2                                 -1.895        -294.5
+==========================================  ============================  ==========
+global placement                            WNS at GR (ns)                TNS (ns)
+==========================================  ============================  ==========
+as slice-r2                                 -1.895                        -294.5
 region for the other cells                  placer diverged (GPL-0307)
                                             or legalisation failed
 second pass with the channels blocked       -6.1 at placement
-partial blockage, 40% beyond 40 um          -0.781        -152.2
-partial blockage, 25% beyond 40 um          -0.744        -115.7
-==========================================  ============  ==========
+partial blockage, 40% beyond 40 um          -0.781                        -152.2
+partial blockage, 25% beyond 40 um          -0.744                        -115.7
+==========================================  ============================  ==========
 
 The partial blockage at 40% keeps more of each lane's own logic in its
 channel (4,000 um² of lane 1 left outside, against 7,800 at 25%), so the

@@ -61,9 +61,9 @@ a        merger fenced by name, others as top-p1      WNS -1.095 ns on the nand3
                                                       hold -0.359, 12,931 cells, 269,830 um2; probe
                                                       stopped at round 13 of 20
 b        fences EXCLUSIVE during global placement     GPL-0305
-c        every unit fenced, unnamed gates by majority 8,784 repair buffers at 400 um; the legaliser
-         of neighbours, members spread by rank,       searched for over ten minutes with the fences
-         slew 0.75 ns, wires 400 um                   in force and was stopped
+c        every unit fenced, unnamed gates by          8,784 repair buffers at 400 um; the legaliser
+         majority of neighbours, members spread by    searched for over ten minutes with the fences
+         rank, slew 0.75 ns, wires 400 um             in force and was stopped
 d        as c, fences lifted after the first          WNS -4.560, TNS -684.7, 17,406 cells: the rank
          legalisation, wires 800 um                   spread scattered each logic cone over its fence
 e        spread in placed order                       DPL-0017 (a stray member squeezed the rest into

@@ -72,9 +72,74 @@ if {$::env(HANDOFF_MODE) eq "shift"} {
 
 read_mode func $corner
 read_spef $spef
+# FUSE-BANK KEEP-OUT
+# The floorplan puts an obstruction on every routing layer over the keep-out, and the abstract then covers the
+# whole outline on every layer. The keep-out belongs to the fuse bank, so the written LEF leaves it open: each
+# layer's obstruction becomes the outline less the keep-out's square. Anything else in the OBS section, or a
+# pin shape in the square, stops the view.
+proc lef_keepout {lef} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set boxes [lsort -unique $boxes]
+  if {[llength $boxes] != 1} {
+    error "expected the keep-out as the one obstruction box, found [llength $boxes]"
+  }
+  set die [$block getDieArea]
+  lassign [lindex $boxes 0] x0 y0 x1 y1
+  if {$x1 != [$die xMax] || $y1 != [$die yMax] || [$die xMin] != 0 || [$die yMin] != 0} {
+    error "the obstruction is not at the outline's north-east corner"
+  }
+  foreach {name value} [list width [$die xMax] height [$die yMax] left $x0 low $y0] {
+    set $name [expr {double($value) / $dbu}]
+  }
+
+  set source [open $lef]
+  set text [read $source]
+  close $source
+  set start [string first "\n  OBS\n" $text]
+  set stop [string first "\n  END\nEND hpu_top" $text]
+  if {$start < 0 || $stop < $start} {
+    error "no OBS section in $lef"
+  }
+  foreach line [split [string range $text 0 $start] \n] {
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> a b c d]
+        && $c > $left && $d > $low} {
+      error "pin shape in the keep-out: $line"
+    }
+  }
+  set obstruction {}
+  set layers 0
+  foreach line [split [string range $text [expr {$start + 7}] $stop] \n] {
+    if {[regexp {^\s*LAYER (\S+) ;$} $line -> layer]} {
+      incr layers
+      lappend obstruction "    LAYER $layer ;"
+    } elseif {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;$} $line -> a b c d]} {
+      if {$a != 0 || $b != 0 || abs($c - $width) > 0.001 || abs($d - $height) > 0.001} {
+        error "an obstruction other than the outline: $line"
+      }
+      lappend obstruction "     RECT  0 0 $width $low ;" "     RECT  0 $low $left $height ;"
+    } elseif {[string trim $line] ne ""} {
+      error "unparsed OBS line: $line"
+    }
+  }
+  if {$layers == 0} {
+    error "no layer in the OBS section of $lef"
+  }
+  set target [open $lef w]
+  puts -nonewline $target "[string range $text 0 $start]  OBS\n[join $obstruction \n][string range $text $stop end]"
+  close $target
+  puts "LEF obstructions: $layers layers, keep-out from x $left, y $low left open"
+}
+
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $out/hpu_top_func.sdc
   write_abstract_lef -bloat_occupied_layers $out/hpu_top.lef
+  lef_keepout $out/hpu_top.lef
   write_verilog $out/hpu_top.v
 }
 # The view's arcs count from the block's clock pins, so the clocks' source latency is left to the chip.

@@ -52,7 +52,7 @@ with sign-off's minimum and maximum RC.
 | slice hold, routed, every mode and corner | >= 0 | +0.033 ns (fast) | slice-r3 | 0bb7b35 |
 | slice slew and capacitance | no miss | no miss | slice-r3 | 0bb7b35 |
 | core_clk insertion and skew inside the slice | skew 0.6 ns | 1.287 to 1.854 ns, skew 0.566 ns (slow); 0.289 ns (fast) | slice-r3, make checks-slice | 0bb7b35 |
-| tdc_clk insertion, skew | 2.7 ns, 0.5 ns | 1.117 to 1.144 ns, skew 0.027 ns (slow) | slice-r3, make checks-slice | 0bb7b35 |
+| tdc_clk insertion, skew | 2.7 ns, 0.5 ns | from the top's pins, each group: 1.127 to 1.154 ns, skew 0.027 ns (slow); 0.481 to 0.497 ns, 0.016 ns (fast) | top-r1f, make checks-top | eede272 |
 | reset release after chip reset | 6 core_clk cycles (43.8 ns) | slice core_clk 34.4 ns with metastability, tdc_clk 1.05 ns (gated, running or stopped); recovery +2.365 ns, removal +0.574 ns | slice-r3, make checks-slice | 0bb7b35 |
 | slice router violations, antennas | 0 | 0, 0 | slice-r3 | 0bb7b35 |
 | slice DRC (KLayout deck), LVS | clean | clean, clean (banks are black boxes; sign-off did not check density) | slice-r3 | 0bb7b35 |
@@ -73,7 +73,7 @@ with sign-off's minimum and maximum RC.
 | flat timing, top with four slices | no miss | func: setup +0.005 ns (slow), hold +0.035 ns (fast); shift: setup +0.566 ns, hold +0.197 ns (slow), hold +0.035 ns (fast), with the D pins of the 14,829 scan flops whose SCE is held at 1 out of timing (without that, hold -2.148 ns at 176 tdc_clk-to-core_clk D pins; capture pulses these clocks apart) | top-r1f, make check-flat-top | eede272 (databases), d51a1e6 (check) |
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
 | scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
-| scan shift on the routed top | every chain | all 20 chains shift clean | top-r1f, make checks-top | eede272 |
+| scan shift on the routed top | every chain | all 20 chains shift clean: each slice 897, 897, 897 and 469 flops, the top 710, 710, 708 (core_clk) and 61 (ring_clk) | top-r1f, make checks-top | eede272 |
 | soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; routed netlists of top-r1f (eede272, no delays): 39,302 cycles, 200 stops, BENCH PASS | make soak | af72bea (RTL), eede272 (netlists) |
 | coverage, lines and branches | 90% | slice 99.7% and 98.5%, top 99.1% and 97.6% | signoff --only coverage | af72bea |
 | mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants | af72bea |
