@@ -1,3 +1,6 @@
+Balaka-HPU top floorplan notes
+==============================
+
 hpu_top
 -------
 
