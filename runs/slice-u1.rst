@@ -260,3 +260,51 @@ Not run and open points
 - The detector spreads over nearly the whole width of the slice's north part
   and holds most of the missing endpoints at global route in every run,
   whatever the outline.
+
+slice-u1a routed (separate build)
+---------------------------------
+
+The outline of slice-u1a was then taken through the whole slice flow
+(``make slice-gds``, 6 threads) in a build of its own, from the same
+synthesised netlist, with only the three outline settings changed. The
+repository's settings and the signed-off slice (slice-r3) are unchanged.
+
+- Utilisation by region, routed (``make check-util-slice``): logic strip
+  63.5% of 439,932 um², north margin 62.7% of 151,400 um², every other
+  region under 31%, whole level 57.2%. Both regions that slice-r3 misses
+  now pass, within 0.2 points of the estimate above.
+- Timing, extracted, ECO round 0 (the final round): setup +0.088 ns (slow),
+  hold +0.028 ns (fast). Global route read -0.047 ns after its repair, where
+  slice-r3 read +0.083 ns.
+- Sign-off (``signoff run signoff/hpu_slice.toml``, every check, 4 cores):
+  slack, corners, routing, antenna, grid, IR, LVS, equivalence and the bench
+  pass, and electrical fails on two bank pins::
+
+      fail slew/func/slow_1p08V_125C: 3 pins over; worst u_bank_ports.g_set[1].g_lane[0].u_bank.u_sram/A_ADDR[7] 0.7486 ns (at most 0.5952), u_bank_ports.g_set[1].g_lane[0].u_bank.u_sram/A_ADDR[5] 0.637 ns (at most 0.5952)
+      fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_bank_ports.g_set[0].g_lane[1].u_bank.u_sram/B_DOUT[31] 91.91 fF (at most 64)
+
+- The own clock report misses core_clk's skew within the slice: 0.749 ns
+  against 0.6 ns at the slow corner (1.113 to 1.862 ns), the earliest sink
+  being bank A1's B_CLK. The banks' clock pins arrive 0.13 to 0.25 ns
+  earlier than the tree stage's target (1.362 ns).
+
+Causes found:
+
+- Each address pin over its slew is driven by an ``sg13g2_o21ai_1`` 50 to
+  70 um away in lane 0's channel (for A_ADDR[7], ``_26118_`` at (872.64,
+  223.02) for a pin at (828.06, 249.48)). The kit has no stronger
+  ``o21ai``, and the ECO's ``repair_design`` reports the three violations
+  but leaves these nets as they are in every round.
+- The ECO moved the early bank clock buffers to later tree nets in round 0
+  (the skew fell to 0.625 ns in rounds 1 to 3), but found no later net
+  within its 60 um for the rest. Its score ranks rounds by missed slack and
+  by slew and capacitance misses only, so the tie went to round 0, whose
+  skew is 0.749 ns. The top's ECO already counts the block skew in its
+  score; the slice's does not.
+- The tree stage's bank taps do not settle: its third pass moved bank A1
+  from a tap 0.117 ns late to one 0.119 ns early.
+
+These are the open items before this outline can replace slice-r3: a buffer
+or a stronger gate in front of the bank address pins that miss their slew,
+a buffer on B_DOUT[31], the bank taps of the tree stage and the ECO (with
+the skew in the ECO's score), and then the top rebuilt on the new slice.
