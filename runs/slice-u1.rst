@@ -1,5 +1,5 @@
-slice-u1: utilisation probe at placement
-========================================
+slice-u1: a larger slice outline for the routed utilisation
+============================================================
 
 The routed slice of run slice-r3 misses the 65% bound on region density in
 two regions, the logic strip (68.3%) and the north margin (67.7%). This probe
@@ -304,7 +304,76 @@ Causes found:
 - The tree stage's bank taps do not settle: its third pass moved bank A1
   from a tap 0.117 ns late to one 0.119 ns early.
 
-These are the open items before this outline can replace slice-r3: a buffer
-or a stronger gate in front of the bank address pins that miss their slew,
-a buffer on B_DOUT[31], the bank taps of the tree stage and the ECO (with
-the skew in the ECO's score), and then the top rebuilt on the new slice.
+slice-u1a with a changed ECO (separate build)
+---------------------------------------------
+
+The slice's ECO stage was then changed in the same separate build, and the
+stage run again from the routed database each time (``make slice-gds``, 6
+threads). The repository's ECO is unchanged; the changes are these.
+
+- The extraction scores the core_clk skew (registers and bank clock pins,
+  slow corner, as the clock report counts it): a round over the
+  specification's 0.6 ns stays open, and the excess counts as missed slack,
+  as the top's ECO already does for its block skew.
+- A bank clock buffer that is over 30 ps early and finds no later tree net
+  within 60 um gets pads (``sg13g2_buf_4``, 0.10 ns each) in front of it,
+  as the top's stop gates do.
+- A bank pin that ``report_check_types`` lists over its slew or capacitance
+  limit gets a ``sg13g2_buf_4`` of its own, placed just beyond the bank's
+  pin keep-out: between the driver and an input pin, or between an output
+  pin and its loads.
+- The first sign-off of the result failed its clocks check on two register
+  clock pins with 235 ps of slew at the typical corner (limit 150 ps), such
+  as ``u_bank_ports.read_register[14]``, which the tree builder had left on
+  a level-6 tree net that spans 460 um. Moving such pins to the nearest leaf
+  then put two leaves at fanout 9 (limit 8), so the ECO now gives each
+  register clock pin on a trunk net a leaf buffer of its own
+  (``sg13g2_buf_8``, the tree's leaf master). It found 10 such pins.
+
+With all four, the extracted rounds read (slow setup and hold, fast hold,
+core_clk skew within the slice):
+
+=====  =========  =========  =========  =====================  ==========
+round  setup      hold slow  hold fast  slew / capacitance     skew (ns)
+       (ns)       (ns)       (ns)       misses
+=====  =========  =========  =========  =====================  ==========
+0      +0.088     +0.205     +0.028     3 / 2                  0.749
+1      +0.180     +0.223     +0.050     0 / 1                  0.655
+2      +0.180     +0.118     +0.020     0 / 0                  0.545
+=====  =========  =========  =========  =====================  ==========
+
+Round 2 is clean and is the final database of this build.
+
+On that database, sign-off (``signoff run signoff/hpu_slice.toml``, every
+check, 4 cores) passes 28 checks, electrical, clocks, slack, DRC, LVS, IR,
+gate-level simulation and mutants among them, with setup +0.180 ns, hold
++0.020 ns and 36.33 mW. It fails only its record check, because the run was
+not recorded and its figures differ from those of slice-r3 in
+runs/signoff.csv::
+
+    fail core_area_um2: 1.1612e+06, recorded as 1.1152e+06 (within 2.23e+04)
+    fail setup_slack_ns: 0.17963, recorded as 0.004388 (within 0.146)
+    SIGNOFF FAIL hpu_slice (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+(The lock check had nothing to compare in that build, since the build sat
+outside the project's usual place.) The own checks (``make checks-slice``)
+pass: core_clk 1.369 to 1.914 ns with a skew of 0.545 ns (slow) and
+0.276 ns (fast), tdc_clk skew 0.023 ns, the reset release (27.0 ns, 34.3 ns
+with metastability), the scan shift through the four chains, the
+four-state runs of the RTL and the netlist, and utilisation by region
+(logic strip 63.5%, north margin 62.7%, whole level 57.3%).
+
+In the same separate build, the top was taken through its floorplan,
+placement, tree and routing on this slice (``make top-gds``, 8 threads). The
+die follows at 4,860.00 x 1,391.04 um (3.49:1). Global route has no
+overflow and reads setup +0.007 ns and hold +0.035 ns after its repair
+(top-r1: +0.017 ns and +0.031 ns); detailed routing ends with no violation.
+The first extraction (ECO round 0) reads setup -1.386 ns, hold -1.951 ns
+(slow) and -0.822 ns (fast) and a block skew of 1.095 ns, against -1.214,
+-1.670, -0.747 and 0.894 ns for round 0 of top-r1f, which the ECO's rounds
+then closed. The ECO rounds of this build had not ended when this record
+was written, and no sign-off has run on that top.
+
+The outline and the ECO changes above are not in the repository's flow, so
+the slice that ``make`` builds is still slice-r3's, and the top's sign-off
+stands on it (run top-r1f).

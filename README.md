@@ -59,7 +59,7 @@ with sign-off's minimum and maximum RC.
 | slice static IR drop | 1.0% | passes sign-off's ir check | slice-r3 | 0bb7b35 |
 | slice power, workload | | 35.96 mW | slice-r3 | 0bb7b35 |
 | slice cells (synthesis, TAPS 6) | 17,000 planned, 34,000 ceiling | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r3 | 0bb7b35 |
-| slice utilisation, routed | no region above 65% | miss: logic strip 68.3%, north margin 67.7% (at placement 63.6% and 62.5%, 52.5% overall); a larger outline, routed in a build of its own, gives 63.5% and 62.7% but misses the slice skew and two bank pins' slew and capacitance | slice-r3, make checks-slice; slice-u1 | 0bb7b35 |
+| slice utilisation, routed | no region above 65% | miss: logic strip 68.3%, north margin 67.7% (at placement 63.6% and 62.5%, 52.5% overall); a larger outline with a changed ECO, routed and signed off in a build of its own (not yet in the flow), gives 63.5% and 62.7% | slice-r3, make checks-slice; slice-u1 | 0bb7b35 |
 | core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | 3.881 to 4.544 ns, skew 0.663 ns (slow); 1.626 to 2.014 ns, 0.388 ns (fast) | top-r1f, make checks-top | eede272 |
 | top setup WNS, routed, every mode and corner | >= 0 | +0.212 ns (slow) | top-r1f | eede272 |
 | top hold, routed, every mode and corner | >= 0 | +0.040 ns | top-r1f | eede272 |
