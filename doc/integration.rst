@@ -334,16 +334,16 @@ ends 40 um above slice 3. Since the block surrounds it on the west and south,
 the fuse bank's connections must leave through the north or east side of the
 square.
 
-The LEF does not show the square as free. Each layer from Metal1 to
-TopMetal2 has one obstruction over the whole outline, the keep-out included.
-A chip-level tool that reads the LEF will therefore see the fuse bank
-overlap the block, and the GDS is the reference for what the square holds.
+The LEF leaves the square open: on each layer from Metal1 to TopMetal2 the
+obstruction covers the outline less the square, and no pin shape lies in it
+(``make handoff`` stops otherwise).
 
 Not yet available
 -----------------
 
-- A full sign-off of the top. Every check but DRC passed on run top-r1f,
-  and DRC has no verdict yet. The top's sign-off is open; see the README's
+- A sign-off verdict of PASS for the top. A full run on run top-r1f passed
+  every check and found DRC clean, but failed on a pending row that had to
+  be removed once DRC passed; no run has been made since. See the README's
   status.
 - Density. Sign-off's DRC did not check it at either level.
 - The slice's routed utilisation. Its logic strip holds 68.3% and its north

@@ -50,8 +50,7 @@ top-r1b    routed, ECO round 1  -0.129    -0.350     -0.005    0         0 (LU  
 top-r1c    routed, ECO round 2  +0.124    0.000      +0.055    0         n/a    333,418
 top-r1e    routed, ECO round 2  +0.124    0.000      +0.055    0         see    333,418
                                                                          text
-top-r1f    routed, ECO round 4  +0.212    0.000      +0.040    0         see    336,996
-                                                                         text
+top-r1f    routed, ECO round 4  +0.212    0.000      +0.040    0         0      336,996
 =========  ===================  ========  =========  ========  ========  =====  ===========
 
 slice-u1a to slice-u1c are placement probes of larger slice outlines
@@ -62,4 +61,6 @@ stage, and signed off; neither its outline nor that ECO is in the
 repository's flow yet. top-r1e is sign-off on top-r1c's database, every check but drc, with
 drc run apart. top-r1f repeats the ECO with core_clk balanced in every
 round. In both, sign-off stopped the DRC deck's latch-up part at its
-180-minute time-out, and every other part found no marker.
+180-minute time-out, and every other part found no marker. A full
+sign-off of top-r1f at 8 times the base time-outs then found drc clean in
+every part, the latch-up part included.

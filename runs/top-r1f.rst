@@ -117,8 +117,21 @@ check has no verdict and the pending row hpu_top:drc stays. The same run on
 top-r1e's GDS (round 2 of the earlier flow) ended the same way: every other
 part clean (extra0 after 151 minutes), extra4 stopped at 180 minutes
 (``OPEN drc, 2 of 3 items passed``). The top's configuration now sets
-patience 8, which allows the deck 8 hours; no run at that patience has been
-made.
+patience 8, which allows the deck 8 hours.
+
+A full sign-off at patience 8 (``signoff run signoff/hpu_top.toml -j 8
+--record``, every check, started at commit bd5644e on the same databases)
+then passed the 28 other checks again and ended drc after
+16,122 s with every part clean, the latch-up part included. Its only
+failing item was the pending row itself::
+
+    FAIL  drc          3 of 4 items passed, 16122 s
+            fail pending/*: nothing fails under the pending row hpu_top:drc: remove the row
+            note: density was not checked
+    SIGNOFF FAIL hpu_top (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, goals, faults, record
+
+The row is removed. A full run takes about 4.5 hours at this patience, and
+none has been made since, so the top has no PASS verdict yet.
 
 Flat timing
 -----------

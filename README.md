@@ -18,18 +18,19 @@ facing pairs, the logic strip on the west.*
 hpu_slice, run slice-r3, commit 0bb7b35); of the own checks it misses only the
 routed utilisation of two regions. The top is routed, repaired by a scripted
 ECO that also balances core_clk on the extracted wires, and streamed to GDS
-(run top-r1f, commit eede272). On that database sign-off passes all 28 checks
-that ran (every check but drc: setup +0.212 ns, hold +0.040 ns), and the own
-checks pass, flat shift timing among them once it leaves out the D pins that
-scan_en deselects (the kit's Liberty gives them no condition on it; see the
-clocking notes, Shift mode, for that and for the capture procedure it asks
-for). Sign-off's drc, run apart on the same
-GDS, found no marker in every part of the kit's deck that ended, the main
-rules and five of the six extra parts; the sixth, the latch-up rules, runs
-flat on one thread and did not end within sign-off's time-out of 180 minutes,
-so drc stays open. The top's configuration now allows 8 times the base
-time-outs, and no run has been made at that patience yet. Every miss stands
-in `signoff/pending` with its figure. The RTL is frozen at commit
+(run top-r1f, commit eede272). A full sign-off of that database, every
+check at 8 times the base time-outs, passed all 28 other checks (setup
++0.212 ns, hold +0.040 ns) and found drc clean in every part of the kit's
+deck, the latch-up rules included, which run flat on one thread (drc took
+16,122 s). Its verdict was still SIGNOFF FAIL, on one item only: the
+pending list held the row hpu_top:drc, and sign-off requires a row to be
+removed once nothing fails under it. The row is removed; no full run has
+been made since, so the top is not yet SIGNOFF PASS. The own checks pass,
+flat shift timing among them once it leaves out the D pins that scan_en
+deselects (the kit's Liberty gives them no condition on it; see the clocking
+notes, Shift mode, for that and for the capture procedure it asks for), and
+the slice's routed utilisation still misses in two regions. Every miss
+stands in `signoff/pending` with its figure. The RTL is frozen at commit
 5cd9851 (see below).
 
 ![Routed top, run top-r1f](runs/top-r1f.png)
@@ -65,7 +66,7 @@ with sign-off's minimum and maximum RC.
 | top hold, routed, every mode and corner | >= 0 | +0.040 ns | top-r1f | eede272 |
 | top slew, capacitance, fanout | no miss | no miss (13 line buffer outputs over 64 fF and a clock root with fanout 16 before the ECO) | top-r1f | eede272 |
 | top global-route overflow, router violations, antennas | 0, 0, 0 | 0, 0, 0 (sign-off's antenna check passes) | top-r1 | 532f407 |
-| top DRC (KLayout deck), LVS | clean | DRC: no marker in the main rules and in five of the six extra parts; the latch-up part (extra4, LU.c) did not end within the 180-minute time-out (patience 3), so no verdict; sign-off did not check density; LVS clean (slices and line buffers are black boxes) | top-r1f | eede272 |
+| top DRC (KLayout deck), LVS | clean | DRC clean in every part, the latch-up part included (full run at patience 8, drc 16,122 s; at patience 3 the latch-up part timed out at 180 minutes); sign-off did not check density; LVS clean (slices and line buffers are black boxes) | top-r1f | eede272 |
 | top static IR drop | 2.0% | 0.09% VDD, 0.11% VSS from the TopMetal2 pins | top-r1f | eede272 |
 | power, workload (top with four slices) | | 168.83 mW | top-r1f | eede272 |
 | top utilisation, routed | no region above 65% | densest region 37.9% (strip over slice 2), 24.1% overall | top-r1f, make checks-top | eede272 |
