@@ -371,8 +371,17 @@ overflow and reads setup +0.007 ns and hold +0.035 ns after its repair
 The first extraction (ECO round 0) reads setup -1.386 ns, hold -1.951 ns
 (slow) and -0.822 ns (fast) and a block skew of 1.095 ns, against -1.214,
 -1.670, -0.747 and 0.894 ns for round 0 of top-r1f, which the ECO's rounds
-then closed. The ECO rounds of this build had not ended when this record
-was written, and no sign-off has run on that top.
+then closed. Rounds 1 and 2 read setup -0.260 and +0.105 ns at the slow
+corner, with hold -0.094 ns (slow) and -0.037 ns (fast) and a block skew of
+0.701 ns after round 2. Round 3 then stopped in its legalisation::
+
+    ring_clk_pad_22 (sg13g2_buf_4) overlaps delaybuf_0_ (sg13g2_buf_16)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+A pad that the ring clock's chain added lay over a buffer that the ECO had
+locked, since it kept its master, and the legaliser does not move a locked
+cell. The top's ECO in the repository has the same step; it did not meet
+this case on top-r1f. No sign-off has run on this top.
 
 The outline and the ECO changes above are not in the repository's flow, so
 the slice that ``make`` builds is still slice-r3's, and the top's sign-off
