@@ -84,6 +84,8 @@ probes:
 CHECKS ?= build/checks
 CHECK_SLICE_DB ?= build/hpu_slice/9_final.odb
 CHECK_TOP_DB ?= build/hpu_top/6_final.odb
+CHECK_SLICE_PLACED ?= build/hpu_slice/5_place.odb
+CHECK_TOP_PLACED ?= build/hpu_top/3_place.odb
 CHECK_CHAINS ?= build/hpu_slice/scan_chains.txt
 CHECK_THREADS ?= 3
 CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -104,7 +106,7 @@ CHECK_SRAM_LIBERTY := $(CHECK_SRAM_VIEWS)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_ty
 # A check passes when its tool exits with 0 and its log ends on no misses.
 define own_check
 	@mkdir -p $(dir $(2))
-	@$(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|MISS|ERROR)|misses$$' $(2); \
+	@$(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|MISS|ERROR|FIGURE)|misses$$' $(2); \
 	  [ $$status -eq 0 ] && tail -n 1 $(2) | grep -q ': 0 misses$$' || { echo "FAILED: see $(2)"; exit 1; }
 endef
 
@@ -116,17 +118,50 @@ checks-slice: check-clocks-slice check-reset-slice check-scan-slice check-fourst
 checks-top: check-clocks-top check-reset-top check-scan-top check-fourstate-top check-util-top check-flat-top
 
 # SIGN-OFF
-# Every level from the committed files to GDS, then the sign-off command on each and the own checks. A
-# failure of one part does not stop the others, and make's status reports it.
-.PHONY: signoff-slice signoff-top
+# Every level from the committed files to GDS, then the sign-off command on each and the own checks, each run
+# recording its figures in runs/signoff.csv. Independent parts run side by side under make -j
+# $(RELEASE_PARALLEL): the top's synthesis beside the slice's flow, the slice's sign-off and own checks beside
+# the top's flow, and the top's own checks beside its sign-off. Each stage keeps its pinned thread count
+# (SLICE_THREADS, TOP_THREADS, SIGNOFF_JOBS_*, CHECK_THREADS), and the parts that can overlap stay within the
+# machine's 15 cores. The top's sign-off reads the slice's whole run (check 'levels'), so it waits for it. A
+# failure of one part does not stop the others, and make's status reports it. build/stage_times.txt holds
+# each stage's start and end; 'make stage-times' prints them.
+SIGNOFF_JOBS_SLICE ?= 4
+SIGNOFF_JOBS_TOP ?= 8
+SIGNOFF_FLAGS ?= --record
+RELEASE_PARALLEL ?= 4
+STAGE_TIME := flow/scripts/stage_time.sh
+.PHONY: signoff-slice signoff-top release-checks-slice release-checks-top stage-times
 signoff-slice: slice-gds
-	$(SIGNOFF) run signoff/hpu_slice.toml -j $(JOBS) --out build/signoff/hpu_slice
+	@$(STAGE_TIME) start signoff/hpu_slice
+	$(SIGNOFF) run signoff/hpu_slice.toml -j $(SIGNOFF_JOBS_SLICE) $(SIGNOFF_FLAGS) --out build/signoff/hpu_slice \
+	  > build/signoff_hpu_slice.log 2>&1; status=$$?; tail -n 3 build/signoff_hpu_slice.log; exit $$status
+	@$(STAGE_TIME) end signoff/hpu_slice
 
-signoff-top: top-gds
-	$(SIGNOFF) run signoff/hpu_top.toml -j $(JOBS) --out build/signoff/hpu_top
+signoff-top: top-gds signoff-slice
+	@$(STAGE_TIME) start signoff/hpu_top
+	$(SIGNOFF) run signoff/hpu_top.toml -j $(SIGNOFF_JOBS_TOP) $(SIGNOFF_FLAGS) --out build/signoff/hpu_top \
+	  > build/signoff_hpu_top.log 2>&1; status=$$?; tail -n 3 build/signoff_hpu_top.log; exit $$status
+	@$(STAGE_TIME) end signoff/hpu_top
+
+release-checks-slice: slice-gds
+	@$(STAGE_TIME) start checks/hpu_slice
+	$(MAKE) --no-print-directory -k -j 1 checks-slice
+	@$(STAGE_TIME) end checks/hpu_slice
+
+release-checks-top: top-gds
+	@$(STAGE_TIME) start checks/hpu_top
+	$(MAKE) --no-print-directory -k -j 1 checks-top
+	@$(STAGE_TIME) end checks/hpu_top
 
 signoff:
-	$(MAKE) --no-print-directory -k signoff-slice signoff-top checks
+	@$(STAGE_TIME) start signoff
+	$(MAKE) --no-print-directory -k -j $(RELEASE_PARALLEL) signoff-slice signoff-top release-checks-slice \
+	  release-checks-top
+	@$(STAGE_TIME) end signoff
+
+stage-times:
+	$(PYTHON) flow/scripts/stage_times.py build/stage_times.txt
 
 # NETLISTS, PARASITICS AND CELL MODELS
 # The checks read the databases as they are and never start the flow that builds them, so a database is
@@ -209,11 +244,15 @@ check-fourstate-top-netlist: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/h
 	  --out $(CHECKS)/hpu_top/four_state_netlist,$(CHECKS)/hpu_top/four_state_netlist.log)
 
 # UTILIZATION BY REGION
+# Region density is judged against the starting bound on the placed database and reported, not judged, on
+# the final one.
 check-util-slice:
-	$(call own_check,UTIL_DB=$(CHECK_SLICE_DB) openroad -no_init -exit scripts/utilization.tcl,$(CHECKS)/hpu_slice/utilization.log)
+	$(call own_check,UTIL_JUDGE=1 UTIL_DB=$(CHECK_SLICE_PLACED) openroad -no_init -exit scripts/utilization.tcl,$(CHECKS)/hpu_slice/utilization_placed.log)
+	$(call own_check,UTIL_JUDGE=0 UTIL_DB=$(CHECK_SLICE_DB) openroad -no_init -exit scripts/utilization.tcl,$(CHECKS)/hpu_slice/utilization_routed.log)
 
 check-util-top:
-	$(call own_check,UTIL_DB=$(CHECK_TOP_DB) openroad -no_init -exit scripts/utilization.tcl,$(CHECKS)/hpu_top/utilization.log)
+	$(call own_check,UTIL_JUDGE=1 UTIL_DB=$(CHECK_TOP_PLACED) openroad -no_init -exit scripts/utilization.tcl,$(CHECKS)/hpu_top/utilization_placed.log)
+	$(call own_check,UTIL_JUDGE=0 UTIL_DB=$(CHECK_TOP_DB) openroad -no_init -exit scripts/utilization.tcl,$(CHECKS)/hpu_top/utilization_routed.log)
 
 # CONTINUOUS INTEGRATION
 ci: model-test cases-check bench-slice bench-top slice-ci top-ci

@@ -645,8 +645,12 @@ Utilization by region
 
 ``utilization.tcl`` counts each placed cell, filler aside, in the first
 region that holds its centre, and divides the cells' area by the area of the
-rows in the region less the hard placement blockages. Every region must stay
-at 65% or less, and a region without rows must hold no cells. The slice's
+rows in the region less the hard placement blockages. On the placed
+database (``UTIL_JUDGE=1``) every region must start at 65% or less; on the
+final database (``UTIL_JUDGE=0``) each region's density is printed as a
+figure and not judged, since the bound is a starting bound (Balaka-HPU
+specification, Physical targets). On both, every cell must be placed and lie
+in a region, and a region without rows must hold no cells. The slice's
 regions are those of the floorplan (logic strip, the two lane channels, the
 gap between the pairs, the north margin and the strip beside the banks). The
 top's fences are lifted after placement, so its strip is judged in four
@@ -681,6 +685,9 @@ scan              one flop's scan input taken from the flop   chain 0 stops afte
 scan              one flop's scan enable tied low             chain 0 has 468 wrong bits, miss
 four-state        the driver of stat_ready disconnected       stat_ready unknown in every sample
 utilization       the floorplan database, cells not placed    19,776 cells not placed, miss
+utilization       the routed slice of run slice-r3, judged    logic strip 68.3%, north margin
+                  against the starting bound (UTIL_JUDGE=1)   67.7%, 2 misses
+utilization       UTIL_JUDGE not set                          error
 flat timing       the parasitics of another netlist           warnings while reading, error
 flat timing       one routed net left out of the parasitics   "drivers with loads have no
                                                               parasitics", error

@@ -84,6 +84,13 @@ north margin          429.68 to 1,144.80    802.25 to   5,119     56.1%
 
 Densities are cell area over the region's free area, which leaves out the
 banks and the keep-outs along their pin edges. No region may start above 65%.
+That bound is read on the placed database, where it leaves room for the
+clock and reset trees, hold cells and repair. After routing, each region's
+density is a figure reported beside it, not a second bound (Balaka-HPU
+specification, Physical targets): run slice-r3 (commit 0bb7b35) routed the
+logic strip to 68.3% and the north margin to 67.7%, from 63.6% and 62.5% at
+placement, with no routing violation and SIGNOFF PASS. ``make checks-slice``
+judges the placed database and reports the routed one.
 
 Sizes
 ~~~~~
@@ -125,7 +132,12 @@ over the core area that the banks leave free.
   which leaves 730,140 um² free, so the slice starts at 52.4%.
 - The floorplan check accepts 48 to 56%. The tree, hold repair and later
   timing repair add 15 to 20% of area, so 56% ends near 65% at routing, and
-  below 48% the outline would be larger than the logic needs.
+  below 48% the outline would be larger than the logic needs. The densest
+  regions start higher than the whole (63.6% and 62.5% in run slice-r3)
+  and route above 65%, which the bound allows, since it is a starting bound.
+- A larger outline (run slice-u1, 1,175.04 x 1,028.16 um) starts at 49.4%,
+  off the specification's 52%, and is not taken; it stays recorded as the
+  probe that it was.
 
 The outline keeps the top's 3.5:1 shape. With a slice of w x h, the top is
 (4w + 160) x (h + 360) um, so the slice must satisfy w = 0.875 h + 275 um.

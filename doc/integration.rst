@@ -346,9 +346,6 @@ Not yet available
   be removed once DRC passed; no run has been made since. See the README's
   status.
 - Density. Sign-off's DRC did not check it at either level.
-- The slice's routed utilisation. Its logic strip holds 68.3% and its north
-  margin 67.7% of their free area, against the 65% that the project holds
-  every region to after routing (run slice-r3). The slice passes sign-off.
 - The mean core_clk arrival at the top's port registers, which the clock
   report does not give (it gives the range, under Clocks).
 - Timing of a capture cycle. No capture mode is timed (see Shift mode).

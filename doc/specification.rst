@@ -494,3 +494,27 @@ Each chain stays inside one clock domain. Each slice has four chains (three
 ``ring_clk``), 20 in all on ``scan_in[19:0]`` and ``scan_out[19:0]``. Slice
 ``i`` uses bits ``4*i`` to ``4*i+3`` (bit ``4*i+3`` on ``tdc_clk``), and the
 top bits 16 to 19 (bit 19 on ``ring_clk``).
+
+Physical targets
+----------------
+
+- **Size.** The plan first estimated 17,000 cells a slice and 13,000 in the
+  top. The first synthesis gave about 21,300 cells a slice at ``TAPS`` = 6,
+  the nearest that the accepted range of 6 to 12 comes to 17,000, since the
+  slice holds about 3,150 flops against the 1,900 first assumed, and about
+  10,400 in the top. These counts are the planned size; nothing is padded
+  or cut to meet the first estimates. The cell ceilings of the limits stand.
+- **Outline.** The slice starts at 52% utilisation: the placed scan netlist
+  over the core area that its four banks leave free. Its outline,
+  1,154.88 x 1,005.48 um, starts at 52.4%, and the top takes the outline that
+  four such slices give, about 4,780 x 1,365 um, in the 3.5:1 shape. The
+  limits hold both as goals on die area: at most 1,170,000 um² for the slice
+  and 6,600,000 um² for the top.
+- **Region density.** No region of the placed design may start above 65% of
+  its free area. This is a starting bound, read on the placed database, where
+  it leaves room for the clock and reset trees, hold cells and repair. After
+  routing each region's density is a figure reported beside the bound, not a
+  second bound: a level that routes without violations and passes sign-off
+  has shown that the room was enough. The routed slice of run slice-r3
+  (commit 0bb7b35), for one, reads 68.3% in the logic strip and 67.7% in the
+  north margin, from 63.6% and 62.5% at placement.

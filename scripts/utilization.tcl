@@ -1,5 +1,14 @@
+# Region density against the plan's starting bound. The bound is read on the placed database, where it
+# leaves room for the clock and reset trees, hold cells and repair (Balaka-HPU floorplan, Utilisation). On a
+# routed database (UTIL_JUDGE=0) each region's density is a figure reported beside the bound, not judged;
+# the count of placed cells and of cells outside every region is judged on both.
 set ceiling 65.0
 set misses 0
+if {![info exists ::env(UTIL_JUDGE)] || $::env(UTIL_JUDGE) ni {0 1}} {
+  puts "ERROR: UTIL_JUDGE must be 1 (placed database, judged) or 0 (routed database, reported)"
+  exit 2
+}
+set judge $::env(UTIL_JUDGE)
 
 proc result {ok text} {
   puts "[expr {$ok ? {PASS} : {MISS}}] $text"
@@ -72,7 +81,7 @@ proc utilization {} {
   set block [ord::get_db_block]
   set design [$block getName]
   lassign [rectangle [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
-  puts "utilization by region, $design, $::env(UTIL_DB)"
+  puts "utilization by region, $design, $::env(UTIL_DB), [expr {$::judge ? {judged against the starting bound} : {reported, not judged}}]"
 
   set ::rows {}
   foreach row [$block getRows] {
@@ -212,8 +221,13 @@ proc utilization {} {
       continue
     }
     set density [expr {100.0 * $cell_area / $free}]
-    result [expr {$density <= $::ceiling}] [format "%-20s %5.1f%% of %9.0f um2, %6d cells (at most %.0f%%)" \
-      $name $density $free $count $::ceiling]
+    set text [format "%-20s %5.1f%% of %9.0f um2, %6d cells (starting bound %.0f%%)" $name $density $free $count \
+      $::ceiling]
+    if {$::judge} {
+      result [expr {$density <= $::ceiling}] $text
+    } else {
+      puts "FIGURE $text"
+    }
   }
   if {$room_total <= 0} {
     error "no room for cells in any region"

@@ -33,3 +33,9 @@ uncertainty_ns = [0.05, 0.22]
 [[goal]]
 figure = "bench_scan_cycles"
 max = 1100
+
+# The outline that the specification's starting utilisation of 52% gives:
+# the placed scan netlist over the core area that the four banks leave free.
+[[goal]]
+figure = "die_area_um2"
+max = 1170000

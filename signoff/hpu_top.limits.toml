@@ -88,3 +88,9 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# The outline that four slices at 52% starting utilisation give in a row,
+# with 40 um channels, the north strip and the 3.5:1 shape.
+[[goal]]
+figure = "die_area_um2"
+max = 6600000

@@ -192,6 +192,8 @@ module hpu_top_tb;
   task automatic stop_tdc(input int k);
     @(negedge tdc_raw[k]);
     tdc_gate[k] = 1'b0;
+    if (!run_landed[k])
+      tdc_stopped_in_stop[k] = 1'b1;
   endtask
 
   task automatic start_tdc(input int k);
@@ -228,6 +230,11 @@ module hpu_top_tb;
   bit          relaxed = 1'b0;             // stop and membership checks off
   int          stop_count = 0;
   int          restart_count = 0;
+  // Each stop ends as one of two kinds: the slice's tdc_clk kept running, with no events (a stream that
+  // sends one while its slice is stopped fails the bench), or its tdc_clk was stopped during the stop.
+  logic [3:0]  tdc_stopped_in_stop = 4'h0;
+  int          stops_tdc_running = 0;
+  int          stops_tdc_stopped = 0;
 
   // output
   bit          check_out = 1'b1;
@@ -480,10 +487,13 @@ module hpu_top_tb;
       fork
         ring_trigger(word[7:0]);
       join_none
-    else if (word[29:24] == CMD_TDC_STOP)
-      fork
-        stop_tdc(k);
-      join_none
+    else if (word[29:24] == CMD_TDC_STOP) begin
+      // +keep_tdc_running ignores the stops, a bad input for the soak's count of stop kinds.
+      if (!$test$plusargs("keep_tdc_running"))
+        fork
+          stop_tdc(k);
+        join_none
+    end
     else if (word[29:24] == CMD_TDC_START)
       fork
         start_tdc(k);
@@ -617,8 +627,14 @@ module hpu_top_tb;
           stop_count++;
           sending_blocked[k] = 1'b1;
         end
-        if (!run_landed[k] && data[k])
+        if (!run_landed[k] && data[k]) begin
           restart_count++;
+          if (tdc_stopped_in_stop[k])
+            stops_tdc_stopped++;
+          else
+            stops_tdc_running++;
+          tdc_stopped_in_stop[k] = 1'b0;
+        end
       end
       run_landed = data[3:0];
       fork
@@ -777,6 +793,9 @@ module hpu_top_tb;
     check_out = 1'b1;
     stop_count = 0;
     restart_count = 0;
+    tdc_stopped_in_stop = 4'h0;
+    stops_tdc_running = 0;
+    stops_tdc_stopped = 0;
     foreach (tagged_done[i]) tagged_done[i] = 0;
   endtask
 
@@ -1238,6 +1257,13 @@ module hpu_top_tb;
       fail($sformatf("soak made %0d stops and %0d restarts", stop_count, restart_count));
     $display("soak: %0d core_clk cycles from the reset release to the last word, %0d stops, %0d restarts",
              last_word_cycle, stop_count, restart_count);
+    $display("soak: %0d stops with tdc_clk running and no events, %0d with tdc_clk stopped",
+             stops_tdc_running, stops_tdc_stopped);
+    if (stops_tdc_running == 0 || stops_tdc_stopped == 0)
+      fail("soak made no stop of one kind");
+    if (stops_tdc_running + stops_tdc_stopped != restart_count)
+      fail($sformatf("soak counted %0d stops by kind against %0d restarts", stops_tdc_running + stops_tdc_stopped,
+                     restart_count));
     if (last_word_cycle >= 40000)
       fail($sformatf("soak took %0d cycles, over 40,000", last_word_cycle));
   endtask

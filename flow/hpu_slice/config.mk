@@ -144,5 +144,16 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(SRAM_VIEWS)/lib/$(BANK)_typ_1p20V_25C.lib
 export ECO_CORNERS = slow typ fast
 export ECO_ROUNDS = 3
+# A bank buffer with no later tree net near it gets pads of this buffer in front, each taken as this delay.
+export CLOCK_PAD_BUFFER = sg13g2_buf_4
+# The leaf buffer that a register clock pin left on a trunk net gets, the tree's leaf master.
+export CTS_LEAF_BUFFER = sg13g2_buf_8
+export CLOCK_PAD_DELAY = 0.10
+# The buffer that a bank pin over its slew or capacitance limit gets when repair leaves it.
+export BANK_PIN_BUFFER = sg13g2_buf_4
+# The specification's core_clk skew within a slice, which a round must meet to be clean.
+export CORE_SKEW_SPEC = 0.60
 export ECO_SETUP_MARGIN = 0.03
+# A cell that the ECO adds goes on the nearest free site within this many rows of its aim (75.6 um).
+export ECO_SITE_SEARCH_ROWS = 20
 export ECO_HOLD_MARGIN = 0.03

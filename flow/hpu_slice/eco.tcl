@@ -30,6 +30,87 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# Fillers go before any edit, since they fill every free site that a new cell is put on
+# (flow/scripts/legal_site.tcl).
+source [file join [file dirname [info script]] .. scripts legal_site.tcl]
+remove_fillers
+
+# SINKS ON TREE TRUNKS
+# The tree builder can leave a register's clock pin on a tree net that also drives tree buffers, where the
+# trunk's long wire gives it a slow edge (read_register[14] of slice-u1a, 235 ps at the typical corner against
+# 150 ps). The leaves already drive the eight loads that the fanout limit allows, so each such pin gets a leaf
+# buffer of its own (the tree's leaf master), placed at the pin and fed from the trunk.
+set added 0
+foreach net [$block getNets] {
+  if {![string match clknet_* [$net getName]] || [string match clknet_leaf_* [$net getName]]} continue
+  set buffers 0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match clkbuf_* [$inst getName]]} {
+      incr buffers
+    } elseif {![[$inst getMaster] isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$buffers == 0} continue
+  foreach sink $sinks {
+    set name clkbuf_sink_${round}_[incr added]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_LEAF_BUFFER)] $name]
+    set out [odb::dbNet_create $block ${name}_out]
+    $out setSigType CLOCK
+    $sink disconnect
+    $sink connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    lassign [[$sink getInst] getLocation] x y
+    place_legally $buffer $x $y
+    puts "eco round $round: $name for [[$sink getInst] getName]/CLK on trunk [$net getName]"
+  }
+}
+if {$added > 0} {
+  global_connect
+}
+
+# PAD CHAINS
+# A chain of CLOCK_PAD_BUFFER pads named PREFIX_n in front of PINS, which share one net, is made COUNT long.
+proc chain_length {prefix} {
+  set block [ord::get_db_block]
+  set length 0
+  while {[$block findInst ${prefix}_$length] ne "NULL"} {
+    incr length
+  }
+  return $length
+}
+
+proc set_chain {pins prefix count} {
+  set block [ord::get_db_block]
+  set length [chain_length $prefix]
+  if {$length >= $count} {
+    return
+  }
+  set net [[lindex $pins 0] getNet]
+  foreach pin $pins {
+    $pin disconnect
+  }
+  lassign [[[lindex $pins 0] getInst] getLocation] x y
+  while {$length < $count} {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)] ${prefix}_$length]
+    set out [odb::dbNet_create $block ${prefix}_${length}_out]
+    $out setSigType CLOCK
+    [$pad findITerm A] connect $net
+    [$pad findITerm X] connect $out
+    place_legally $pad $x $y
+    set net $out
+    incr length
+  }
+  foreach pin $pins {
+    $pin connect $net
+  }
+  global_connect
+}
+
 # BANK TAPS
 # The placement estimate reads the banks' own clock wires slower than extraction does, so the banks come
 # out up to 0.25 ns earlier than their target once routed. A bank buffer whose pins arrive over 30 ps
@@ -89,12 +170,80 @@ foreach buffer [$block getInsts] {
   if {$net ne [[$buffer findITerm A] getNet]} {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $net
+  } else {
+    # No tree net near the buffer arrives later, so pads in front of it take up the difference, one
+    # CLOCK_PAD_DELAY each, as the top does for its stop gates.
+    set prefix bank_clock_pad_$name
+    set count [expr {[chain_length $prefix] + int(round($early / $::env(CLOCK_PAD_DELAY)))}]
+    puts [format "eco round %d: %s gets %d pads" $round $name $count]
+    set_chain [list [$buffer findITerm A]] $prefix $count
   }
+}
+
+# BANK PINS
+# repair_design leaves a bank pin over its slew or capacitance limit round after round when the driver has no
+# stronger size (the kit's o21ai has one) or is the bank itself. Such a pin gets a BANK_PIN_BUFFER of its own,
+# placed beyond the bank's pin keep-out: an input takes it between its driver and the pin, an output drives
+# it alone and the buffer drives the output's loads.
+utl::teeStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set text [utl::teeStringEnd]
+set bank_pins {}
+foreach line [split $text \n] {
+  if {[regexp {^(\S+\.u_sram)/(\S+)\s.*\(VIOLATED\)} $line -> bank_name pin_name]} {
+    dict set bank_pins "$bank_name/$pin_name" [list $bank_name $pin_name]
+  }
+}
+set added 0
+dict for {full parts} $bank_pins {
+  lassign $parts bank_name pin_name
+  set bank NULL
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string map {\\ {}} [$inst getName]] eq $bank_name} {
+      set bank $inst
+    }
+  }
+  if {$bank eq "NULL"} {
+    error "no bank $bank_name"
+  }
+  set iterm [$bank findITerm $pin_name]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set bank_box [$bank getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set offset [expr {round(($::env(BANK_PIN_KEEPOUT) + 4.0) * [$block getDbUnitsPerMicron])}]
+  set y [expr {[$box yMin] - [$bank_box yMin] < [$bank_box yMax] - [$box yMax] ? [$bank_box yMin] - $offset :
+    [$bank_box yMax] + $offset}]
+  set name bank_pin_buffer_[incr added]_$round
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BANK_PIN_BUFFER)] $name]
+  set out [odb::dbNet_create $block ${name}_out]
+  # The buffer takes the original net at its input and a new one at its output. The new net carries the
+  # input pin, or the output's loads.
+  if {[$iterm isOutputSignal]} {
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      $load disconnect
+      $load connect $out
+    }
+    foreach port [$net getBTerms] {
+      $port disconnect
+      $port connect $out
+    }
+  } else {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+  place_legally $buffer $x $y
+  puts "eco round $round: $name for $full"
+}
+if {$added > 0} {
+  global_connect
 }
 
 # REPAIR
 # Slew and capacitance first, then setup and hold, on the extracted parasitics of the nets that stay.
-remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
@@ -106,12 +255,12 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 utl::teeFileEnd
 
 # LEGALISATION
-# Cells that kept their master are locked, so only new and resized cells move.
+# Cells that kept their master and place are locked, so only new, resized and moved cells move.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }

@@ -37,8 +37,22 @@ foreach kind {slew capacitance} {
   }
   incr electrical $count
 }
+# CORE CLOCK SKEW
+# core_clk's skew at the slow corner over the registers' and the banks' clock pins, as the tree report and the
+# clock report of make checks-slice count it. A skew over the specification's keeps the round open, and its
+# excess counts as missed slack.
+set arrivals {}
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+puts [format "eco round %d core_clk skew: %.3f ns over %d sinks" $round $skew [llength $arrivals]]
+if {$skew > $::env(CORE_SKEW_SPEC)} {
+  set open 1
+}
+set missed [expr {$missed + max(0.0, $skew - $::env(CORE_SKEW_SPEC))}]
 # A later round can end worse than an earlier one, so the flow keeps the round with the least missed slack
-# summed over corners, then the fewest slew and capacitance misses.
+# summed over corners, the skew's excess included, then the fewest slew and capacitance misses.
 puts [format "eco score %d %.4f %d" $round $missed $electrical]
 tree_report
 reset_report

@@ -29,10 +29,12 @@ define slice_vars
 endef
 
 define slice_openroad
+	@flow/scripts/stage_time.sh start slice/$(notdir $(basename $@))
 	$(slice_vars)
 	FLOW_VARS=$(SLICE_VARS).tcl $(2) openroad -no_init -threads $(SLICE_THREADS) -exit $(1) \
 	  > $(SLICE_LOGS)/$(notdir $(basename $@)).log 2>&1 \
 	  || { tail -n 30 $(SLICE_LOGS)/$(notdir $(basename $@)).log; exit 1; }
+	@flow/scripts/stage_time.sh end slice/$(notdir $(basename $@))
 endef
 
 # SYNTHESIS
@@ -40,10 +42,12 @@ $(SLICE_STAMPS)/synth.sum: slice-force
 	@flow/scripts/stamp.sh $@ $(SLICE_RTL) constraints/hpu_slice.sdc $(SLICE_CONFIG):DESIGN,SYNTHESIS
 
 $(SLICE_BUILD)/1_synth.v: $(SLICE_STAMPS)/synth.sum
+	@flow/scripts/stage_time.sh start slice/1_synth
 	mkdir -p $(SLICE_LOGS)
 	$(SLICE_ORFS_MAKE) clean_synth > /dev/null
 	$(SLICE_ORFS_MAKE) synth > $(SLICE_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(SLICE_LOGS)/1_synth.log; exit 1; }
 	cp $(SLICE_ORFS_RESULTS)/1_2_yosys.v $@
+	@flow/scripts/stage_time.sh end slice/1_synth
 
 slice-synth: $(SLICE_BUILD)/1_synth.v
 
@@ -164,10 +168,11 @@ slice-route: $(SLICE_BUILD)/8_route.odb
 SLICE_ECO := $(SLICE_BUILD)/eco
 
 $(SLICE_STAMPS)/eco.sum: $(SLICE_BUILD)/8_route.odb slice-force
-	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/8_route.odb flow/hpu_slice/eco.tcl flow/hpu_slice/eco_extract.tcl \
+	@flow/scripts/stamp.sh $@ $(SLICE_BUILD)/8_route.odb flow/hpu_slice/eco.tcl flow/hpu_slice/eco_extract.tcl flow/scripts/legal_site.tcl \
 	  flow/scripts/trees.tcl flow/scripts/parasitics.tcl $(SLICE_COMMON) $(SLICE_CONFIG):DESIGN,CTS,RESETS,ROUTING,ECO
 
 $(SLICE_BUILD)/9_final.odb: $(SLICE_STAMPS)/eco.sum
+	@flow/scripts/stage_time.sh start slice/9_eco
 	$(slice_vars)
 	rm -rf $(SLICE_ECO) $(SLICE_LOGS)/9_eco_extract_*.log
 	mkdir -p $(SLICE_ECO)
@@ -194,6 +199,7 @@ $(SLICE_BUILD)/9_final.odb: $(SLICE_STAMPS)/eco.sum
 	  cp $(SLICE_ECO)/round_$${round}_$$corner.spef $(SLICE_BUILD)/9_final_$$corner.spef; \
 	done; \
 	cp $(SLICE_BUILD)/reports/9_eco_extract_$$round.rpt $(SLICE_BUILD)/reports/9_final_timing.rpt
+	@flow/scripts/stage_time.sh end slice/9_eco
 
 slice-eco: $(SLICE_BUILD)/9_final.odb
 
@@ -206,6 +212,7 @@ SLICE_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_co
 SLICE_LYT = $(SLICE_ORFS)/objects/ihp-sg13g2/hpu_slice/base/klayout.lyt
 
 $(SLICE_BUILD)/9_final.gds: $(SLICE_BUILD)/9_final.odb
+	@flow/scripts/stage_time.sh start slice/9_gds
 	$(slice_vars)
 	$(SLICE_ORFS_MAKE) RESULTS_DIR=$(CURDIR)/$(SLICE_BUILD) do-klayout_tech do-klayout > $(SLICE_LOGS)/9_final_gds.log 2>&1
 	GDS_ALLOW_EMPTY='$(SLICE_GDS_EMPTY)' klayout -zz -rd design_name=hpu_slice -rd in_def=$(SLICE_BUILD)/9_final.def \
@@ -213,6 +220,7 @@ $(SLICE_BUILD)/9_final.gds: $(SLICE_BUILD)/9_final.odb
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(SLICE_LOGS)/9_final_gds.log 2>&1 \
 	  || { tail -n 30 $(SLICE_LOGS)/9_final_gds.log; exit 1; }
 	! grep -E '^\[?(ERROR|WARNING)' $(SLICE_LOGS)/9_final_gds.log | grep -v 'GDS_ALLOW_EMPTY'
+	@flow/scripts/stage_time.sh end slice/9_gds
 
 $(SLICE_BUILD)/9_final.png: $(SLICE_BUILD)/9_final.gds flow/hpu_slice/picture_route.py
 	$(PYTHON_EXE) flow/hpu_slice/picture_route.py $< $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@ 800

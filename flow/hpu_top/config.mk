@@ -161,6 +161,8 @@ export ECO_ROUNDS = 4
 export ECO_SETUP_MARGIN = 0.03 0.2
 export ECO_SKIP_PIN_SWAP_FROM = 1
 export ECO_HOLD_MARGIN = 0.03
+# A cell that the ECO adds goes on the nearest free site within this many rows of its aim (75.6 um).
+export ECO_SITE_SEARCH_ROWS = 20
 # A round whose extracted core_clk block skew exceeds this stays open; the specification's bound is 0.8 ns,
 # and the margin covers the difference between this estimate and the clock report.
 export CORE_SKEW_TARGET = 0.76

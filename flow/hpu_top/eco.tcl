@@ -46,6 +46,11 @@ foreach net [$block getNets] {
   dict set nets_before [$net getName] [net_pins $net]
 }
 
+# Fillers go before any edit, since they fill every free site that a new cell is put on
+# (flow/scripts/legal_site.tcl), and no cell may change between the estimate below and repair.
+source [file join [file dirname [info script]] .. scripts legal_site.tcl]
+remove_fillers
+
 # CLOCK FANOUT
 # The tree builder gave the ring clock gate's root buffer 16 branch buffers (run top-r1), against the kit's
 # fanout limit of 8, which binds clock nets too. A clock net past the limit that a buffer drives gets a
@@ -70,8 +75,7 @@ foreach net [$block getNets] {
   [$twin findITerm A] connect [[$driver findITerm A] getNet]
   [$twin findITerm X] connect $twin_net
   lassign [$driver getLocation] x y
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
+  place_legally $twin $x $y
   set sorted [lsort -integer -index 0 $loads]
   foreach item [lrange $sorted [expr {[llength $sorted] / 2}] end] {
     set iterm [lindex $item 1]
@@ -116,16 +120,13 @@ foreach line [split $text \n] {
   set pin_box [$iterm getBBox]
   set inst_box [$inst getBBox]
   set y [expr {[$pin_box yMin] <= [$inst_box yMin] + 1000 ? [$inst_box yMin] - 8000 : [$inst_box yMax] + 1000}]
-  $buffer setLocation [$pin_box xMin] $y
-  $buffer setPlacementStatus PLACED
+  place_legally $buffer [$pin_box xMin] $y
   $net setDoNotTouch 1
 }
 puts "eco round $round: [llength $macro_pins] macro outputs buffered at the pin"
 global_connect
 
 # PARASITICS
-# Filler goes first, since no cell may change between the estimate and repair.
-remove_fillers
 # Estimated from placement first, so that a net that repair changes gets an estimate again, where the timer
 # would otherwise take it as a wire of no load: repair read +0.031 ns in run top-r1's first try, and the
 # next extraction -0.753 ns. The extracted parasitics then replace the estimate on every net they name.
@@ -188,8 +189,7 @@ foreach slice {0 1 2 3} {
   [$driver findITerm A] connect $gated
   [$driver findITerm X] connect $net
   lassign [[dict get $gates $slice] getLocation] x y
-  $driver setLocation $x $y
-  $driver setPlacementStatus PLACED
+  place_legally $driver $x $y
   puts "eco round $round: slice_clk_driver$slice drives u_slice$slice/core_clk"
 }
 global_connect
@@ -272,8 +272,7 @@ proc set_chain {pins prefix count} {
       $out setSigType CLOCK
       [$pad findITerm A] connect $net
       [$pad findITerm X] connect $out
-      $pad setLocation $x $y
-      $pad setPlacementStatus PLACED
+      place_legally $pad $x $y
       set net $out
       incr length
     }
@@ -405,12 +404,14 @@ foreach pin $macro_pins {
 }
 
 # LEGALISATION
-# Cells that kept their master are locked, so only new and resized cells move.
+# Cells that kept their master and place are locked, so only new, resized and moved cells move. A pad that a
+# chain took off and added again has its old name and master, but not its old place (run slice-u1, where a
+# name-only match locked such a pad over a locked buffer: DPL-0033).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }

@@ -8,10 +8,9 @@ TOP_CONFIG := flow/hpu_top/config.mk
 TOP_VARS := $(TOP_BUILD)/objects/vars
 TOP_THREADS ?= 8
 
-# The slice's views come from its final database, before that from its routed one, or before routing from
-# its last placed one.
-TOP_SLICE_DATABASE ?= $(firstword $(wildcard build/hpu_slice/9_final.odb build/hpu_slice/8_route.odb) \
-  $(lastword $(sort $(wildcard build/hpu_slice/[5-7]_*.odb))))
+# The slice's views come from its final database, which the slice's flow builds first. An early top can
+# name another, such as TOP_SLICE_DATABASE=build/hpu_slice/5_place.odb; the views then follow it.
+TOP_SLICE_DATABASE ?= build/hpu_slice/9_final.odb
 TOP_SLICE_VIEWS ?= $(TOP_BUILD)/slice
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/hpu_slice.lef
 TOP_SLICE_LIBS := $(TOP_SLICE_VIEWS)/hpu_slice_slow.lib $(TOP_SLICE_VIEWS)/hpu_slice_typ.lib \
@@ -40,26 +39,29 @@ define top_vars
 endef
 
 define top_openroad
+	@flow/scripts/stage_time.sh start top/$(2)
 	$(top_vars)
 	FLOW_VARS=$(TOP_VARS).tcl openroad -no_init -threads $(TOP_THREADS) -exit $(1) \
 	  > $(TOP_LOGS)/$(2).log 2>&1 || { tail -n 30 $(TOP_LOGS)/$(2).log; exit 1; }
+	@flow/scripts/stage_time.sh end top/$(2)
 endef
 
 # SLICE VIEWS
 # One session a corner, so that no view takes another corner's clock-to-output.
-$(TOP_STAMPS)/abstract.sum: top-force
-	@test -n "$(TOP_SLICE_DATABASE)" || { echo "no placed slice database in build/hpu_slice"; exit 1; }
+$(TOP_STAMPS)/abstract.sum: $(TOP_SLICE_DATABASE) top-force
 	@flow/scripts/stamp.sh $@ $(TOP_SLICE_DATABASE) constraints/hpu_slice.sdc flow/hpu_top/abstract.tcl \
 	  $(wildcard $(basename $(TOP_SLICE_DATABASE)).spef $(basename $(TOP_SLICE_DATABASE))_*.spef \
 	  $(basename $(TOP_SLICE_DATABASE)).def)
 
 $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) $(TOP_SLICE_INSERTION) &: $(TOP_STAMPS)/abstract.sum
+	@flow/scripts/stage_time.sh start top/0_abstract
 	mkdir -p $(TOP_LOGS)
 	for corner in slow typ fast; do \
 	  SLICE_CORNER=$$corner SLICE_VIEWS=$(TOP_SLICE_VIEWS) SLICE_DATABASE=$(TOP_SLICE_DATABASE) \
 	    SLICE_SDC=constraints/hpu_slice.sdc openroad -no_init -threads $(TOP_THREADS) -exit flow/hpu_top/abstract.tcl \
 	    > $(TOP_LOGS)/abstract_$$corner.log 2>&1 || { tail -n 30 $(TOP_LOGS)/abstract_$$corner.log; exit 1; }; \
 	done
+	@flow/scripts/stage_time.sh end top/0_abstract
 
 top-abstract: $(TOP_SLICE_LEF) $(TOP_SLICE_LIBS) $(TOP_SLICE_INSERTION)
 
@@ -69,9 +71,11 @@ $(TOP_STAMPS)/synth.sum: top-force
 	@flow/scripts/stamp.sh $@ $(TOP_RTL) flow/hpu_top/synth_canonicalize.tcl $(TOP_CONFIG):DESIGN,SYNTHESIS
 
 $(TOP_BUILD)/1_2_yosys.v: $(TOP_STAMPS)/synth.sum
+	@flow/scripts/stage_time.sh start top/1_synth
 	mkdir -p $(TOP_LOGS)
 	$(TOP_ORFS_MAKE) clean_synth > /dev/null
 	$(TOP_ORFS_MAKE) $(CURDIR)/$@ > $(TOP_LOGS)/1_synth.log 2>&1 || { tail -n 30 $(TOP_LOGS)/1_synth.log; exit 1; }
+	@flow/scripts/stage_time.sh end top/1_synth
 
 top-synth: $(TOP_BUILD)/1_2_yosys.v
 
@@ -126,10 +130,11 @@ top-route: $(TOP_BUILD)/5_route.odb
 TOP_ECO := $(TOP_BUILD)/eco
 
 $(TOP_STAMPS)/eco.sum: $(TOP_BUILD)/5_route.odb top-force
-	@flow/scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb flow/hpu_top/eco.tcl flow/hpu_top/eco_extract.tcl \
+	@flow/scripts/stamp.sh $@ $(TOP_BUILD)/5_route.odb flow/hpu_top/eco.tcl flow/hpu_top/eco_extract.tcl flow/scripts/legal_site.tcl \
 	  flow/scripts/parasitics.tcl $(TOP_COMMON) $(TOP_CONFIG):DESIGN,PLACEMENT,CTS,ROUTING,ECO
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/eco.sum
+	@flow/scripts/stage_time.sh start top/6_eco
 	$(top_vars)
 	rm -rf $(TOP_ECO) $(TOP_LOGS)/6_eco_extract_*.log $(TOP_LOGS)/6_eco_[0-9]*.log
 	mkdir -p $(TOP_ECO)
@@ -156,6 +161,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/eco.sum
 	  cp $(TOP_ECO)/round_$${round}_$$corner.spef $(TOP_BUILD)/6_final_$$corner.spef; \
 	done; \
 	cp $(TOP_BUILD)/reports/6_eco_extract_$$round.rpt $(TOP_BUILD)/reports/6_final_timing.rpt
+	@flow/scripts/stage_time.sh end top/6_eco
 
 top-eco: $(TOP_BUILD)/6_final.odb
 
@@ -172,6 +178,7 @@ TOP_GDS_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_
 TOP_LYT = $(TOP_BUILD)/objects/klayout.lyt
 
 $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
+	@flow/scripts/stage_time.sh start top/6_gds
 	$(top_vars)
 	$(TOP_ORFS_MAKE) do-klayout_tech do-klayout > $(TOP_LOGS)/6_gds.log 2>&1
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' klayout -zz -rd design_name=hpu_top -rd in_def=$(TOP_BUILD)/6_final.def \
@@ -179,6 +186,7 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_SLICE_GDS)
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_LOGS)/6_gds.log 2>&1 \
 	  || { tail -n 30 $(TOP_LOGS)/6_gds.log; exit 1; }
 	! grep -E '^\[?(ERROR|WARNING)' $(TOP_LOGS)/6_gds.log | grep -v 'GDS_ALLOW_EMPTY'
+	@flow/scripts/stage_time.sh end top/6_gds
 
 # The routed picture in runs/ is this one, drawn by the slice's script.
 $(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.gds flow/hpu_slice/picture_route.py
