@@ -88,7 +88,7 @@ That bound is read on the placed database, where it leaves room for the
 clock and reset trees, hold cells and repair. After routing, each region's
 density is a figure reported beside it, not a second bound (Balaka-HPU
 specification, Physical targets): run slice-r3 (commit 0bb7b35) routed the
-logic strip to 68.3% and the north margin to 67.7%, from 63.6% and 62.5% at
+logic strip to 68.3% and the north margin to 67.7%, from 63.9% and 63.5% at
 placement, with no routing violation and SIGNOFF PASS. ``make checks-slice``
 judges the placed database and reports the routed one.
 
@@ -133,7 +133,7 @@ over the core area that the banks leave free.
 - The floorplan check accepts 48 to 56%. The tree, hold repair and later
   timing repair add 15 to 20% of area, so 56% ends near 65% at routing, and
   below 48% the outline would be larger than the logic needs. The densest
-  regions start higher than the whole (63.6% and 62.5% in run slice-r3)
+  regions start higher than the whole (63.9% and 63.5% in run slice-r3)
   and route above 65%, which the bound allows, since it is a starting bound.
 - A larger outline (run slice-u1, 1,175.04 x 1,028.16 um) starts at 49.4%,
   off the specification's 52%, and is not taken; it stays recorded as the

@@ -517,4 +517,4 @@ Physical targets
   second bound: a level that routes without violations and passes sign-off
   has shown that the room was enough. The routed slice of run slice-r3
   (commit 0bb7b35), for one, reads 68.3% in the logic strip and 67.7% in the
-  north margin, from 63.6% and 62.5% at placement.
+  north margin, from 63.9% and 63.5% at placement.

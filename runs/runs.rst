@@ -34,6 +34,8 @@ slice-u1b  detailed placement   +0.162    0.000      n/a       0         n/a    
 slice-u1c  detailed placement   +0.083    0.000      n/a       0         n/a    382,708
 slice-u1a  detailed route,      +0.180    0.000      +0.020    0         0      412,353
            changed ECO
+eco-f1     slice-r3's route,    +0.063    0.000      +0.049    0         n/a    n/a
+           changed ECO
 top-p1     detailed placement   -0.222    -1.126     -0.522    not read  n/a    272,494
 top-p2     detailed placement   -0.035    -0.035     -0.479    14,623    n/a    306,102
 top-p2     clock tree           +0.045    0.000      -0.258    n/a       n/a    354,898
@@ -57,8 +59,11 @@ slice-u1a to slice-u1c are placement probes of larger slice outlines
 against the routed utilisation miss, made in a build of their own; their
 placed hold was read another way than the table's, and is in their run
 record (slice-u1). slice-u1a was then routed there with a changed ECO
-stage, and signed off; neither its outline nor that ECO is in the
-repository's flow yet. top-r1e is sign-off on top-r1c's database, every check but drc, with
+stage, and signed off. Its outline is not taken, since it starts off the
+specification's 52%; its ECO changes are in the flow from commit bdc354b.
+eco-f1 is the slice's changed ECO stage run on slice-r3's routed database in
+a build of its own (run record eco-f1, with the top ECO's legalisation
+fix). top-r1e is sign-off on top-r1c's database, every check but drc, with
 drc run apart. top-r1f repeats the ECO with core_clk balanced in every
 round. In both, sign-off stopped the DRC deck's latch-up part at its
 180-minute time-out, and every other part found no marker. A full

@@ -386,3 +386,14 @@ this case on top-r1f. No sign-off has run on this top.
 The outline and the ECO changes above are not in the repository's flow, so
 the slice that ``make`` builds is still slice-r3's, and the top's sign-off
 stands on it (run top-r1f).
+
+Outcome
+-------
+
+The larger outline is not taken: it starts at 49.4%, off the
+specification's starting utilisation of 52%, and the 65% bound on each
+region is a starting bound, read at placement, which slice-r3's outline
+meets (Balaka-HPU specification, Physical targets). This record stays as
+the probe that it was. The four changes to the slice's ECO and the fix for
+the legalisation stop above are in the flow from commit bdc354b (run record
+eco-f1).

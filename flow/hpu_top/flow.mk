@@ -204,13 +204,16 @@ top-ci: $(TOP_BUILD)/1_2_yosys.v
 
 # HAND-OFF VIEWS
 # build/handoff holds what chip integration reads: the GDS with the slices and SRAMs in it, the abstract LEF,
-# Liberty at each corner, the netlists of the block and of the slice, their SPEF at each corner, and each
-# mode's SDC with every name and delay resolved. One session a corner and mode (flow/hpu_top/handoff.tcl).
+# Liberty at each corner with the supplies as pg_pins, the netlists of the block and of the slice, their SPEF
+# at each corner, each mode's SDC with every name and delay resolved, the slice's own Liberty and LEF, against
+# which the block's SDC was written, and the reset release report of each corner. One session a corner and
+# mode (flow/hpu_top/handoff.tcl). The read check then reads the views in the installed tools
+# (scripts/read_handoff_lef.tcl, scripts/read_handoff.tcl) and fails on a warning or a mismatch.
 HANDOFF := build/handoff
 HANDOFF_SLICE := build/hpu_slice/9_final
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,hpu_top.gds hpu_top.lef hpu_top_slow.lib hpu_top_fast.lib hpu_top.v \
   hpu_slice.v hpu_top_func.sdc hpu_top_shift.sdc hpu_top_slow.spef hpu_top_fast.spef hpu_slice_slow.spef \
-  hpu_slice_fast.spef)
+  hpu_slice_fast.spef hpu_slice_slow.lib hpu_slice_fast.lib hpu_slice.lef)
 
 $(HANDOFF_VIEWS) &: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(HANDOFF_SLICE).odb flow/hpu_top/handoff.tcl \
   constraints/hpu_top.sdc constraints/hpu_top_shift.sdc
@@ -221,7 +224,7 @@ $(HANDOFF_VIEWS) &: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(HANDOFF_
 	  corner=$${part%,*}; mode=$${part#*,}; database=$(TOP_BUILD)/6_final.odb; \
 	  [ $$mode != netlist ] || database=$(HANDOFF_SLICE).odb; \
 	  FLOW_VARS=$(TOP_VARS).tcl HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_OUT=$(HANDOFF) \
-	    HANDOFF_DATABASE=$$database openroad -no_init -threads $(TOP_THREADS) -exit flow/hpu_top/handoff.tcl \
+	    HANDOFF_SLICE_VIEWS=$(TOP_SLICE_VIEWS) HANDOFF_DATABASE=$$database openroad -no_init -threads $(TOP_THREADS) -exit flow/hpu_top/handoff.tcl \
 	    > $(TOP_LOGS)/handoff_$${corner}_$$mode.log 2>&1 || { tail -n 30 $(TOP_LOGS)/handoff_$${corner}_$$mode.log; exit 1; }; \
 	done
 	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/hpu_top.gds
@@ -230,5 +233,27 @@ $(HANDOFF_VIEWS) &: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(HANDOFF_
 	  cp $(HANDOFF_SLICE)_$$corner.spef $(HANDOFF)/hpu_slice_$$corner.spef; \
 	done
 
-.PHONY: handoff
+.PHONY: handoff handoff-resets handoff-check
 handoff: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory handoff-resets
+	$(MAKE) --no-print-directory handoff-check
+
+# The reset release report of each corner is the own check's (make check-reset-top), less the tool's banner.
+handoff-resets: $(HANDOFF_VIEWS)
+	$(MAKE) --no-print-directory check-reset-top
+	for corner in slow fast; do \
+	  grep -v -E '^(OpenSTA |License GPL|This is free|under certain|This program comes)' \
+	    $(CHECKS)/hpu_top/reset_report-hpu_top-$$corner.log > $(HANDOFF)/hpu_top_resets_$$corner.txt; \
+	  grep -q 'misses$$' $(HANDOFF)/hpu_top_resets_$$corner.txt || { echo "no reset report at $$corner"; exit 1; }; \
+	done
+
+handoff-check:
+	$(call own_check,READ_DIR=$(HANDOFF) openroad -no_init -exit scripts/read_handoff_lef.tcl,$(CHECKS)/handoff/read_lef.log)
+	$(call own_check,READ_DIR=$(HANDOFF) READ_CORNER=slow READ_MODE=func READ_OUT=$(CHECKS)/handoff \
+	  sta -no_init -exit scripts/read_handoff.tcl,$(CHECKS)/handoff/read_slow_func.log)
+	$(call own_check,READ_DIR=$(HANDOFF) READ_CORNER=slow READ_MODE=shift READ_OUT=$(CHECKS)/handoff \
+	  sta -no_init -exit scripts/read_handoff.tcl,$(CHECKS)/handoff/read_slow_shift.log)
+	$(call own_check,READ_DIR=$(HANDOFF) READ_CORNER=fast READ_MODE=func READ_OUT=$(CHECKS)/handoff \
+	  sta -no_init -exit scripts/read_handoff.tcl,$(CHECKS)/handoff/read_fast_func.log)
+	$(call own_check,READ_DIR=$(HANDOFF) READ_CORNER=fast READ_MODE=shift READ_OUT=$(CHECKS)/handoff \
+	  sta -no_init -exit scripts/read_handoff.tcl,$(CHECKS)/handoff/read_fast_shift.log)

@@ -14,12 +14,43 @@ if {$corner ni $::env(CORNERS) || $::env(HANDOFF_MODE) ni {func shift netlist}} 
 }
 file mkdir $out
 
+# SUPPLY PINS
+# write_timing_model gives the block's supply ports as plain input pins, which a chip-level tool would take
+# for signal inputs left open. They become pg_pins on the corner's voltage map. Any other form stops the view.
+proc supply_pins {lib} {
+  set source [open $lib]
+  set text [read $source]
+  close $source
+  if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text -> voltage]} {
+    error "no nom_voltage in $lib"
+  }
+  foreach {pin type voltage_name} {VDD primary_power VDD VSS primary_ground VSS} {
+    set plain "    pin(\"$pin\") {\n      direction : input;\n      capacitance : 0.0000;\n    }\n"
+    set first [string first $plain $text]
+    if {$first < 0 || $first != [string last $plain $text]} {
+      error "$lib: pin $pin is not the one plain input that write_timing_model writes"
+    }
+    set text [string map [list $plain "    pg_pin(\"$pin\") {\n      voltage_name : $voltage_name;\n      pg_type : $type;\n    }\n"] $text]
+  }
+  set text [regsub {\n  nom_voltage\s*:\s*[0-9.]+;\n} $text \
+    "&  voltage_map (VDD, $voltage);\n  voltage_map (VSS, 0.0);\n"]
+  set target [open $lib w]
+  puts -nonewline $target $text
+  close $target
+}
 # The netlist session writes the netlist of a hardened part (the slice), which the block's netlist instantiates.
 if {$::env(HANDOFF_MODE) eq "netlist"} {
   read_db $database
   set name [[ord::get_db_block] getName]
   write_verilog $out/$name.v
   puts "hand-off netlist of $name in $out"
+  # The slice's own views, which the block's SDC was written against with each slice as a cell: the top's flow
+  # wrote them from the slice's final database, one corner a session.
+  foreach view {hpu_slice_slow.lib hpu_slice_fast.lib hpu_slice.lef} {
+    file copy -force $::env(HANDOFF_SLICE_VIEWS)/$view $out/$view
+  }
+  supply_pins $out/hpu_slice_slow.lib
+  supply_pins $out/hpu_slice_fast.lib
   exit 0
 }
 
@@ -145,4 +176,6 @@ if {$corner eq "slow"} {
 # The view's arcs count from the block's clock pins, so the clocks' source latency is left to the chip.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name hpu_top_$corner -cell_name hpu_top $out/hpu_top_$corner.lib
+
+supply_pins $out/hpu_top_$corner.lib
 puts "hand-off views of $database at the $corner corner in $out"

@@ -64,7 +64,7 @@ with sign-off's minimum and maximum RC.
 | slice cells (synthesis, TAPS 6) | estimate 17,000; planned 21,300; ceiling 34,000 | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r3 | 0bb7b35 |
 | top cells (synthesis, slices as black boxes) | estimate 13,000; planned 10,400 | 10,409 | top-r1f | eede272 |
 | die area (goal) | slice at most 1,170,000 um², top at most 6,600,000 um² | slice 1,154.88 x 1,005.48 um = 1,161,209 um²; top 4,779.36 x 1,368.36 um = 6,539,885 um² | slice-r3, top-r1f | 0bb7b35, eede272 |
-| slice utilisation by region | placed: none above 65% (starting bound); routed: reported, not judged | placed: logic strip 63.6%, north margin 62.5%, 52.5% overall; routed: 68.3% and 67.7% | slice-r3, make checks-slice | 0bb7b35 |
+| slice utilisation by region | placed: none above 65% (starting bound); routed: reported, not judged | placed: logic strip 63.9%, north margin 63.5%; routed: 68.3% and 67.7% | slice-r3, make checks-slice | 0bb7b35 |
 | core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | 3.881 to 4.544 ns, skew 0.663 ns (slow); 1.626 to 2.014 ns, 0.388 ns (fast) | top-r1f, make checks-top | eede272 |
 | top setup WNS, routed, every mode and corner | >= 0 | +0.212 ns (slow) | top-r1f | eede272 |
 | top hold, routed, every mode and corner | >= 0 | +0.040 ns | top-r1f | eede272 |
