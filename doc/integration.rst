@@ -36,11 +36,42 @@ file                       content
 ``hpu_slice_fast.spef``    one file for all four copies
 ``hpu_top_func.sdc``,      each mode's constraints as sign-off reads them
 ``hpu_top_shift.sdc``
+``hpu_slice_slow.lib``,    the slice's own timing views and abstract, against
+``hpu_slice_fast.lib``,    which the SDC files were written (each slice is a
+``hpu_slice.lef``          cell there)
+``hpu_top_resets_slow``    the reset release report of each corner: for each
+``.txt``, ``hpu_top_``     domain, how it is released, the time from the
+``resets_fast.txt``        release of ``rst_n`` to the last flop released
+                           against 6 core_clk cycles, and the worst recovery
+                           and removal slack
 =========================  ===================================================
 
 The Liberty views leave out the input drivers and set the clocks' source
 latency to 0, so each arc counts from the block's clock pin, with the
 block's own clock tree inside the arc. There is no Liberty view of shift.
+VDD and VSS are pg_pins on the corner's voltage map (1.08 V slow, 1.32 V
+fast).
+
+``make handoff`` ends with a read check of the views in the installed tools
+(``make handoff-check``). OpenROAD reads the LEF over the kit's technology
+LEF with no warning; the macro must be a BLOCK of the GDS's outline, with
+VDD and VSS on TopMetal2 and the same signal pins as the Liberty. OpenSTA
+then reads, for each corner and mode, the Liberty, the netlist linked with
+the slices as their Liberty cells, the block's SPEF and the mode's SDC; any
+warning fails it, since a name that matches nothing drops its constraint,
+and the netlist's ports must be the Liberty's pins. It was seen to fail on
+the Liberty as the timer first wrote it (VDD and VSS as signal inputs), on
+an SDC that names a missing port, and on a LEF without one scan input.
+
+Read flat, with ``hpu_slice.v`` in place of the slice's Liberty, the SDC's
+exceptions on each slice's ``rst_n`` pin name a hierarchical pin, and the
+timer drops them with a warning (``'u_slice0/rst_n' is not a valid
+endpoint``). The project's flat timing check restates them through the pin
+(``scripts/timing_session.tcl``, flat exceptions): a maximum delay of
+1.5 core_clk periods, the top's bound to the pin and the slice's bound from
+it to its synchronisers added, and no hold check. It also restates the
+slice's own tdc_clk to core_clk crossing bounds, which the top's SDC leaves
+inside the slice's Liberty view. A flat chip-level analysis needs the same.
 
 The SPEF files are the ECO's extraction of each level's final round: the
 kit's nominal rules with sign-off's via resistances, and capacitance scaled
@@ -51,10 +82,8 @@ constraints, with every name and delay resolved, so they need no script of
 the project. ``test_mode`` and ``scan_en`` are held by case analysis, at 0 in
 func and at 1 in shift.
 
-The reset release report is not in ``build/handoff/``. It is the log of the
-project's own check, ``make check-reset-top``, one file per corner
-(``build/checks/hpu_top/reset_report-hpu_top-slow.log`` and ``-fast.log``),
-with each domain's release time, recovery and removal.
+The reset release reports are the project's own check (``make
+check-reset-top``) on the final database, less the tool's banner.
 
 Outline and pins
 ----------------
