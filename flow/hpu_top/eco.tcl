@@ -265,7 +265,16 @@ proc set_chain {pins prefix count} {
     foreach pin $pins {
       $pin disconnect
     }
-    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    # Each new pad goes beside the chain's last pad, so that the chain stays in one place. The pins can lie far
+    # apart, and their order on the net changes from round to round: the ring chain's two tree roots stand
+    # 0.9 mm apart, and pads put at whichever came first made the chain cross the block and back, a delay that
+    # the placement estimate missed by about 0.4 ns (run clean-r1, hold -0.291 ns after round 3). A chain
+    # without pads starts at its first pin.
+    if {$length > 0} {
+      lassign [[$block findInst ${prefix}_[expr {$length - 1}]] getLocation] x y
+    } else {
+      lassign [[[lindex $pins 0] getInst] getLocation] x y
+    }
     while {$length < $count} {
       set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLOCK_PAD_BUFFER)] ${prefix}_$length]
       set out [odb::dbNet_create $block ${prefix}_${length}_out]
@@ -273,6 +282,7 @@ proc set_chain {pins prefix count} {
       [$pad findITerm A] connect $net
       [$pad findITerm X] connect $out
       place_legally $pad $x $y
+      lassign [$pad getLocation] x y
       set net $out
       incr length
     }

@@ -39,7 +39,7 @@ def main():
             return 1
     for label, start in open_stages.items():
         rows.append((start, None, label))
-    rows.sort()
+    rows.sort(key=lambda row: (row[0], row[2]))
     first = min(row[0] for row in rows)
     last = max(row[1] or row[0] for row in rows)
 

@@ -51,20 +51,20 @@ with sign-off's minimum and maximum RC.
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
 | core_clk period | 7.30 ns | 7.30 ns in every run | | |
-| slice setup WNS, routed | >= 0 | +0.004 ns; typical +1.569 ns, fast +2.268 ns | slice-r3 | 0bb7b35 |
-| slice hold, routed, every mode and corner | >= 0 | +0.033 ns (fast) | slice-r3 | 0bb7b35 |
-| slice slew and capacitance | no miss | no miss | slice-r3 | 0bb7b35 |
-| core_clk insertion and skew inside the slice | skew 0.6 ns | 1.287 to 1.854 ns, skew 0.566 ns (slow); 0.289 ns (fast) | slice-r3, make checks-slice | 0bb7b35 |
+| slice setup WNS, routed, every mode and corner | >= 0 | +0.063 ns (slow, into bank write data); typical +1.552 ns, fast +2.268 ns | clean-r1 | bdc354b |
+| slice hold, routed, every mode and corner | >= 0 | +0.035 ns (shift, fast); func +0.049 ns (fast) | clean-r1 | bdc354b |
+| slice slew and capacitance | no miss | no miss | clean-r1 | bdc354b |
+| core_clk insertion and skew inside the slice | skew 0.6 ns | 1.368 to 1.856 ns, skew 0.487 ns (slow); 0.581 to 0.834 ns, 0.253 ns (fast) | clean-r1, make checks-slice | bdc354b |
 | tdc_clk insertion, skew | 2.7 ns, 0.5 ns | from the top's pins, each group: 1.127 to 1.154 ns, skew 0.027 ns (slow); 0.481 to 0.497 ns, 0.016 ns (fast) | top-r1f, make checks-top | eede272 |
-| reset release after chip reset | 6 core_clk cycles (43.8 ns) | slice core_clk 34.4 ns with metastability, tdc_clk 1.05 ns (gated, running or stopped); recovery +2.365 ns, removal +0.574 ns | slice-r3, make checks-slice | 0bb7b35 |
-| slice router violations, antennas | 0 | 0, 0 | slice-r3 | 0bb7b35 |
-| slice DRC (KLayout deck), LVS | clean | clean, clean (banks are black boxes; sign-off did not check density) | slice-r3 | 0bb7b35 |
-| slice static IR drop | 1.0% | passes sign-off's ir check | slice-r3 | 0bb7b35 |
-| slice power, workload | | 35.96 mW | slice-r3 | 0bb7b35 |
-| slice cells (synthesis, TAPS 6) | estimate 17,000; planned 21,300; ceiling 34,000 | 19,776 logic cells, 21,329 in all, 3,160 registers | slice-r3 | 0bb7b35 |
+| slice reset release after its rst_n | 6 core_clk cycles (43.8 ns) | core_clk 27.1 ns, 34.4 ns with metastability (slow); tdc_clk 1.05 ns (gated, running or stopped); recovery +2.365 ns (slow), removal +0.574 ns (fast) | clean-r1, make checks-slice | bdc354b |
+| slice router violations, antennas | 0 | 0, 0 | clean-r1 | bdc354b |
+| slice DRC (KLayout deck), LVS | clean | clean, clean (banks are black boxes; sign-off did not check density) | clean-r1 | bdc354b |
+| slice static IR drop | 1.0% | 0.071% (0.855 mV), static, fed at its 26 VDD and 23 VSS pin shapes on TopMetal1 | clean-r1 | bdc354b |
+| slice power, workload | | 36.00 mW | clean-r1 | bdc354b |
+| slice cells (synthesis, TAPS 6) | estimate 17,000; planned 21,300; ceiling 34,000 | 19,776 logic cells, 21,329 in all, 3,160 registers; 25,832 placed, 411,740 um² | clean-r1 | bdc354b |
 | top cells (synthesis, slices as black boxes) | estimate 13,000; planned 10,400 | 10,409 | top-r1f | eede272 |
 | die area (goal) | slice at most 1,170,000 um², top at most 6,600,000 um² | slice 1,154.88 x 1,005.48 um = 1,161,209 um²; top 4,779.36 x 1,368.36 um = 6,539,885 um² | slice-r3, top-r1f | 0bb7b35, eede272 |
-| slice utilisation by region | placed: none above 65% (starting bound); routed: reported, not judged | placed: logic strip 63.9%, north margin 63.5%; routed: 68.3% and 67.7% | slice-r3, make checks-slice | 0bb7b35 |
+| slice utilisation by region | placed: none above 65% (starting bound); routed: reported, not judged | placed: logic strip 63.9%, north margin 63.5%; routed: 68.3% and 67.7% | clean-r1, make checks-slice | bdc354b |
 | core_clk insertion over the block, skew | 5.1 ns, 0.8 ns | 3.881 to 4.544 ns, skew 0.663 ns (slow); 1.626 to 2.014 ns, 0.388 ns (fast) | top-r1f, make checks-top | eede272 |
 | top setup WNS, routed, every mode and corner | >= 0 | +0.212 ns (slow) | top-r1f | eede272 |
 | top hold, routed, every mode and corner | >= 0 | +0.040 ns | top-r1f | eede272 |
@@ -77,11 +77,11 @@ with sign-off's minimum and maximum RC.
 | top reset release | 6 core_clk cycles (43.8 ns) | top core_clk 32.4 ns (39.7 ns with metastability), slices up to 33.7 ns (41.0 ns); ring_clk and tdc_clk pass | top-r1f, make checks-top | eede272 |
 | flat timing, top with four slices | no miss | func: setup +0.005 ns (slow), hold +0.035 ns (fast); shift: setup +0.566 ns, hold +0.197 ns (slow), hold +0.035 ns (fast), with the D pins of the 14,829 scan flops whose SCE is held at 1 out of timing (without that, hold -2.148 ns at 176 tdc_clk-to-core_clk D pins; capture pulses these clocks apart) | top-r1f, make check-flat-top | eede272 (databases), d51a1e6 (check) |
 | scan of a closed pass | at most 1,100 cycles | 1,056 cycles | slice bench test=workload | af72bea |
-| scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | slice-r3, make checks-slice | 0bb7b35 |
+| scan chains | 20 chains, each in one domain | slice: 897, 897, 897 (core_clk) and 469 (tdc_clk), all shift clean | clean-r1, make checks-slice | bdc354b |
 | scan shift on the routed top | every chain | all 20 chains shift clean: each slice 897, 897, 897 and 469 flops, the top 710, 710, 708 (core_clk) and 61 (ring_clk) | top-r1f, make checks-top | eede272 |
 | soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL: 39,302 cycles, 200 stops, LOST 0, records equal to the model; routed netlists of top-r1f (eede272, no delays): 39,302 cycles, 200 stops, BENCH PASS | make soak | af72bea (RTL), eede272 (netlists) |
-| coverage, lines and branches | 90% | slice 99.7% and 98.5%, top 99.1% and 97.6% | signoff --only coverage | af72bea |
-| mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 100% | signoff --only mutants | af72bea |
+| coverage, lines and branches | 90% | slice 99.7% and 98.5% (clean-r1, bdc354b); top 99.1% and 97.6% (top-r1f, eede272) | sign-off | |
+| mutants caught, slice bench | 85% of 30, 70% of 20 control | 93.3%, 100% | clean-r1 | bdc354b |
 | mutants caught, top bench | 85% of 30, 70% of 20 control | 93.3%, 95.0% (survivors 5, 21 and 104 judged equivalent in run record top-r1) | top-r1f | eede272 |
 
 ## RTL freeze
