@@ -9,37 +9,41 @@ and streams them to the CSI-2 packetizer. It is built in IHP SG13G2 for a
 137 MHz core clock, as a hardened slice (`hpu_slice`, four two-port SRAMs)
 placed four times under the top (`hpu_top`, two single-port line buffers).
 
-![Routed slice, run slice-r3](runs/slice-r3.png)
+![Routed top, run clean-r2](runs/clean-r2-top.png)
 
-*The routed slice (run slice-r3): the bank column on the east side in two
-facing pairs, the logic strip on the west.*
-
-**Status: not signed off.** The slice passes sign-off (SIGNOFF PASS
-hpu_slice, run slice-r3, commit 0bb7b35). The top is routed, repaired by a
-scripted ECO that also balances core_clk on the extracted wires, and streamed
-to GDS (run top-r1f, commit eede272). A full sign-off of that database, every
-check at 8 times the base time-outs, passed all 28 other checks (setup
-+0.212 ns, hold +0.040 ns) and found drc clean in every part of the kit's
-deck, the latch-up rules included, which run flat on one thread (drc took
-16,122 s). Its verdict was still SIGNOFF FAIL, on one item only: the
-pending list held the row hpu_top:drc, and sign-off requires a row to be
-removed once nothing fails under it. The row is removed; no full run has
-been made since, so the top is not yet SIGNOFF PASS. The own checks pass,
-flat shift timing among them once it leaves out the D pins that scan_en
-deselects (the kit's Liberty gives them no condition on it; see the clocking
-notes, Shift mode, for that and for the capture procedure it asks for).
-Region density is judged at placement against the 65% starting bound and
-reported after routing (Balaka-HPU specification, Physical targets), so the
-slice's routed 68.3% and 67.7% are figures, not misses, and
-`signoff/pending` is empty. Neither level has yet been signed off from one
-build of one commit: a clean rebuild with `make signoff` is under way. The
-RTL is frozen at commit 5cd9851 (see below).
-
-![Routed top, run top-r1f](runs/top-r1f.png)
-
-*The routed top (run top-r1f): four slices along the south edge, the strip
+*The routed top (run clean-r2): four slices along the south edge, the strip
 with the receivers, merger and register file above them, and the two line
-buffers at its east end, beside the keep-out.*
+buffers at its east end, beside the fuse-bank keep-out. The slice's own
+picture is in runs/ (clean-r2-slice.png).*
+
+## Status
+
+**Closed.**
+
+- Both levels are built from an empty build folder at one commit by `make
+  signoff` (run clean-r2, commit 9fd6a43), to GDS with no router violation.
+- The slice is signed off from that build: SIGNOFF PASS hpu_slice.
+- Every own check passes on that build, flat timing of the top with its four
+  slices included.
+- `signoff/pending` is empty. Region density is judged at placement against
+  the 65% starting bound and reported after routing (Balaka-HPU
+  specification, Physical targets).
+- The flow repeats: the slice's databases from the floorplan to the routed
+  database came out byte for byte equal in every rebuild (runs eco-f1,
+  clean-r1).
+
+**Open.**
+
+- The top's sign-off verdict on that build. Its drc part takes about 4.5
+  hours on one thread (the kit's latch-up rules), so the whole `make
+  signoff` takes about 6.3 hours, more than the session that built it had
+  left; the top's run was stopped before drc ended. Every other check of the
+  top passed on the first clean rebuild (run clean-r1), and an earlier top
+  (run top-r1f) passed drc in full. Until that run ends, the top is not
+  signed off.
+- Release 1.0 (`signoff run --release` on both levels at one commit).
+
+The RTL is frozen at commit 5cd9851 (see below).
 
 ## Targets and measured results
 
