@@ -53,6 +53,10 @@ top-r1c    routed, ECO round 2  +0.124    0.000      +0.055    0         n/a    
 top-r1e    routed, ECO round 2  +0.124    0.000      +0.055    0         see    333,418
                                                                          text
 top-r1f    routed, ECO round 4  +0.212    0.000      +0.040    0         0      336,996
+clean-r1   slice, routed, ECO   +0.063    0.000      +0.035    0         0      411,740
+           round 2
+clean-r1   top, routed, ECO     +0.221    0.000      +0.045    0         not    n/a
+           round 4                                                       ended
 =========  ===================  ========  =========  ========  ========  =====  ===========
 
 slice-u1a to slice-u1c are placement probes of larger slice outlines
