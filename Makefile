@@ -138,6 +138,7 @@ soak-netlist: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v $(CHEC
 # each stage's start and end; 'make stage-times' prints them.
 SIGNOFF_JOBS_SLICE ?= 4
 SIGNOFF_JOBS_TOP ?= 8
+SIGNOFF_JOBS_RELEASE_TOP ?= 6
 SIGNOFF_FLAGS ?= --record
 RELEASE_PARALLEL ?= 4
 STAGE_TIME := flow/scripts/stage_time.sh
@@ -172,6 +173,27 @@ signoff:
 
 stage-times:
 	$(PYTHON) flow/scripts/stage_times.py build/stage_times.txt
+
+# RELEASE
+# 'signoff run --release' on each level, on the databases that 'make signoff' built, comparing the figures
+# that its --record runs wrote to runs/signoff.csv once that file is committed. The command takes --record
+# and --release only in separate runs. Each level's run writes a folder of its own, so the record runs'
+# reports stay, and the top's run reads the slice's record run (check 'levels'). Nothing here builds: a
+# missing database fails the run. 'make -j 2 release' runs both levels side by side.
+.PHONY: release release-slice release-top
+release: release-slice release-top
+
+release-slice:
+	@$(STAGE_TIME) start release/hpu_slice
+	$(SIGNOFF) run signoff/hpu_slice.toml -j $(SIGNOFF_JOBS_SLICE) --release --out build/signoff/hpu_slice_release \
+	  > build/release_hpu_slice.log 2>&1; status=$$?; tail -n 3 build/release_hpu_slice.log; exit $$status
+	@$(STAGE_TIME) end release/hpu_slice
+
+release-top:
+	@$(STAGE_TIME) start release/hpu_top
+	$(SIGNOFF) run signoff/hpu_top.toml -j $(SIGNOFF_JOBS_RELEASE_TOP) --release --out build/signoff/hpu_top_release \
+	  > build/release_hpu_top.log 2>&1; status=$$?; tail -n 3 build/release_hpu_top.log; exit $$status
+	@$(STAGE_TIME) end release/hpu_top
 
 # NETLISTS, PARASITICS AND CELL MODELS
 # The checks read the databases as they are and never start the flow that builds them, so a database is
