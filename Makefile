@@ -120,11 +120,11 @@ checks-top: check-clocks-top check-reset-top check-scan-top check-fourstate-top 
 # NETLIST SOAK
 # The soak on the final netlists of both levels, as the own checks write them from the final databases, with
 # cell models written from the kit's Liberty (functions only: zero delay, no timing checks) and the clock
-# gate's model, which that leaves out.
+# gate's model, which that leaves out. The bench's package of types and constants is compiled with them.
 .PHONY: soak-netlist
 soak-netlist: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v $(CHECKS)/sg13g2_cells.v
 	$(MAKE) --no-print-directory soak SOAK_OUT=build/soak-netlist SOAK_DEFINES= \
-	  SOAK_DESIGN="$(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v" \
+	  SOAK_DESIGN="rtl/common/hpu_pkg.sv $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v" \
 	  SOAK_MODELS="$(CHECKS)/sg13g2_cells.v tb/models/sg13g2_slgcp_1.v"
 
 # SIGN-OFF
