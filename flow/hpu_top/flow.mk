@@ -232,6 +232,9 @@ $(HANDOFF_VIEWS) &: $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.odb $(HANDOFF_
 	  cp $(TOP_BUILD)/6_final_$$corner.spef $(HANDOFF)/hpu_top_$$corner.spef; \
 	  cp $(HANDOFF_SLICE)_$$corner.spef $(HANDOFF)/hpu_slice_$$corner.spef; \
 	done
+	# A view copied with its own date (the slice's LEF) would be older than the top's GDS, and make would
+	# write every view again.
+	touch $(HANDOFF_VIEWS)
 
 .PHONY: handoff handoff-resets handoff-check
 handoff: $(HANDOFF_VIEWS)
