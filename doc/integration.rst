@@ -5,14 +5,15 @@ Balaka-HPU (``hpu_top``) is delivered as one hard block. It turns the events
 of the sensor's four TDC groups into one 128-bit record per zone and streams
 the records to the CSI-2 packetizer in raster order. Four hardened copies of
 ``hpu_slice`` sit in a row along its south edge, and two line buffers and the
-top logic lie along its north edge. It holds about 81,000 placed cells and 18
-SRAMs (an estimate).
+top logic lie along its north edge. It holds 18 SRAMs, four slices of 21,329
+synthesised cells each and a top of 10,409 (run clean-r3).
 
-The slice passes sign-off (run slice-r3). The top is routed, repaired by the
-ECO and streamed to GDS (run top-r1f, commit eede272), and ``make handoff``
-builds the views below from the final databases of those two runs. The top's
-sign-off is open; see the README's status. Every measured figure on this page
-names the run that made it. The others are targets from the specification.
+Both levels were built from an empty build folder at commit 60583d3 (run
+clean-r3), and ``make handoff`` builds the views below from that run's final
+databases. They are release 1.0 (commit c429ded), at which ``signoff run
+--release`` passes on both levels (Balaka-HPU release 1.0). Every measured
+figure on this page names the run that made it. The others are targets from
+the specification.
 
 What the chip team receives
 ---------------------------
@@ -125,17 +126,17 @@ extracted databases.
 ==============  ===================  ===========================  ====================================
 clock           period               target                       measured
 ==============  ===================  ===========================  ====================================
-``core_clk``    7.30 ns (137 MHz)    insertion at most 5.1 ns to  3.881 to 4.544 ns, skew 0.663 ns
-                                     every flop and SRAM clock    (slow), 1.626 to 2.014 ns, skew
-                                     pin, skew 0.8 ns over the    0.388 ns (fast), 0.566 ns within
-                                     block and 0.6 ns within a    each slice (slow), run top-r1f
+``core_clk``    7.30 ns (137 MHz)    insertion at most 5.1 ns to  3.779 to 4.410 ns, skew 0.631 ns
+                                     every flop and SRAM clock    (slow), 1.582 to 1.936 ns, skew
+                                     pin, skew 0.8 ns over the    0.354 ns (fast), 0.487 ns within
+                                     block and 0.6 ns within a    each slice (slow), run clean-r3
                                      slice
-``tdc_clkN``    8.00 ns (125 MHz),   insertion at most 2.7 ns,    1.127 to 1.154 ns, skew 0.027 ns
+``tdc_clkN``    8.00 ns (125 MHz),   insertion at most 2.7 ns,    1.127 to 1.155 ns, skew 0.028 ns
                 may stop             skew 0.5 ns                  (slow), 0.481 to 0.497 ns, skew
                                                                   0.016 ns (fast), each group, run
-                                                                  top-r1f
-``ring_clk``    50 ns (20 MHz)       none                         4.297 to 4.358 ns (slow), 1.780 to
-                                                                  1.799 ns (fast), run top-r1f
+                                                                  clean-r3
+``ring_clk``    50 ns (20 MHz)       none                         4.106 to 4.124 ns (slow), 1.728 to
+                                                                  1.737 ns (fast), run clean-r3
 ==============  ===================  ===========================  ====================================
 
 The three kinds of clock are asynchronous to each other. Each clock is timed
@@ -144,10 +145,10 @@ with 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% OCV.
 The 5.1 ns cap keeps the block's core_clk insertion in balance with the TDC
 array and the packetizer, which take core_clk from the same PLL. The stream's
 budgets below count from the mean clock arrival at the block's port
-registers, so the packetizer's registers must be clocked at that arrival. The
-top's own core_clk registers arrive over 3.949 to 4.489 ns (slow) and 1.626
-to 1.882 ns (fast), run top-r1f; the clock report gives that range but not
-the mean. The
+registers, so the packetizer's registers must be clocked at that arrival.
+Sign-off's clock check reads that mean over the 94 core_clk port registers
+as 3.987 ns (slow), 2.479 ns (typical) and 1.658 ns (fast), with every one of
+them within 0.202, 0.161 and 0.132 ns of it (run clean-r3). The
 func SDC counts the budgets from the clock pin of one register at core_clk's
 mean arrival, the top's reset distribution register
 (``-reference_pin [get_pins {u_core_reset.distribution$_DFF_PN0_/CLK}]`` in
@@ -182,7 +183,7 @@ ports                           clock         budget                          co
 Inputs are timed with a sg13g2_buf_4 driver, and outputs with a 20 fF load.
 Minimum delays are 0 ns apart from the event inputs. Sign-off holds the port
 registers within 300 ps of the mean arrival at both corners, and its clock
-check passed in run top-r1f.
+check passed in run clean-r3.
 
 Reset
 -----
@@ -190,7 +191,7 @@ Reset
 ``rst_n`` asserts asynchronously and must stay low for at least three
 core_clk periods (21.9 ns). The requirement is that the last flop is
 released within six core_clk cycles (43.8 ns) of ``rst_n`` rising. The
-reset release report of run top-r1f passes every domain at both corners,
+reset release report of run clean-r3 passes every domain at both corners,
 recovery and removal included. Its release times at the slow corner are
 these.
 
@@ -198,9 +199,9 @@ these.
 domain                released                                    six cycles
 ====================  ==========================================  ===============
 core_clk, top         3rd edge, 4th with metastability, last      met
-                      flop 32.4 ns (39.7 ns) after ``rst_n``
+                      flop 32.3 ns (39.6 ns) after ``rst_n``
 core_clk, slices      3rd edge, 4th with metastability, last      met
-                      flop up to 33.7 ns (41.0 ns)
+                      flop up to 33.4 ns (40.7 ns)
 tdc_clkN, running     at the release, through the reset tree      met
 or stopped            alone, behind the closed clock gate
 ring_clk              at the release, through the reset tree      met
@@ -294,8 +295,8 @@ tdc_clk gates, holds the soft resets inactive and bypasses the reset
 synchronisers, so all resets follow the ``rst_n`` pin, which must stay high
 while the chains shift. Each of the 20 chains stays inside one clock domain.
 The chain lengths were measured by the scan shift check, in which all 20
-chains shift clean (make check-scan-top, run top-r1f; the slice's chains
-also in run slice-r3).
+chains shift clean (make check-scan-top, run clean-r3; the slice's chains
+also in make check-scan-slice).
 
 ==========================  ================================  =============
 scan_in and scan_out bits   chain                             flops
@@ -309,8 +310,8 @@ scan_in and scan_out bits   chain                             flops
 While ``scan_en`` is 1, every scan flop takes its scan input. For capture
 ``scan_en`` goes to 0, and the tester must pulse the TDC clocks
 (``tdc_clk0`` to ``tdc_clk3``) and ``core_clk`` in separate capture cycles.
-At the top core_clk reaches the slices' flops 2.7 to 3.4 ns after tdc_clkN
-(slow corner, run top-r1f), so a core_clk flop inside a slice that is fed
+At the top core_clk reaches the slices' flops 2.6 to 3.3 ns after tdc_clkN
+(slow corner, run clean-r3), so a core_clk flop inside a slice that is fed
 from a tdc_clk flop would take the new value if both clocks pulsed together.
 ``core_clk`` and ``ring_clk`` may pulse together, because shift timing at
 the top, D pins included, passes between them. No capture mode is timed. The
@@ -321,9 +322,10 @@ A flat shift analysis at chip level must allow for the kit's Liberty, which
 gives the setup and hold arcs of a scan flop's D pin no condition on SCE. The
 D pins of scan flops whose SCE is at constant 1 must be taken out of timing,
 as the project's flat check does (Balaka-HPU clocking and resets, Shift
-mode). Without that the analysis reports hold misses of -2.148 ns (slow) and
--1.029 ns (fast) at 176 D pins inside the slices. With it, flat shift timing
-passes with hold +0.197 ns (slow) and +0.035 ns (fast) (run top-r1f). A flat
+mode). Without that the analysis reported hold misses of -2.148 ns (slow) and
+-1.029 ns (fast) at 176 D pins inside the slices (run top-r1f). With it, flat
+shift timing passes with hold +0.230 ns (slow) and +0.049 ns (fast) (run
+clean-r3). A flat
 analysis also needs each slice's own exceptions against the top's clocks
 (Balaka-HPU clocking and resets, Netlists and parasitics).
 
@@ -345,12 +347,11 @@ workload.
 =====================================  ==========================  ==========
 figure                                 measured                    run
 =====================================  ==========================  ==========
-power, top with its four slices        168.83 mW                   top-r1f
-power, one slice                       35.96 mW                    slice-r3
-static IR drop in the top, from the    0.09% VDD, 0.11% VSS        top-r1f
+power, top with its four slices        168.95 mW                   clean-r3
+power, one slice                       36.00 mW                    clean-r3
+static IR drop in the top, from the    0.116% VDD, 0.111% VSS      clean-r3
 TopMetal2 pins
-static IR drop in the slice            within 1.0%, no figure      slice-r3
-                                       recorded
+static IR drop in the slice            0.067% VDD, 0.071% VSS      clean-r3
 =====================================  ==========================  ==========
 
 Fuse-bank keep-out
@@ -367,14 +368,13 @@ The LEF leaves the square open: on each layer from Metal1 to TopMetal2 the
 obstruction covers the outline less the square, and no pin shape lies in it
 (``make handoff`` stops otherwise).
 
-Not yet available
------------------
+Known limits
+------------
 
-- A sign-off verdict of PASS for the top. A full run on run top-r1f passed
-  every check and found DRC clean, but failed on a pending row that had to
-  be removed once DRC passed; no run has been made since. See the README's
-  status.
 - Density. Sign-off's DRC did not check it at either level.
-- The mean core_clk arrival at the top's port registers, which the clock
-  report does not give (it gives the range, under Clocks).
+- The kit's extra DRC rules (latch-up among them) ran in the record runs of
+  clean-r3, not in the release runs, which leave them out at this size.
 - Timing of a capture cycle. No capture mode is timed (see Shift mode).
+- The Liberty views cover the func mode only; shift is given by its SDC.
+- The soak on the final netlists is a zero-delay simulation with cell
+  functions from the kit's Liberty: it covers function, not timing.
