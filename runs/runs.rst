@@ -57,6 +57,10 @@ clean-r1   slice, routed, ECO   +0.063    0.000      +0.035    0         0      
            round 2
 clean-r1   top, routed, ECO     +0.221    0.000      +0.045    0         not    n/a
            round 4                                                       ended
+clean-r3   slice, routed, ECO   +0.063    0.000      +0.035    0         0      411,740
+           round 2
+clean-r3   top, routed, ECO     +0.124    0.000      +0.024    0         see    335,818
+           round 2                                                       text
 =========  ===================  ========  =========  ========  ========  =====  ===========
 
 slice-u1a to slice-u1c are placement probes of larger slice outlines
@@ -72,4 +76,7 @@ drc run apart. top-r1f repeats the ECO with core_clk balanced in every
 round. In both, sign-off stopped the DRC deck's latch-up part at its
 180-minute time-out, and every other part found no marker. A full
 sign-off of top-r1f at 8 times the base time-outs then found drc clean in
-every part, the latch-up part included.
+every part, the latch-up part included. clean-r1 and clean-r3 are rebuilds
+from an empty build folder at one commit (bdc354b and 60583d3); clean-r2,
+at 9fd6a43, was ended by a restart of its machine before the top was
+routed. clean-r3 is the build of release 1.0.
