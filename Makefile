@@ -135,7 +135,8 @@ soak-netlist: $(CHECKS)/hpu_slice/hpu_slice.v $(CHECKS)/hpu_top/hpu_top.v $(CHEC
 # (SLICE_THREADS, TOP_THREADS, SIGNOFF_JOBS_*, CHECK_THREADS), and the parts that can overlap stay within the
 # machine's 15 cores. The top's sign-off reads the slice's whole run (check 'levels'), so it waits for it. A
 # failure of one part does not stop the others, and make's status reports it. build/stage_times.txt holds
-# each stage's start and end; 'make stage-times' prints them.
+# each stage's start and end; 'make stage-times' prints them. SIGNOFF_FLAGS holds --record or nothing: the
+# command refuses --record with --release in one run, and the release runs through 'make release'.
 SIGNOFF_JOBS_SLICE ?= 4
 SIGNOFF_JOBS_TOP ?= 8
 SIGNOFF_JOBS_RELEASE_TOP ?= 6
