@@ -243,6 +243,16 @@ imports a package that the netlists do not carry; the target now compiles
 it with them (commit 83e14fa), and the run above is the second, with that
 change applied to the clone.
 
+Antennas, stricter deck
+-----------------------
+
+The stricter antenna deck of the sign-off notes (the kit's antenna deck with
+a diode on the driver's net not counted), run by KLayout from a copy outside
+the repository, found no marker in this run's top GDS (17 minutes, the
+slices and SRAMs in it) nor in the slice's GDS (5 minutes). As in run top-r1,
+that deck is a reading, not a project check, and was not seen to fail on a
+bad input here.
+
 Noticed and left
 ----------------
 
