@@ -243,6 +243,10 @@ imports a package that the netlists do not carry; the target now compiles
 it with them (commit 83e14fa), and the run above is the second, with that
 change applied to the clone.
 
+``make probes`` (both benches on the RTL, with the monitors of the tdc_clk
+and ring_clk gates) passed at the same commit: slice resets, slice freeze and
+top resets, BENCH PASS each.
+
 Antennas, stricter deck
 -----------------------
 
