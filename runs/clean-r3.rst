@@ -149,6 +149,13 @@ of clean-r1's round 4 (+0.221 ns), and fast hold 0.016 ns below top-r1f's
 of those runs, which balanced the clock again, had recovered setup on the
 way. Both stay above zero.
 
+The worst setup path lies inside the merger: from ``write_address[3]``
+through 20 cells, two of them repeaters on a long wire, to
+``zones_written[11]``, 5.83 ns of data path. Its capture clock reaches the
+flop 0.367 ns before the launch clock reaches its own (two branches of the
+register tree, with 5% OCV on each), of which 0.187 ns comes back as
+reconvergence pessimism (sign-off's setup report, slow corner).
+
 Sign-off figures (the record run without drc, equal in the whole run):
 
 =======================  =================================================
