@@ -66,6 +66,15 @@ clean-r1 on the earlier machine: every stage ran faster here (slice routing
 late, after the failed start was seen; started with the slice's GDS, as the
 make's recipe does, it would have ended before the top's GDS.
 
+The whole ``make signoff`` is bound by one chain: slice routing and ECO (26
+minutes), top routing and ECO (39 minutes) and the top's drc, whose latch-up
+part runs flat on one thread and had not ended after 3 hours 56 minutes
+here. Every other check of the top ended within 14 minutes. Had the top's
+sign-off started with its GDS at 13:31, its latch-up part would have started
+about 13:36, so the whole is at least 5 hours 14 minutes, and it ends within
+the 6.5 hours asked of it only if that part takes under 5 hours 12 minutes.
+No measured end of the whole is recorded.
+
 Repeatability
 -------------
 
@@ -187,9 +196,13 @@ mutants                  93.3% of 30, 95.0% of 20 control (survivors 5,
                          21 and 104, as in run top-r1)
 =======================  =================================================
 
-The whole run of the top (``--record``, every check) was started at 13:44
-and was still in drc, in the kit's extra rules, when this record was
-written. The release run (``make release-top``) passed every check, drc
+The whole run of the top (``--record``, every check) was started at 13:44.
+At 17:45, when this record was written, every check but drc had passed, and
+drc was still in the kit's latch-up part (extra4), which had run 3 hours 56
+minutes on one thread; every other part of the deck had ended (extra0 after
+108 minutes), and their reports, read here, hold no marker. The session that made this run ended before it, so the run has
+no verdict. The whole record run is therefore still to be made; its drc
+alone is expected to take over 4 hours on this machine. The release run (``make release-top``) passed every check, drc
 without the extra rules among them: **SIGNOFF PASS hpu_top**, 31 checks
 passed, the lock, the levels and the 15 recorded figures compared.
 

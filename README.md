@@ -29,9 +29,8 @@ compared, on the databases of run clean-r3.
 - Both levels were built from an empty build folder at one commit by `make
   signoff` (run clean-r3, commit 60583d3, whose design and flow files
   c429ded keeps), to GDS with no router violation, in 72 minutes.
-- Whole `signoff run --record` on that build: SIGNOFF PASS hpu_slice, and
-  the top's whole run (drc with the kit's extra rules) was still running
-  when this status was written; see run record clean-r3.
+- Whole `signoff run --record` on that build: SIGNOFF PASS hpu_slice. The
+  top's record run without drc passed its 28 other checks.
 - Every own check passes on that build (`make checks`), flat timing of the
   top with its four slices included. `make handoff` writes the views for
   chip integration, which read cleanly in OpenROAD and OpenSTA, and the soak
@@ -45,6 +44,13 @@ compared, on the databases of run clean-r3.
   came out byte for byte equal in earlier rebuilds (runs eco-f1, clean-r1).
 
 **Open.**
+
+- A whole `signoff run --record` of the top on this build, drc with the
+  kit's extra rules included. The run made had not ended when its session
+  did: the latch-up part (one thread) was still running after 3 hours 56
+  minutes, every other part of the deck and every other check having
+  passed. So the length of a whole `make signoff` is known only as at least
+  5 hours 14 minutes (run record clean-r3).
 
 - Density is not checked by sign-off's DRC at either level, and a release
   run leaves out the kit's extra DRC rules on a design of this size (the
@@ -84,7 +90,7 @@ with sign-off's minimum and maximum RC.
 | top hold, routed, every mode and corner | >= 0 | +0.024 ns (fast, out_ready to out_valid) | clean-r3 | 60583d3 |
 | top slew, capacitance, fanout | no miss | no miss (closest: line buffer 1 A_DOUT[57] at 63.96 of 64 fF, slow) | clean-r3 | 60583d3 |
 | top global-route overflow, router violations, antennas | 0, 0, 0 | 0, 0, 0 (sign-off's routing and antenna checks pass) | clean-r3 | 60583d3 |
-| top DRC (KLayout deck), LVS | clean | DRC clean in the release run (front end, back end and wells; the release leaves out the kit's extra rules); the extra rules ran in the whole record run, see run record clean-r3; sign-off did not check density; LVS clean (slices and line buffers are black boxes) | clean-r3 | 60583d3 |
+| top DRC (KLayout deck), LVS | clean | DRC clean in the release run (front end, back end and wells; the release leaves out the kit's extra rules); in the whole record run every other part of the deck wrote no marker (its reports read here), and the latch-up part had not ended (run record clean-r3); sign-off did not check density; LVS clean (slices and line buffers are black boxes) | clean-r3 | 60583d3 |
 | top static IR drop | 2.0% | VDD 0.116% (1.39 mV), VSS 0.111% (1.33 mV) from the TopMetal2 pins | clean-r3 | 60583d3 |
 | power, workload (top with four slices) |  | 168.95 mW | clean-r3 | 60583d3 |
 | top utilisation by region | placed: none above 65% (starting bound); routed: reported, not judged | placed: densest 32.5% (strip over slice 2); routed: 37.2% there, 24.0% overall | clean-r3, make checks-top | 60583d3 |
