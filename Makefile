@@ -175,6 +175,17 @@ signoff:
 stage-times:
 	$(PYTHON) flow/scripts/stage_times.py build/stage_times.txt
 
+# BUILD DIGESTS
+# For comparing two builds: the MD5 sums of the netlists and databases, and each GDS's digest without the
+# dates that the stream writer puts into every structure (flow/scripts/gds_digest.py). A missing file fails.
+DIGEST_FILES = build/hpu_slice/1_synth.v build/hpu_slice/5_place.odb build/hpu_slice/8_route.odb \
+	build/hpu_slice/9_final.odb build/hpu_top/1_2_yosys.v build/hpu_top/3_place.odb build/hpu_top/5_route.odb \
+	build/hpu_top/6_final.odb
+.PHONY: digests
+digests:
+	md5sum $(DIGEST_FILES)
+	$(PYTHON) flow/scripts/gds_digest.py build/hpu_slice/9_final.gds build/hpu_top/6_final.gds
+
 # RELEASE
 # 'signoff run --release' on each level, on the databases that 'make signoff' built, comparing the figures
 # that its --record runs wrote to runs/signoff.csv once that file is committed. The command takes --record
