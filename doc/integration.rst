@@ -373,10 +373,9 @@ Known limits
 
 - Density. Sign-off's DRC did not check it at either level.
 - The kit's extra DRC rules ran in the record runs of clean-r3, not in the
-  release runs, which leave them out at this size. On the top, every other
-  extra part wrote no marker; the latch-up part had not ended
-  after 3 hours 56 minutes (run record clean-r3), and last ran in full on
-  the top of run top-r1f, clean.
+  release runs, which leave them out at this size. The top's whole record
+  run passed them all, the latch-up part included (16,874 s, run record
+  clean-r3).
 - Timing of a capture cycle. No capture mode is timed (see Shift mode).
 - The Liberty views cover the func mode only; shift is given by its SDC.
 - The soak on the final netlists is a zero-delay simulation with cell

@@ -23,11 +23,10 @@ databases, in a clone of c429ded beside the locked limits):
 A release run leaves out the kit's extra DRC rules on a design of over
 10,000 cells, as both notes say, and neither checks density. The record runs
 of clean-r3 ran the extra rules: the slice's whole run passed them
-(SIGNOFF PASS hpu_slice with ``--record``), and the top's whole run passed every check but
-drc and every part of the deck but the latch-up part, which had not ended
-after 3 hours 56 minutes when the session that ran it ended (run record
-clean-r3). The latch-up rules were last run in full on the top of run
-top-r1f, clean.
+(SIGNOFF PASS hpu_slice with ``--record``), and so did the top's whole
+run, made in a later session on the same databases: **SIGNOFF PASS
+hpu_top** with ``--record``, 29 checks passed, drc in 16,874 s (run
+record clean-r3).
 
 Figures
 -------
@@ -66,9 +65,6 @@ stopped), every output word equal to the model's and no event lost.
 
 What it leaves open
 -------------------
-
-- A whole ``signoff run --record`` of the top on this build, with the kit's
-  latch-up rules run to their end.
 
 - Density: neither level's sign-off DRC checks it.
 - No capture mode is timed. The scan capture procedure pulses core_clk and

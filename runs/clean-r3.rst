@@ -54,7 +54,9 @@ slice sign-off, record      13:08:08  13:22:36  14.5
 top own checks              13:30:45  13:45:41  15.0
 top sign-off, record        13:31:00  13:38:05  7.1
 without drc
-top sign-off, record        13:44:20  running   
+top sign-off, record        13:44:20  no end    
+top sign-off, record,       18:21:47  23:03:07  281.3
+made again
 slice release               13:48:44  13:56:22  7.6
 top release                 13:43:57  13:57:30  13.6
 ==========================  ========  ========  =======
@@ -66,14 +68,16 @@ clean-r1 on the earlier machine: every stage ran faster here (slice routing
 late, after the failed start was seen; started with the slice's GDS, as the
 make's recipe does, it would have ended before the top's GDS.
 
-The whole ``make signoff`` is bound by one chain: slice routing and ECO (26
-minutes), top routing and ECO (39 minutes) and the top's drc, whose latch-up
-part runs flat on one thread and had not ended after 3 hours 56 minutes
-here. Every other check of the top ended within 14 minutes. Had the top's
-sign-off started with its GDS at 13:31, its latch-up part would have started
-about 13:36, so the whole is at least 5 hours 14 minutes, and it ends within
-the 6.5 hours asked of it only if that part takes under 5 hours 12 minutes.
-No measured end of the whole is recorded.
+The top's first whole record run (13:44:20) had no end: the session that
+started it ended while its latch-up part was running. The next session
+started the same command on the same build folder at 18:21:47; it ended at
+23:03:07 with SIGNOFF PASS hpu_top, after 281.3 minutes, bound by the
+latch-up part (278 minutes on one thread; every other check ended within 14
+minutes). The whole ``make signoff`` is bound by one chain: slice routing
+and ECO, top routing and ECO, and the top's drc. Run clean-r4 ran the make's
+recipe at a076529 and reached the top's GDS in 66 minutes; with the top's
+sign-off as long as here, the whole takes about 5 hours 47 minutes, within
+the 6.5 hours asked of it.
 
 Repeatability
 -------------
@@ -196,15 +200,19 @@ mutants                  93.3% of 30, 95.0% of 20 control (survivors 5,
                          21 and 104, as in run top-r1)
 =======================  =================================================
 
-The whole run of the top (``--record``, every check) was started at 13:44.
-At 17:45, when this record was written, every check but drc had passed, and
-drc was still in the kit's latch-up part (extra4), which had run 3 hours 56
-minutes on one thread; every other part of the deck had ended (extra0 after
-108 minutes), and their reports, read here, hold no marker. The session that made this run ended before it, so the run has
-no verdict. The whole record run is therefore still to be made; its drc
-alone is expected to take over 4 hours on this machine. The release run (``make release-top``) passed every check, drc
-without the extra rules among them: **SIGNOFF PASS hpu_top**, 31 checks
-passed, the lock, the levels and the 15 recorded figures compared.
+The whole run of the top (``--record``, every check) started at 13:44 had no
+verdict: the session that made it ended while drc was in the kit's latch-up
+part (extra4), after every other check had passed and every other part of
+the deck had ended with no marker (extra0 after 108 minutes). The same
+command, ``signoff run signoff/hpu_top.toml -j 8 --record``, was started
+again on the same build folder at 18:21:47, in the clone of this run checked
+out at commit a076529 (its design, constraint, bench and sign-off files are
+60583d3's), and gave **SIGNOFF PASS hpu_top**: 29 checks passed, drc with
+the kit's extra rules in 16,874 s, the latch-up part ending last, after 278
+minutes. Its figures in runs/signoff.csv equal those of the run without drc.
+The release run (``make release-top``) passed every check, drc without the
+extra rules among them: **SIGNOFF PASS hpu_top**, 31 checks passed, the
+lock, the levels and the 15 recorded figures compared.
 
 Own checks
 ----------

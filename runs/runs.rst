@@ -59,8 +59,10 @@ clean-r1   top, routed, ECO     +0.221    0.000      +0.045    0         not    
            round 4                                                       ended
 clean-r3   slice, routed, ECO   +0.063    0.000      +0.035    0         0      411,740
            round 2
-clean-r3   top, routed, ECO     +0.124    0.000      +0.024    0         see    335,818
-           round 2                                                       text
+clean-r3   top, routed, ECO     +0.124    0.000      +0.024    0         0      335,818
+           round 2
+clean-r4   slice, routed, ECO   +0.063    0.000      +0.035    0         0      411,740
+           round 2
 =========  ===================  ========  =========  ========  ========  =====  ===========
 
 slice-u1a to slice-u1c are placement probes of larger slice outlines
@@ -79,4 +81,8 @@ sign-off of top-r1f at 8 times the base time-outs then found drc clean in
 every part, the latch-up part included. clean-r1 and clean-r3 are rebuilds
 from an empty build folder at one commit (bdc354b and 60583d3); clean-r2,
 at 9fd6a43, was ended by a restart of its machine before the top was
-routed. clean-r3 is the build of release 1.0.
+routed. clean-r3 is the build of release 1.0. clean-r4 ran ``make
+signoff``'s own recipe from an empty folder at a076529 (the same design and
+flow files); its databases and GDS are those of clean-r3 (the slice's routed
+database equal in layout, not in bytes), and its top has no row, since the
+session's landing ended its top sign-off in the DRC deck's latch-up part.

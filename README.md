@@ -29,8 +29,19 @@ compared, on the databases of run clean-r3.
 - Both levels were built from an empty build folder at one commit by `make
   signoff` (run clean-r3, commit 60583d3, whose design and flow files
   c429ded keeps), to GDS with no router violation, in 72 minutes.
-- Whole `signoff run --record` on that build: SIGNOFF PASS hpu_slice. The
-  top's record run without drc passed its 28 other checks.
+- Whole `signoff run --record` on that build: SIGNOFF PASS hpu_slice and
+  SIGNOFF PASS hpu_top (29 checks passed; drc with the kit's extra
+  rules, the latch-up part included, in 16,874 s). The top's run was
+  started by hand with the make's command, after the make had stopped at a
+  wrong `SIGNOFF_FLAGS` (run record clean-r3).
+- `make signoff` with its own recipe, from an empty folder at commit
+  a076529 (run clean-r4, the same design and flow files): both levels to
+  GDS in 66 minutes, databases and GDS equal to clean-r3's (the slice's
+  routed database in layout, not in bytes), SIGNOFF PASS hpu_slice and
+  every own check passing; its top sign-off ran beside the run above on the
+  same GDS content. From both runs, a whole `make signoff` takes about
+  5 hours 47 minutes on this machine, bound by the top's latch-up DRC part
+  (278 minutes on one thread).
 - Every own check passes on that build (`make checks`), flat timing of the
   top with its four slices included. `make handoff` writes the views for
   chip integration, which read cleanly in OpenROAD and OpenSTA, and the soak
@@ -42,15 +53,18 @@ compared, on the databases of run clean-r3.
   gave the slice's figures of clean-r1 to the last digit and the top ECO's
   rounds of the fix's trial on clean-r1's routed top; the slice's databases
   came out byte for byte equal in earlier rebuilds (runs eco-f1, clean-r1).
+  clean-r4 gave every database of clean-r3 byte for byte but the slice's
+  routed ones, whose layout is equal (same DEF), and both GDS equal but for
+  their dates (`make digests`).
 
 **Open.**
 
-- A whole `signoff run --record` of the top on this build, drc with the
-  kit's extra rules included. The run made had not ended when its session
-  did: the latch-up part (one thread) was still running after 3 hours 56
-  minutes, every other part of the deck and every other check having
-  passed. So the length of a whole `make signoff` is known only as at least
-  5 hours 14 minutes (run record clean-r3).
+- One `make signoff` run to its own end. Run clean-r4's make reached the
+  top's sign-off in 66 minutes, and that run had passed every check but
+  drc, and every part of the deck but the latch-up part, when landing ended
+  it; clean-r3's make stopped at a wrong `SIGNOFF_FLAGS` and its sign-off
+  steps were run by hand. The two runs together give the whole length
+  (about 5 hours 47 minutes), not one measured end.
 
 - Density is not checked by sign-off's DRC at either level, and a release
   run leaves out the kit's extra DRC rules on a design of this size (the
@@ -90,7 +104,7 @@ with sign-off's minimum and maximum RC.
 | top hold, routed, every mode and corner | >= 0 | +0.024 ns (fast, out_ready to out_valid) | clean-r3 | 60583d3 |
 | top slew, capacitance, fanout | no miss | no miss (closest: line buffer 1 A_DOUT[57] at 63.96 of 64 fF, slow) | clean-r3 | 60583d3 |
 | top global-route overflow, router violations, antennas | 0, 0, 0 | 0, 0, 0 (sign-off's routing and antenna checks pass) | clean-r3 | 60583d3 |
-| top DRC (KLayout deck), LVS | clean | DRC clean in the release run (front end, back end and wells; the release leaves out the kit's extra rules); in the whole record run every other part of the deck wrote no marker (its reports read here), and the latch-up part had not ended (run record clean-r3); sign-off did not check density; LVS clean (slices and line buffers are black boxes) | clean-r3 | 60583d3 |
+| top DRC (KLayout deck), LVS | clean | DRC clean in the release run (front end, back end and wells; the release leaves out the kit's extra rules); the whole record run passed every part of the deck with the kit's extra rules, the latch-up part included (16,874 s, run record clean-r3); sign-off did not check density; LVS clean (slices and line buffers are black boxes) | clean-r3 | 60583d3 |
 | top static IR drop | 2.0% | VDD 0.116% (1.39 mV), VSS 0.111% (1.33 mV) from the TopMetal2 pins | clean-r3 | 60583d3 |
 | power, workload (top with four slices) |  | 168.95 mW | clean-r3 | 60583d3 |
 | top utilisation by region | placed: none above 65% (starting bound); routed: reported, not judged | placed: densest 32.5% (strip over slice 2); routed: 37.2% there, 24.0% overall | clean-r3, make checks-top | 60583d3 |
@@ -155,7 +169,9 @@ under an inner `make -j 4`: the top's synthesis beside the slice's flow, the
 slice's sign-off and own checks beside the top's flow, and the top's own
 checks beside its sign-off, which waits for the slice's whole run. Each stage
 keeps its pinned thread count. `build/stage_times.txt` holds each stage's
-start and end, and `make stage-times` prints their wall times. `make handoff` writes the views that chip
+start and end, and `make stage-times` prints their wall times. `make digests`
+prints MD5 sums of the netlists and databases and each GDS's digest without
+its dates, for comparing two builds. `make handoff` writes the views that chip
 integration reads to `build/handoff/` from the final databases: GDS, LEF,
 Liberty at the slow and fast corners, the netlists of the top and the slice,
 their SPEF at each corner and the SDC of each mode, resolved (Balaka-HPU
