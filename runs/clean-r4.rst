@@ -54,7 +54,7 @@ The top's whole sign-off (``signoff run signoff/hpu_top.toml -j 8
 drc within 11 minutes (lvs after 434 s, mutants after 604 s). Every part of
 the DRC deck but the latch-up part ended without a marker (their reports
 read here; extra0, the longest, after 113 minutes). The latch-up part
-(extra4, one thread) started at 19:39 and was still running at 23:10, when
+(extra4, one thread) started at 19:39 and was still running at 23:04, when
 this record was written. The session had to land before it could end, and
 landing ends the run, so this run has no verdict for the top and ``make
 signoff`` here has no end time. Its GDS is equal to clean-r3's but for the
