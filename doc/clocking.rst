@@ -378,30 +378,33 @@ checks are then:
 
 Both pass with a wide margin, so the control register needs no early clock.
 
-A closed gate holds GCLK low. The top closes the gate and asserts the soft
-reset together, and after a restart it opens the gate and holds the soft
-reset for 16 more cycles, so the slice is clocked in reset before it leaves
-it (Balaka-HPU specification, Slice control).
+A closed gate holds GCLK low. A stop asserts no soft reset. The top raises
+stop_req, closes the gate 8 cycles later, and the slice keeps all its state
+until the gate opens again. The soft reset comes only from SLICE_RESET
+(Balaka-HPU specification, Slice control and Stop).
 
 Resets
 ------
 
-rst_n resets the flops asynchronously, through each domain's synchroniser
-and reset tree. Each clock domain has a synchroniser at its level, the
-hpu_reset_sync wrapper, with two stages and a distribution register. The distribution register drives a buffered
-reset tree that is built like a clock tree (fanout 8, balanced) and timed for
-recovery and removal at both corners. A slice's rst_n port is the chip reset
-combined with the slice's soft reset, so a soft reset asserts both of the
-slice's domains. The slice's core_clk side releases through its
-synchroniser and the tdc_clk side directly, behind its closed gate.
+rst_n resets the flops asynchronously, through each domain's reset tree.
+Each core_clk domain has a synchroniser at its level, the hpu_reset_sync
+wrapper, with two stages and a distribution register. The distribution
+register drives a buffered reset tree that is built like a clock tree (fanout
+8, balanced) and timed for recovery and removal at both corners. A slice's
+rst_n port is the chip reset combined with the slice's soft reset, so a soft
+reset asserts both of the slice's domains. The slice's core_clk side releases
+through its synchroniser and the tdc_clk side directly, behind its closed
+gate.
 
 The domains are core_clk of the top, core_clk of each slice, tdc_clk of each
-slice and ring_clk. A flop is released only on an edge of its own clock. The
-distribution register goes high on the third edge after rst_n rises, or the
-fourth if the first stage goes metastable. Since rst_n can rise just after an
-edge, the worst case is three (four) whole periods, plus the distribution
-register's clock-to-Q and its tree, about 2 ns, plus the delay of rst_n to
-the synchroniser, up to about 2 ns for a slice.
+slice and ring_clk. Apart from synchroniser stages, a core_clk flop is
+released on an edge of core_clk, and a tdc_clk or ring_clk flop at the
+release, behind its closed gate. The distribution register goes high on the
+third edge after rst_n rises, or the fourth if the first stage goes
+metastable. Since rst_n can rise just after an edge, the worst case is three
+(four) whole periods, plus the distribution register's clock-to-Q and its
+tree, about 2 ns, plus the delay of rst_n to the synchroniser, up to
+about 2 ns for a slice.
 
 ===================  =================  =====================  =============
 domain               release edge       last flop after rst_n  six cycles

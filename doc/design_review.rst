@@ -50,10 +50,9 @@ correcting.
        taken. Markers must be at least 1,150 core_clk cycles (8.40 us) apart.
        A closer marker stalls the FIFO, events that then find it full are
        dropped and counted in stat_lost, and a marker keeps the last free
-       entry. A marker that finds the index queue empty still swaps, and its
-       pass is scanned and cleared with its records suppressed and counted in
-       stat_discarded. A stopped slice is held in soft reset, and its FIFO
-       takes nothing until the slice is ready again.
+       entry. A marker taken while no pass is open is dropped and counted in
+       stat_discarded, with no swap. A stop freezes the slice (finding 13),
+       and entries that arrive during it wait in the FIFO.
      - slice bench ``test=close_markers`` (markers at 1,150 cycles and one
        closer, stat_lost and stat_discarded against the model),
        ``test=backpressure`` and ``test=workload`` (scan_cycles at most 1,100)

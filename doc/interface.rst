@@ -111,8 +111,12 @@ address  name            type  reset    meaning
 =======  ==============  ====  =======  =========================================
 
 RWS registers are shadow registers: a read returns the shadow value, and the
-value takes effect only through ``COMMIT``. The counters saturate at 65535 and are cleared only by the chip reset. A ring read that the register file does not answer within the turnaround bits returns 0.
-A slice's LOST and DISCARDED read 0 while its gate is closed or its soft reset is held.
+value takes effect only through ``COMMIT``. The counters saturate at 65535.
+DROPPED and NODATA are cleared only by the chip reset, and LOSTi and
+DISCARDEDi, which show the slice's own counters, also by that slice's soft
+reset. A slice's ready and idle bits in STATUS, and its LOST and DISCARDED,
+read 0 while its gate is closed or its soft reset is held. A ring read that
+the register file does not answer within the turnaround bits returns 0.
 
 Requests that meet
 ------------------

@@ -128,8 +128,9 @@ slice queues both, two entries deep, with the pass's start position: the
 number of FIFO entries written so far, as the read side sees it in the cycle
 that captures ``pass_start``. A ``pass_start`` that finds the queue full is
 ignored and counted in ``stat_discarded``. The slice also ignores
-``pass_start``, without counting it, while ``stop_req`` is high or
-``stat_ready`` is low.
+``pass_start``, without counting it, while ``stop_req`` is high or its bank
+clear is running. The clear ends two cycles before ``stat_ready`` rises, so a
+``pass_start`` in those two cycles is taken.
 
 FIFO entries are taken in order, and every entry belongs to the pass whose
 start position it has reached. The head of the queue opens when the read side
@@ -137,7 +138,9 @@ reaches its start position, and its events then go to the accumulating set. The
 open pass closes at its marker. If the read side reaches the start position of
 the next queued pass first, the open pass closes there as if its marker had
 come, so a pass whose marker never comes (its TDC group turned off) still
-reports its events. An entry taken while no pass is open belongs to no pass
+reports its events. While that close waits for the swap, the next pass's first
+entry waits in the head register, so all 16 entries are free behind it.
+An entry taken while no pass is open belongs to no pass
 that the slice was given: its events are dropped and counted in ``stat_lost``,
 and its marker is dropped and counted in ``stat_discarded``. No swap follows
 such a marker, since nothing was written to the set.
@@ -145,7 +148,10 @@ such a marker, since nothing was written to the set.
 The FIFO entry that closes a pass is taken only once the scan of the previous
 closed set has finished and all its records have been taken by the top. Its
 events go to the old set, and the sets then swap. This is the only stall of the
-event path. The closed pass takes the index and configuration of the head of
+event path. A closing entry that waits for the last record is taken, and the
+sets swap, on the second ``core_clk`` edge after the edge that ends the cycle
+in which that record is taken.
+The closed pass takes the index and configuration of the head of
 the queue, which is then popped.
 
 The swap is the edge at which the closing entry is taken. The scan of the
@@ -294,10 +300,13 @@ Pass sequencer
 ``pass_start`` and ``pass_frame`` are sampled on ``core_clk``. A cycle with
 ``pass_start`` high starts a pass. Its index is 0 when ``pass_frame`` is also
 high, and otherwise the previous index plus one, wrapping from 191 to 0. After
-reset the previous index is 191. The pass is sent to every slice that is
-running and ready, with the active configuration, two cycles after the pin.
-The top ignores ``pass_frame`` without ``pass_start``. The index advances for
-every pass started, also when no slice is ready to take it.
+reset the previous index is 191, and ``pass_start`` is sampled from the fourth
+``core_clk`` edge after ``rst_n`` rises, the fifth with metastability. An
+earlier pulse is ignored and does not advance the index. The pass is sent to
+every slice that is running and ready, with the active configuration, two
+cycles after the pin. The top ignores ``pass_frame`` without ``pass_start``.
+The index advances for every pass started, also when no slice is ready to
+take it.
 
 ``pass_start`` pulses must be at least 1,150 cycles apart. Every pass start
 has a quiet window: no event and no marker may be captured at any ``evN_*``
@@ -375,9 +384,10 @@ again.
 A band closes when its pass with column pair 7 has been started, or when a
 pass of another band has been started, and every slice has handed over the
 last record of every pass of the band that was sent to it. A slice in soft
-reset owes nothing, and a stopped slice owes what it holds. If a pass of a band
-two or more bands after a filling band starts before that band has closed, the
-band closes at once and the passes that it still waits for are abandoned.
+reset owes nothing, and a stopped slice owes what it holds. If a pass of the
+second band started after a filling band, or of a later one, starts before
+that band has closed (counted in start order, also across the end of a frame),
+the band closes at once and the passes that it still waits for are abandoned.
 Every zone of a closed band that has no record is sent as a no-data record,
 and ``NODATA`` counts those zones when the band closes. The bands are drained
 in the order in which they close, one buffer at a time.
@@ -413,11 +423,13 @@ bits       field         meaning
 
 A frame for another node passes unchanged. For a read addressed to this node,
 the node replaces the data bits with the register's value. A write addressed to
-this node writes the register after the last data bit. Frames must be separated
-by at least two idle bits. The configuration master sends no frame until 5 ``ring_clk``
-cycles (250 ns) after ``rst_n`` rises. Each access crosses to ``core_clk`` by one
-request/acknowledge handshake, so a read returns the register's value at some
-cycle inside its turnaround bits.
+this node writes the register on the third ``core_clk`` edge after the
+``ring_clk`` edge that samples the last data bit, or the fourth with
+metastability. Frames must be separated by at least two idle bits. The
+configuration master sends no frame until 5 ``ring_clk`` cycles (250 ns) after
+``rst_n`` rises. Each access crosses to ``core_clk`` by one request/acknowledge
+handshake, so a read returns the register's value at some cycle inside its
+turnaround bits.
 
 Clocks and resets
 -----------------
