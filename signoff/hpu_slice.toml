@@ -134,6 +134,11 @@ reason = "the event FIFO's Gray-coded pointers and marker count, each bit throug
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_event_fifo.lane_drops_gray", "u_event_fifo.marker_drops_gray"]
+reason = "the event FIFO's Gray-coded drop counts, which step by at most one a tdc_clk edge, each bit through a two-stage synchroniser into core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_pass_control.ready"]
 reason = "the ready flag, a level that reaches tdc_clk through a two-stage synchroniser"
 

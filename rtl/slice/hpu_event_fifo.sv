@@ -30,16 +30,11 @@ module hpu_event_fifo (
     logic [1:0]  valid;
     logic [1:0]  zone;
     logic [15:0] bin;
-  } cycle_t;
-
-  // An entry also carries the drops seen since the last written entry.
-  typedef struct packed {
-    logic [3:0] lost;
-    cycle_t     cycle;
   } entry_t;
 
   localparam int DEPTH = 16;
-  localparam logic [3:0] LOST_MAX = 4'd15;
+  localparam int LANE_BITS = 4;
+  localparam int MARKER_BITS = 16;
 
   function automatic logic [4:0] binary_to_gray(input logic [4:0] value);
     return value ^ (value >> 1);
@@ -49,6 +44,24 @@ module hpu_event_fifo (
     logic [4:0] result;
     result[4] = value[4];
     for (int i = 3; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [LANE_BITS-1:0] lane_gray_to_binary(input logic [LANE_BITS-1:0] value);
+    logic [LANE_BITS-1:0] result;
+    result[LANE_BITS-1] = value[LANE_BITS-1];
+    for (int i = LANE_BITS - 2; i >= 0; i--) begin
+      result[i] = result[i + 1] ^ value[i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [MARKER_BITS-1:0] marker_gray_to_binary(input logic [MARKER_BITS-1:0] value);
+    logic [MARKER_BITS-1:0] result;
+    result[MARKER_BITS-1] = value[MARKER_BITS-1];
+    for (int i = MARKER_BITS - 2; i >= 0; i--) begin
       result[i] = result[i + 1] ^ value[i];
     end
     return result;
@@ -65,29 +78,12 @@ module hpu_event_fifo (
   logic [4:0] markers_read;
   logic [4:0] markers_read_gray;
 
+  logic [1:0][LANE_BITS-1:0] lane_drops_gray;
+  logic [MARKER_BITS-1:0]    marker_drops_gray;
+
   // ============================================================
   // WRITE SIDE (tdc_clk)
   // ============================================================
-
-  // CAPTURE
-  logic [1:0]  capture_valid;
-  logic [1:0]  capture_zone;
-  logic [15:0] capture_bin;
-  logic        capture_marker;
-
-  always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
-    if (!tdc_rst_n) begin
-      capture_valid <= '0;
-      capture_zone <= '0;
-      capture_bin <= '0;
-      capture_marker <= 1'b0;
-    end else begin
-      capture_valid <= ev_valid;
-      capture_zone <= ev_zone;
-      capture_bin <= ev_bin;
-      capture_marker <= ev_pass_end;
-    end
-  end
 
   // SYNCHRONISERS INTO tdc_clk
   logic       write_ready;
@@ -112,73 +108,44 @@ module hpu_event_fifo (
 
   assign read_pointer_seen = gray_to_binary(read_pointer_seen_gray);
 
-  // FREE ENTRIES
+  // WRITE DECISION
+  // The pins are written on the edge that samples them, so an entry needs no later edge to reach the
+  // FIFO. Only this gate and the write fan-out sit behind the pins, so the room flags are registered.
+  logic       accepting;
+  logic       event_room;
+  logic       marker_room;
+  logic       write_entry;
+  logic [1:0] lane_dropped;
+  logic       marker_dropped;
+
+  assign write_entry = ((|ev_valid) && event_room) || (ev_pass_end && marker_room);
+  assign lane_dropped = ev_valid & {2{accepting && !event_room}};
+  assign marker_dropped = ev_pass_end && accepting && !marker_room;
+
+  // ROOM FLAGS
+  // The flags hold for the next edge and count this edge's write. An entry without a marker needs two
+  // free entries and a marker one, so a marker always finds the entry that events left.
   logic [4:0] used;
-  logic       two_free;
-  logic       one_free;
+  logic       event_room_written;
+  logic       event_room_idle;
+  logic       marker_room_written;
+  logic       marker_room_idle;
 
   assign used = write_pointer - read_pointer_seen;
-  assign two_free = used <= 5'd14;
-  assign one_free = used <= 5'd15;
-
-  // DROP RULES
-  logic [15:0] pending_lost;
-  logic        has_entry;
-  logic [1:0]  lane_count;
-  logic        write_entry;
-  logic        keep_events;
-  logic [1:0]  dropped;
-
-  assign has_entry = (|capture_valid) | capture_marker;
-  assign lane_count = {1'b0, capture_valid[0]} + {1'b0, capture_valid[1]};
-
-  // Pending drops also travel in an entry of their own, so the count arrives when no event follows.
-  always_comb begin
-    write_entry = 1'b0;
-    keep_events = 1'b0;
-    dropped = 2'd0;
-    if (write_ready) begin
-      if (has_entry) begin
-        if (two_free) begin
-          write_entry = 1'b1;
-          keep_events = 1'b1;
-        end else if (capture_marker && one_free) begin
-          write_entry = 1'b1;
-          dropped = lane_count;
-        end else begin
-          dropped = lane_count + {1'b0, capture_marker};
-        end
-      end else if (pending_lost != 16'd0 && two_free) begin
-        write_entry = 1'b1;
-      end
-    end
-  end
-
-  // PENDING DROP COUNT
-  logic        pending_large;
-  logic [3:0]  carried_lost;
-  logic [15:0] kept_lost;
-  logic [16:0] pending_sum;
-
-  assign pending_large = pending_lost > {12'd0, LOST_MAX};
-  assign carried_lost = pending_large ? LOST_MAX : pending_lost[3:0];
-
-  always_comb begin
-    kept_lost = pending_lost;
-    if (write_entry) begin
-      kept_lost = pending_large ? pending_lost - {12'd0, LOST_MAX} : 16'd0;
-    end
-  end
-
-  assign pending_sum = {1'b0, kept_lost} + {15'd0, dropped};
+  assign event_room_written = write_ready && used <= 5'd13;
+  assign event_room_idle = write_ready && used <= 5'd14;
+  assign marker_room_written = write_ready && used <= 5'd14;
+  assign marker_room_idle = write_ready && used <= 5'd15;
 
   always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
     if (!tdc_rst_n) begin
-      pending_lost <= '0;
-    end else if (pending_sum[16]) begin
-      pending_lost <= 16'hffff;
+      accepting <= 1'b0;
+      event_room <= 1'b0;
+      marker_room <= 1'b0;
     end else begin
-      pending_lost <= pending_sum[15:0];
+      accepting <= write_ready;
+      event_room <= write_entry ? event_room_written : event_room_idle;
+      marker_room <= write_entry ? marker_room_written : marker_room_idle;
     end
   end
 
@@ -186,11 +153,10 @@ module hpu_event_fifo (
   entry_t new_entry;
 
   always_comb begin
-    new_entry.lost = carried_lost;
-    new_entry.cycle.marker = capture_marker;
-    new_entry.cycle.valid = keep_events ? capture_valid : 2'b00;
-    new_entry.cycle.zone = capture_zone;
-    new_entry.cycle.bin = capture_bin;
+    new_entry.marker = ev_pass_end;
+    new_entry.valid = ev_valid & {2{event_room}};
+    new_entry.zone = ev_zone;
+    new_entry.bin = ev_bin;
   end
 
   always_ff @(posedge tdc_clk) begin
@@ -201,10 +167,14 @@ module hpu_event_fifo (
 
   // WRITE POINTER AND MARKER COUNT
   logic [4:0] write_pointer_next;
+  logic [4:0] write_pointer_gray_next;
   logic [4:0] markers_written_next;
+  logic [4:0] markers_written_gray_next;
 
   assign write_pointer_next = write_pointer + 5'd1;
+  assign write_pointer_gray_next = binary_to_gray(write_pointer_next);
   assign markers_written_next = markers_written + 5'd1;
+  assign markers_written_gray_next = binary_to_gray(markers_written_next);
 
   always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
     if (!tdc_rst_n) begin
@@ -214,11 +184,45 @@ module hpu_event_fifo (
       markers_written_gray <= '0;
     end else if (write_entry) begin
       write_pointer <= write_pointer_next;
-      write_pointer_gray <= binary_to_gray(write_pointer_next);
-      if (capture_marker) begin
+      write_pointer_gray <= write_pointer_gray_next;
+      if (ev_pass_end) begin
         markers_written <= markers_written_next;
-        markers_written_gray <= binary_to_gray(markers_written_next);
+        markers_written_gray <= markers_written_gray_next;
       end
+    end
+  end
+
+  // DROP COUNTS
+  // Gray counters of drops, read by core_clk through synchronisers. A lane drops at most one event
+  // an edge, and core_clk samples faster, so four bits hold every step while core_clk runs and the
+  // few that a stop can leave unsampled. Markers keep coming while a slice is stopped, so their
+  // count is full width and saturates, and core_clk takes its difference as it does the lanes'.
+  logic [1:0][LANE_BITS-1:0] lane_drops_next;
+  logic [MARKER_BITS-1:0]    marker_drops;
+  logic [MARKER_BITS-1:0]    marker_drops_next;
+  logic                      marker_drops_full;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_drops
+    assign lane_drops_next[lane] = lane_gray_to_binary(lane_drops_gray[lane]) + 1'b1;
+
+    always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
+      if (!tdc_rst_n) begin
+        lane_drops_gray[lane] <= '0;
+      end else if (lane_dropped[lane]) begin
+        lane_drops_gray[lane] <= lane_drops_next[lane] ^ (lane_drops_next[lane] >> 1);
+      end
+    end
+  end
+
+  assign marker_drops = marker_gray_to_binary(marker_drops_gray);
+  assign marker_drops_full = &marker_drops;
+  assign marker_drops_next = marker_drops + 1'b1;
+
+  always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
+    if (!tdc_rst_n) begin
+      marker_drops_gray <= '0;
+    end else if (marker_dropped && !marker_drops_full) begin
+      marker_drops_gray <= marker_drops_next ^ (marker_drops_next >> 1);
     end
   end
 
@@ -252,7 +256,7 @@ module hpu_event_fifo (
 
   // HEAD ENTRY
   // The pass control decides when the head is taken, so an entry that closes a pass can wait here.
-  cycle_t head;
+  entry_t head;
   entry_t read_entry;
   logic   head_load;
   logic   empty;
@@ -267,7 +271,7 @@ module hpu_event_fifo (
       head <= '0;
     end else if (head_load) begin
       head_valid <= 1'b1;
-      head <= read_entry.cycle;
+      head <= read_entry;
     end else if (take) begin
       head_valid <= 1'b0;
     end
@@ -300,7 +304,7 @@ module hpu_event_fifo (
     end else if (head_load) begin
       read_pointer <= read_pointer_next;
       read_pointer_gray <= binary_to_gray(read_pointer_next);
-      if (read_entry.cycle.marker) begin
+      if (read_entry.marker) begin
         markers_read <= markers_read_next;
         markers_read_gray <= binary_to_gray(markers_read_next);
       end
@@ -315,25 +319,66 @@ module hpu_event_fifo (
   // A marker whose count has not yet arrived keeps the slice from reporting idle.
   assign marker_waiting = (head_valid && head.marker) || (markers_read_gray != markers_written_seen_gray);
 
+  // DROP COUNTS INTO core_clk
+  logic [1:0][LANE_BITS-1:0] lane_drops_seen_gray;
+  logic [MARKER_BITS-1:0]    marker_drops_seen_gray;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane_drops_sync
+    for (genvar i = 0; i < LANE_BITS; i++) begin : g_bit
+      hpu_sync u_sync (
+        .clk  (core_clk),
+        .rst_n(core_rst_n),
+        .d    (lane_drops_gray[lane][i]),
+        .q    (lane_drops_seen_gray[lane][i])
+      );
+    end
+  end
+
+  for (genvar i = 0; i < MARKER_BITS; i++) begin : g_marker_drops_sync
+    hpu_sync u_sync (
+      .clk  (core_clk),
+      .rst_n(core_rst_n),
+      .d    (marker_drops_gray[i]),
+      .q    (marker_drops_seen_gray[i])
+    );
+  end
+
   // LOST EVENTS
-  // Drops of the write side arrive with the entries, and events taken while no pass is open add to them.
-  logic [1:0]  unclaimed;
-  logic [3:0]  arrived_lost;
-  logic [1:0]  unclaimed_lost;
-  logic [16:0] lost_sum;
+  // Drops of the write side arrive as counts, and events taken while no pass is open add to them.
+  // Both sides clear together in reset, so the steps of the counts sum to the drops since.
+  logic [1:0][LANE_BITS-1:0] lane_drops_binary;
+  logic [1:0][LANE_BITS-1:0] lane_drops_seen;
+  logic [1:0][LANE_BITS-1:0] lane_step;
+  logic [MARKER_BITS-1:0]    marker_drops_binary;
+  logic [MARKER_BITS-1:0]    marker_drops_seen;
+  logic [MARKER_BITS-1:0]    marker_step;
+  logic [1:0]                unclaimed;
+  logic [1:0]                unclaimed_lost;
+  logic [17:0]               lost_sum;
 
   assign unclaimed = head.valid & {2{take && !keep}};
-  assign lost_sum = {1'b0, lost_count} + {13'd0, arrived_lost} + {15'd0, unclaimed_lost};
+  assign lane_drops_binary[0] = lane_gray_to_binary(lane_drops_seen_gray[0]);
+  assign lane_drops_binary[1] = lane_gray_to_binary(lane_drops_seen_gray[1]);
+  assign marker_drops_binary = marker_gray_to_binary(marker_drops_seen_gray);
+  assign lost_sum = {2'd0, lost_count} + {2'd0, marker_step} + {14'd0, lane_step[0]}
+                  + {14'd0, lane_step[1]} + {16'd0, unclaimed_lost};
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      arrived_lost <= '0;
+      lane_drops_seen <= '0;
+      lane_step <= '0;
+      marker_drops_seen <= '0;
+      marker_step <= '0;
       unclaimed_lost <= '0;
       lost_count <= '0;
     end else begin
-      arrived_lost <= head_load ? read_entry.lost : 4'd0;
+      lane_drops_seen <= lane_drops_binary;
+      lane_step[0] <= lane_drops_binary[0] - lane_drops_seen[0];
+      lane_step[1] <= lane_drops_binary[1] - lane_drops_seen[1];
+      marker_drops_seen <= marker_drops_binary;
+      marker_step <= marker_drops_binary - marker_drops_seen;
       unclaimed_lost <= {1'b0, unclaimed[0]} + {1'b0, unclaimed[1]};
-      lost_count <= lost_sum[16] ? 16'hffff : lost_sum[15:0];
+      lost_count <= (|lost_sum[17:16]) ? 16'hffff : lost_sum[15:0];
     end
   end
 
