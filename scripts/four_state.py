@@ -17,7 +17,7 @@ RING_PERIOD = 50.0
 RESET_CYCLES = 10
 RUN_CYCLES = 500    # the slices clear their banks in 256 cycles after the release
 
-SLICE_CONTROLS = ["rec_valid", "stat_ready", "stat_idle", "stat_lost", "stat_discarded"]
+SLICE_CONTROLS = ["rec_valid", "stat_ready", "stat_idle", "stat_taken", "stat_lost", "stat_discarded"]
 SLICE_INPUTS = ["rst_n", "pass_start", "stop_req", "rec_ready"]
 CONTROLS = {
     "hpu_slice": SLICE_CONTROLS,

@@ -134,7 +134,7 @@ set north_groups [list \
   [pin_group {pass_start pass_index* stop_req}] \
   [pin_group {cfg_taps* cfg_amb_start* cfg_amb_log2* cfg_threshold* cfg_conf_shift*}] \
   [pin_group {core_clk rst_n}] \
-  [pin_group {stat_ready stat_idle stat_lost* stat_discarded*}] \
+  [pin_group {stat_ready stat_idle stat_taken stat_lost* stat_discarded*}] \
   [pin_group {rec_ready rec_valid rec_data*}]]
 set north_count 0
 foreach group $north_groups {

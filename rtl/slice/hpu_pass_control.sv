@@ -46,6 +46,7 @@ module hpu_pass_control #(
   output logic              ready,
   output logic              stat_ready,
   output logic              stat_idle,
+  output logic              stat_taken,
   output logic [15:0]       stat_discarded
 );
 
@@ -227,10 +228,12 @@ module hpu_pass_control #(
     if (!rst_n) begin
       stat_ready <= 1'b0;
       stat_idle <= 1'b0;
+      stat_taken <= 1'b0;
       stat_discarded <= '0;
     end else begin
       stat_ready <= ready;
       stat_idle <= ready && queue_empty && !offered && pass_done && !marker_waiting;
+      stat_taken <= push;
       stat_discarded <= discarded_sum[16] ? 16'hffff : discarded_sum[15:0];
     end
   end

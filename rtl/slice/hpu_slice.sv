@@ -31,6 +31,7 @@ module hpu_slice #(
   // STATUS
   output logic              stat_ready,
   output logic              stat_idle,
+  output logic              stat_taken,
   output logic [15:0]       stat_lost,
   output logic [15:0]       stat_discarded,
 
@@ -198,6 +199,7 @@ module hpu_slice #(
     .ready            (ready),
     .stat_ready       (stat_ready),
     .stat_idle        (stat_idle),
+    .stat_taken       (stat_taken),
     .stat_discarded   (stat_discarded)
   );
 

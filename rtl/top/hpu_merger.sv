@@ -6,13 +6,12 @@ module hpu_merger (
   // RECEIVERS
   input  logic [3:0]        full,
   input  logic [3:0][127:0] record,
-  input  logic [3:0]        complete,
   output logic [3:0]        release_record,
 
   // PASSES
   input  logic              started,
   input  logic [7:0]        started_index,
-  input  logic [3:0]        sent,
+  input  logic [3:0]        taken,
   input  logic [3:0]        slice_reset,
 
   // LINE BUFFER WRITES
@@ -72,6 +71,13 @@ module hpu_merger (
     logic [1:0] tag;
   } newest_t;
 
+  // A pass that a slice took. It is dead once its band has closed or been
+  // abandoned, and its records are then dropped.
+  typedef struct packed {
+    logic       live;
+    logic [1:0] tag;
+  } pass_t;
+
   // BAND STATE
   buffer_t [1:0]        buffers;
   buffer_t [1:0]        buffers_next;
@@ -90,18 +96,21 @@ module hpu_merger (
   logic [1:0]           last_served;
   logic                 write_target;
 
+  // PASSES TAKEN
+  pass_t [3:0][3:0]     passes;             // slice, then position, head at 0
+  logic [3:0][2:0]      pass_count;
+  logic [3:0]           head_live;
+  logic [3:0][1:0]      head_tag;
+  logic [3:0]           last_released;
+
   // RECORD CLASSIFICATION
-  logic [3:0][4:0]      record_band;
   logic [3:0][1:0]      filling_hit;
   logic [3:0][1:0]      waiting_hit;
   logic [3:0]           writable;
   logic [3:0]           request;
-  logic [3:0][1:0]      record_tag;
-  logic [3:0]           record_tagged;
   logic [3:0]           pick;
   logic [1:0]           pick_index;
   logic [127:0]         granted_record;
-  logic [3:0]           held;
   logic [6:0]           write_zone;
   logic                 zone_new;
 
@@ -110,9 +119,9 @@ module hpu_merger (
   logic                 started_last;
   logic                 same_band;
   logic [1:0]           started_tag;
-  logic                 started_delayed;
-  logic [3:0]           owed_clear;
-  logic [3:0]           settled;            // registered: the band of a tag owes nothing
+  logic [3:0]           started_delayed;
+  logic [3:0]           owing;
+  logic [3:0]           settled;            // registered: no slice holds a live pass of the tag
   logic [1:0]           close_ready;
   logic                 close_now;
   logic                 close_index;
@@ -131,31 +140,65 @@ module hpu_merger (
   assign same_band = newest.open && started_band == newest.band;
   assign started_tag = same_band ? newest.tag : newest.tag + 2'd1;
 
-  // RECORD CLASSIFICATION
-  // A record of a filling band is written, one of a started band without a
-  // buffer waits in its receiver, and any other is dropped.
-  for (genvar i = 0; i < 4; i++) begin : g_class
-    assign record_band[i] = record[i][125:121];
-    for (genvar b = 0; b < 2; b++) begin : g_buffer
-      assign filling_hit[i][b] = buffers[b].state == FILLING && buffers[b].band == record_band[i];
-      assign waiting_hit[i][b] = waiting[b].valid && waiting[b].band == record_band[i];
-    end
-    assign writable[i] = full[i] && filling_hit[i] != 2'd0;
-    assign request[i] = full[i] && (filling_hit[i] != 2'd0 || waiting_hit[i] == 2'd0);
+  // PASSES TAKEN
+  // Each slice's passes in the order that it took them. The slice raises
+  // taken 3 cycles after started, and pass starts are at least 1,150 cycles
+  // apart, so newest still names the band of that pass. A slice holds at
+  // most four passes: two queued, one in the scan and one whose last record
+  // sits in the receiver. A record belongs to the head pass, and its zone
+  // slot 3 record pops it once released.
+  for (genvar i = 0; i < 4; i++) begin : g_passes
+    pass_t [3:0] passes_next;
+    logic [2:0]  count_next;
+
+    assign head_live[i] = passes[i][0].live;
+    assign head_tag[i] = passes[i][0].tag;
+    assign last_released[i] = release_record[i] && record[i][120] && record[i][114];
 
     always_comb begin
-      record_tagged[i] = 1'b1;
-      if (filling_hit[i][0]) begin
-        record_tag[i] = buffers[0].tag;
-      end else if (filling_hit[i][1]) begin
-        record_tag[i] = buffers[1].tag;
-      end else if (waiting_hit[i][0]) begin
-        record_tag[i] = waiting[0].tag;
-      end else begin
-        record_tag[i] = waiting[1].tag;
-        record_tagged[i] = waiting_hit[i][1];
+      passes_next = passes[i];
+      count_next = pass_count[i];
+      if (last_released[i]) begin
+        passes_next = {3'd0, passes[i][3:1]};
+        count_next = count_next - 3'd1;
+      end
+      if (taken[i]) begin
+        passes_next[count_next[1:0]].live = 1'b1;
+        passes_next[count_next[1:0]].tag = newest.tag;
+        count_next = count_next + 3'd1;
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (clear_valid && passes_next[k].tag == clear_tag) begin
+          passes_next[k].live = 1'b0;
+        end
       end
     end
+
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        passes[i] <= '0;
+        pass_count[i] <= '0;
+      end else if (slice_reset[i]) begin
+        passes[i] <= '0;
+        pass_count[i] <= '0;
+      end else begin
+        passes[i] <= passes_next;
+        pass_count[i] <= count_next;
+      end
+    end
+  end
+
+  // RECORD CLASSIFICATION
+  // A record of a live pass is written if its band is filling and waits in
+  // its receiver if its band has no buffer yet. A record of a dead pass, or
+  // one that no pass claims, is dropped.
+  for (genvar i = 0; i < 4; i++) begin : g_class
+    for (genvar b = 0; b < 2; b++) begin : g_buffer
+      assign filling_hit[i][b] = buffers[b].state == FILLING && buffers[b].tag == head_tag[i];
+      assign waiting_hit[i][b] = waiting[b].valid && waiting[b].tag == head_tag[i];
+    end
+    assign writable[i] = full[i] && head_live[i] && filling_hit[i] != 2'd0;
+    assign request[i] = full[i] && (!head_live[i] || filling_hit[i] != 2'd0 || waiting_hit[i] == 2'd0);
   end
 
   // ROUND ROBIN
@@ -225,56 +268,30 @@ module hpu_merger (
     end
   end
 
-  // OUTSTANDING PASSES
-  // Counted per slice and band tag, up from each pass sent and down from each
-  // zone slot 3 record taken. A slice in soft reset owes nothing, and a band
-  // that closes or is abandoned clears its counts.
-  logic [3:0][3:0][3:0] owed;
-
-  for (genvar slice = 0; slice < 4; slice++) begin : g_owed
-    for (genvar tag = 0; tag < 4; tag++) begin : g_tag
-      logic add;
-      logic remove;
-
-      assign add = started && sent[slice] && started_tag == 2'(tag);
-      assign remove = complete[slice] && record_tagged[slice] && record_tag[slice] == 2'(tag)
-                      && owed[slice][tag] != 4'd0;
-
-      always_ff @(posedge core_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          owed[slice][tag] <= '0;
-        end else if (slice_reset[slice] || (clear_valid && clear_tag == 2'(tag))) begin
-          owed[slice][tag] <= '0;
-        end else begin
-          owed[slice][tag] <= owed[slice][tag] + 4'(add) - 4'(remove);
+  // BAND CLOSING
+  // A band owes nothing once no slice holds a live pass of its tag. A pass
+  // leaves only when its last record leaves the receiver, so this also covers
+  // the records held there. The flag is registered per tag. A pass shows in
+  // its slice's list 4 cycles after started and in the flag a cycle later, so
+  // no band closes in those 5 cycles.
+  always_comb begin
+    owing = '0;
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        if (passes[i][k].live) begin
+          owing[passes[i][k].tag] = 1'b1;
         end
       end
     end
   end
 
-  // BAND CLOSING
-  // A band owes nothing once no slice owes it a pass and no receiver holds one
-  // of its records. The flag is registered per tag, because the receivers sit
-  // along the whole strip. It lags by a cycle, so a band closes neither in the
-  // cycle of a pass start nor in the next one, before a pass just sent shows.
-  for (genvar tag = 0; tag < 4; tag++) begin : g_settled
-    assign owed_clear[tag] = owed[0][tag] == 4'd0
-                          && owed[1][tag] == 4'd0
-                          && owed[2][tag] == 4'd0
-                          && owed[3][tag] == 4'd0;
-    assign held[tag] = (full[0] && record_tagged[0] && record_tag[0] == 2'(tag))
-                    || (full[1] && record_tagged[1] && record_tag[1] == 2'(tag))
-                    || (full[2] && record_tagged[2] && record_tag[2] == 2'(tag))
-                    || (full[3] && record_tagged[3] && record_tag[3] == 2'(tag));
-  end
-
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       settled <= '0;
-      started_delayed <= 1'b0;
+      started_delayed <= '0;
     end else begin
-      settled <= owed_clear & ~held;
-      started_delayed <= started;
+      settled <= ~owing;
+      started_delayed <= {started_delayed[2:0], started};
     end
   end
 
@@ -284,7 +301,7 @@ module hpu_merger (
   end
 
   // One band closes at a time, while the merger is idle.
-  assign close_now = step == IDLE && !started && !started_delayed && close_ready != 2'd0;
+  assign close_now = step == IDLE && !started && started_delayed == 4'd0 && close_ready != 2'd0;
   assign close_index = !close_ready[0];
 
   // DRAIN ORDER

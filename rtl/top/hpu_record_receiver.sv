@@ -15,7 +15,6 @@ module hpu_record_receiver #(
   // MERGER
   output logic         full,
   output logic [127:0] record,
-  output logic         complete,
   input  logic         release_record
 );
 
@@ -70,16 +69,6 @@ module hpu_record_receiver #(
       full <= 1'b0;
     end else if (taken) begin
       full <= 1'b1;
-    end
-  end
-
-  // Zone slot 3 (odd row, odd column) is the last record of a pass. The flag
-  // is registered because it runs the length of the strip to the merger.
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      complete <= 1'b0;
-    end else begin
-      complete <= taken && record[120] && record[114];
     end
   end
 

@@ -33,6 +33,7 @@ module hpu_slice_control
   output logic              slice_stop_req,
   input  logic              slice_stat_ready,
   input  logic              slice_stat_idle,
+  input  logic              slice_stat_taken,
   input  logic [15:0]       slice_stat_lost,
   input  logic [15:0]       slice_stat_discarded,
 
@@ -43,6 +44,7 @@ module hpu_slice_control
   output logic              records_next,   // the record port may be ready next cycle
   output logic              ready,
   output logic              idle,
+  output logic              taken,          // the slice queued the pass sent 3 cycles ago
   output logic [15:0]       lost,
   output logic [15:0]       discarded
 );
@@ -68,6 +70,7 @@ module hpu_slice_control
   logic        reset_next;
   logic        ready_captured;
   logic        idle_captured;
+  logic        taken_captured;
   logic [15:0] lost_captured;
   logic [15:0] discarded_captured;
   logic        send;
@@ -89,11 +92,13 @@ module hpu_slice_control
     if (!rst_n) begin
       ready_captured <= 1'b0;
       idle_captured <= 1'b0;
+      taken_captured <= 1'b0;
       lost_captured <= '0;
       discarded_captured <= '0;
     end else begin
       ready_captured <= slice_stat_ready;
       idle_captured <= slice_stat_idle;
+      taken_captured <= slice_stat_taken;
       lost_captured <= slice_stat_lost;
       discarded_captured <= slice_stat_discarded;
     end
@@ -104,6 +109,7 @@ module hpu_slice_control
   assign accepting = gate_open && !soft_reset;
   assign ready = accepting && ready_captured;
   assign idle = accepting && idle_captured;
+  assign taken = accepting && taken_captured;
   assign lost = accepting ? lost_captured : '0;
   assign discarded = accepting ? discarded_captured : '0;
 

@@ -86,6 +86,7 @@ module hpu_top
   logic [3:0]                     records_next;
   logic [3:0]                     slice_ready;
   logic [3:0]                     slice_idle;
+  logic [3:0]                     slice_taken;
   logic [3:0][15:0]               lost;
   logic [3:0][15:0]               discarded;
 
@@ -105,13 +106,13 @@ module hpu_top
   logic [3:0]                     slice_rec_ready;
   logic [3:0]                     slice_stat_ready;
   logic [3:0]                     slice_stat_idle;
+  logic [3:0]                     slice_stat_taken;
   logic [3:0][15:0]               slice_stat_lost;
   logic [3:0][15:0]               slice_stat_discarded;
 
   // RECORDS
   logic [3:0]                     record_full;
   logic [3:0][127:0]              record;
-  logic [3:0]                     record_complete;
   logic [3:0]                     record_release;
   logic                           dropped;
   logic                           nodata_valid;
@@ -241,6 +242,7 @@ module hpu_top
     .slice_stop_req      (slice_stop_req[0]),
     .slice_stat_ready    (slice_stat_ready[0]),
     .slice_stat_idle     (slice_stat_idle[0]),
+    .slice_stat_taken    (slice_stat_taken[0]),
     .slice_stat_lost     (slice_stat_lost[0]),
     .slice_stat_discarded(slice_stat_discarded[0]),
     .gate_open           (gate_open[0]),
@@ -249,6 +251,7 @@ module hpu_top
     .records_next        (records_next[0]),
     .ready               (slice_ready[0]),
     .idle                (slice_idle[0]),
+    .taken               (slice_taken[0]),
     .lost                (lost[0]),
     .discarded           (discarded[0])
   );
@@ -265,7 +268,6 @@ module hpu_top
     .rec_ready     (slice_rec_ready[0]),
     .full          (record_full[0]),
     .record        (record[0]),
-    .complete      (record_complete[0]),
     .release_record(record_release[0])
   );
 
@@ -290,6 +292,7 @@ module hpu_top
     .rec_ready     (slice_rec_ready[0]),
     .stat_ready    (slice_stat_ready[0]),
     .stat_idle     (slice_stat_idle[0]),
+    .stat_taken    (slice_stat_taken[0]),
     .stat_lost     (slice_stat_lost[0]),
     .stat_discarded(slice_stat_discarded[0]),
     .test_mode     (test_mode),
@@ -325,6 +328,7 @@ module hpu_top
     .slice_stop_req      (slice_stop_req[1]),
     .slice_stat_ready    (slice_stat_ready[1]),
     .slice_stat_idle     (slice_stat_idle[1]),
+    .slice_stat_taken    (slice_stat_taken[1]),
     .slice_stat_lost     (slice_stat_lost[1]),
     .slice_stat_discarded(slice_stat_discarded[1]),
     .gate_open           (gate_open[1]),
@@ -333,6 +337,7 @@ module hpu_top
     .records_next        (records_next[1]),
     .ready               (slice_ready[1]),
     .idle                (slice_idle[1]),
+    .taken               (slice_taken[1]),
     .lost                (lost[1]),
     .discarded           (discarded[1])
   );
@@ -349,7 +354,6 @@ module hpu_top
     .rec_ready     (slice_rec_ready[1]),
     .full          (record_full[1]),
     .record        (record[1]),
-    .complete      (record_complete[1]),
     .release_record(record_release[1])
   );
 
@@ -374,6 +378,7 @@ module hpu_top
     .rec_ready     (slice_rec_ready[1]),
     .stat_ready    (slice_stat_ready[1]),
     .stat_idle     (slice_stat_idle[1]),
+    .stat_taken    (slice_stat_taken[1]),
     .stat_lost     (slice_stat_lost[1]),
     .stat_discarded(slice_stat_discarded[1]),
     .test_mode     (test_mode),
@@ -409,6 +414,7 @@ module hpu_top
     .slice_stop_req      (slice_stop_req[2]),
     .slice_stat_ready    (slice_stat_ready[2]),
     .slice_stat_idle     (slice_stat_idle[2]),
+    .slice_stat_taken    (slice_stat_taken[2]),
     .slice_stat_lost     (slice_stat_lost[2]),
     .slice_stat_discarded(slice_stat_discarded[2]),
     .gate_open           (gate_open[2]),
@@ -417,6 +423,7 @@ module hpu_top
     .records_next        (records_next[2]),
     .ready               (slice_ready[2]),
     .idle                (slice_idle[2]),
+    .taken               (slice_taken[2]),
     .lost                (lost[2]),
     .discarded           (discarded[2])
   );
@@ -433,7 +440,6 @@ module hpu_top
     .rec_ready     (slice_rec_ready[2]),
     .full          (record_full[2]),
     .record        (record[2]),
-    .complete      (record_complete[2]),
     .release_record(record_release[2])
   );
 
@@ -458,6 +464,7 @@ module hpu_top
     .rec_ready     (slice_rec_ready[2]),
     .stat_ready    (slice_stat_ready[2]),
     .stat_idle     (slice_stat_idle[2]),
+    .stat_taken    (slice_stat_taken[2]),
     .stat_lost     (slice_stat_lost[2]),
     .stat_discarded(slice_stat_discarded[2]),
     .test_mode     (test_mode),
@@ -493,6 +500,7 @@ module hpu_top
     .slice_stop_req      (slice_stop_req[3]),
     .slice_stat_ready    (slice_stat_ready[3]),
     .slice_stat_idle     (slice_stat_idle[3]),
+    .slice_stat_taken    (slice_stat_taken[3]),
     .slice_stat_lost     (slice_stat_lost[3]),
     .slice_stat_discarded(slice_stat_discarded[3]),
     .gate_open           (gate_open[3]),
@@ -501,6 +509,7 @@ module hpu_top
     .records_next        (records_next[3]),
     .ready               (slice_ready[3]),
     .idle                (slice_idle[3]),
+    .taken               (slice_taken[3]),
     .lost                (lost[3]),
     .discarded           (discarded[3])
   );
@@ -517,7 +526,6 @@ module hpu_top
     .rec_ready     (slice_rec_ready[3]),
     .full          (record_full[3]),
     .record        (record[3]),
-    .complete      (record_complete[3]),
     .release_record(record_release[3])
   );
 
@@ -542,6 +550,7 @@ module hpu_top
     .rec_ready     (slice_rec_ready[3]),
     .stat_ready    (slice_stat_ready[3]),
     .stat_idle     (slice_stat_idle[3]),
+    .stat_taken    (slice_stat_taken[3]),
     .stat_lost     (slice_stat_lost[3]),
     .stat_discarded(slice_stat_discarded[3]),
     .test_mode     (test_mode),
@@ -556,11 +565,10 @@ module hpu_top
     .rst_n         (core_rst_n),
     .full          (record_full),
     .record        (record),
-    .complete      (record_complete),
     .release_record(record_release),
     .started       (started),
     .started_index (started_index),
-    .sent          (slice_pass_start),
+    .taken         (slice_taken),
     .slice_reset   (soft_reset),
     .write_enable  (write_enable),
     .write_address (write_address),
