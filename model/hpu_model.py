@@ -399,6 +399,7 @@ class Top:
         self.pass_indices = []
         self.pass_configs = []
         self.pass_slices = []
+        self.pass_taken = []
 
     def _snapshot(self):
         return Config(taps=tuple(self.shadow["taps"]), amb_start=self.shadow["amb_start"],
@@ -437,8 +438,11 @@ class Top:
         self.pass_indices.append(index)
         self.pass_configs.append(self.active)
         self.pass_slices.append(sent)
+        taken = 0
         for k, slice_model in enumerate(self.slices):
-            slice_model.pass_start(index, self.active, tag=tag, stop_req=not (sent >> k) & 1)
+            if slice_model.pass_start(index, self.active, tag=tag, stop_req=not (sent >> k) & 1):
+                taken |= 1 << k
+        self.pass_taken.append(taken)
         return index
 
 
@@ -458,11 +462,13 @@ class Handover:
         self.last = last        # pass starts seen when its last record has surely gone
 
 
-def merge_bands(pass_indices, pass_slices, handovers, abandoned):
+def merge_bands(pass_indices, pass_taken, handovers, abandoned):
     """Output words, DROPPED and NODATA of every band that closes, in closing order.
 
-    handovers maps (slice, tag) to a Handover, or to None for a pass that never
-    hands over. abandoned holds (slice, tag) of passes lost to a soft reset.
+    pass_taken holds the slices that took each pass, and a band waits only for
+    those. handovers maps (slice, tag) to a Handover, or to None for a pass that
+    never hands over, and a hand-over belongs to its own pass, whatever the rows
+    of its records. abandoned holds (slice, tag) of passes lost to a soft reset.
     """
     groups = []
     for tag, index in enumerate(pass_indices):
@@ -490,7 +496,7 @@ def merge_bands(pass_indices, pass_slices, handovers, abandoned):
         owed = []
         for tag in group["tags"]:
             for k in range(SLICES):
-                if (pass_slices[tag] >> k) & 1 and (k, tag) not in abandoned:
+                if (pass_taken[tag] >> k) & 1 and (k, tag) not in abandoned:
                     owed.append(handovers.get((k, tag)))
         earliest = max([2 * trigger] + [never if h is None else 2 * h.settled + 1 for h in owed])
         latest = max([2 * trigger] + [never if h is None else 2 * h.last + 1 for h in owed])
@@ -812,7 +818,7 @@ def run_top_case(streams, pass_lines, ring_lines, taps_count):
             settled = max(seen, segment_of(moment + LAST_RECORD))
             handovers[(k, tag)] = Handover(k, tag, records, first, settled, last)
 
-    words, dropped, nodata = merge_bands(top.pass_indices, top.pass_slices, handovers, abandoned)
+    words, dropped, nodata = merge_bands(top.pass_indices, top.pass_taken, handovers, abandoned)
     lost = [s.lost for s in top.slices]
     discarded = [s.discarded for s in top.slices]
     return TopCase(top, words, dropped, nodata, lost, discarded, stop_count, restart_count)
