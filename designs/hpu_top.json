@@ -69,7 +69,9 @@
       "+test=resets",
       "+test=stall",
       "+test=restart",
-      "+test=lockstep"
+      "+test=lockstep",
+      "+test=stale_band",
+      "+test=refused_pass"
     ]
   },
   "spec": "doc/specification.rst",

@@ -127,6 +127,9 @@ module hpu_top_tb;
   logic [7:0]  passes [MAX_PASSES];
   logic [47:0] ring_writes [MAX_RING];
   logic [67:0] expected_out [MAX_WORDS];
+  logic [67:0] alternate_out [MAX_WORDS];    // also accepted where alternate_set
+  bit          alternate_set [MAX_WORDS];
+  bit          alternate_seen [MAX_WORDS];
   logic [31:0] expect_words [EXPECT_LINES];
   int          tagged_total [MAX_PASSES + 1];
   int          tagged_done [MAX_PASSES + 1];
@@ -423,6 +426,8 @@ module hpu_top_tb;
       if (check_out) begin
         if (out_taken >= out_limit)
           fail($sformatf("unexpected output word %s", word_text(word)));
+        else if (word !== expected_out[out_taken] && alternate_set[out_taken] && word === alternate_out[out_taken])
+          alternate_seen[out_taken] = 1'b1;
         else if (word !== expected_out[out_taken])
           fail($sformatf("word %0d (band %0d, row %0d, column %0d, half %0d) of case %s:\n  got      %s\n  expected %s",
                          out_taken, out_taken / BAND_WORDS, 2 * (out_taken / BAND_WORDS) + (out_taken % BAND_WORDS) / 128,
@@ -797,6 +802,10 @@ module hpu_top_tb;
     stops_tdc_running = 0;
     stops_tdc_stopped = 0;
     foreach (tagged_done[i]) tagged_done[i] = 0;
+    foreach (alternate_set[i]) begin
+      alternate_set[i] = 1'b0;
+      alternate_seen[i] = 1'b0;
+    end
   endtask
 
   function automatic bit streams_at(input int p);
@@ -1248,6 +1257,267 @@ module hpu_top_tb;
       fail("lockstep: the STATUS reads missed the end of the pass");
   endtask
 
+  // BENCH-BUILT PASSES
+  // The two tests below build their streams and output words here, without a case. With tap H at 63,
+  // every other tap 0 and bin 0 empty (the ambient window), a zone whose events all fall on one bin
+  // has exactly one peak, at distance 64 * bin with intensity (63 * count) >> 6, and a zone without
+  // events has none.
+  localparam int MARKER_CYCLES = 400;   // tdc_clk cycles from a pass start to its marker
+  int stream_fill [SLICES];
+
+  function automatic int zone_bin(input int p, input int k, input int slot);
+    return 20 + (p * 37 + k * 11 + slot * 53) % 200;
+  endfunction
+
+  function automatic int zone_count(input int p, input int k, input int slot);
+    return 2 + (p + k + slot) % 4;
+  endfunction
+
+  function automatic logic [127:0] zone_record(input int row, input int column, input bit nodata,
+                                               input int bin, input int count);
+    logic [127:0] record;
+    logic [15:0]  intensity;
+    record = '0;
+    record[127] = nodata;
+    record[125:120] = 6'(row);
+    record[119:114] = 6'(column);
+    if (!nodata && count > 0) begin
+      intensity = 16'((63 * count) >> 6);
+      record[113:100] = 14'(64 * bin);
+      record[99:84] = intensity;
+      record[83:76] = intensity > 255 ? 8'd255 : intensity[7:0];
+    end
+    return record;
+  endfunction
+
+  function automatic logic [67:0] band_word(input int band, input int address, input logic [127:0] record);
+    logic [63:0] data;
+    data = address % 2 == 1 ? record[127:64] : record[63:0];
+    return {2'b00, band == 0 && address == 0, address % 128 == 127, data};
+  endfunction
+
+  task automatic stream_put(input int k, input logic [31:0] word);
+    stream_word_set(k, stream_fill[k], word);
+    stream_fill[k]++;
+  endtask
+
+  // One pass of stream k: the pass-start barrier, 12 quiet cycles, the events of the four zone slots
+  // when asked for, and the marker at MARKER_CYCLES.
+  task automatic stream_pass(input int k, input int p, input bit events);
+    int used;
+    int longest;
+    logic [31:0] word;
+    stream_put(k, 32'h4000_0000);
+    stream_put(k, 32'h8000_000C);
+    used = 12;
+    if (events) begin
+      for (int zone = 0; zone < 2; zone++) begin
+        longest = zone_count(p, k, zone) > zone_count(p, k, 2 + zone) ? zone_count(p, k, zone)
+                                                                         : zone_count(p, k, 2 + zone);
+        for (int i = 0; i < longest; i++) begin
+          word = '0;
+          word[18] = i < zone_count(p, k, zone);
+          word[19] = i < zone_count(p, k, 2 + zone);
+          word[16] = 1'(zone);
+          word[17] = 1'(zone);
+          word[7:0] = 8'(zone_bin(p, k, zone));
+          word[15:8] = 8'(zone_bin(p, k, 2 + zone));
+          stream_put(k, word);
+          used++;
+        end
+      end
+    end
+    stream_put(k, 32'h8000_0000 | 32'(MARKER_CYCLES - used));
+    stream_put(k, 32'h0010_0000);
+  endtask
+
+  // Reset, the filter set-up over the ring, and the streams let go at their first pass start.
+  task automatic begin_built(input string name, input int passes_in_case, input int words);
+    case_name = name;
+    pass_count = passes_in_case;
+    word_count = words;
+    out_limit = words;
+    ring_count = 0;
+    foreach (tagged_total[i]) tagged_total[i] = 0;
+    chip_reset(10);
+    spacing_from_reset = 1'b1;
+    passes_since_reset = 0;
+    #(RING_QUIET);
+    reg_write(6'(REG_TAP0 + TAPS / 2), 16'd63);
+    reg_write(REG_COMMIT, 16'd1);
+    core_cycles(READY_CYCLES);
+    stream_run = 1'b1;
+  endtask
+
+  // STALE RECORDS OF A SLICE STOPPED OVER A FRAME
+  // Band 4 with events in every group. Slice 0 is stopped by SLICE_RUN about 40 cycles after the start
+  // of pass (4, 1), while it scans pass (4, 0), and stays stopped, with its markers still coming,
+  // until pass (4, 2) of the next frame. It takes passes (4, 3) to (4, 7) of that frame. Band 4 of
+  // the first frame closes when band 6 starts, so the records of (4, 0) that the slice had not handed
+  // over and the four of (4, 1) come after it and are dropped: DROPPED is 8 less the records of
+  // (4, 0) that came out. In band 4 of the second frame slice 0's zones of pairs 0 to 2 are no-data,
+  // those of pairs 3 to 7 hold its own records, and no old record appears.
+  localparam int STALE_BAND = 4;
+  localparam int STALE_FIRST = 8 * STALE_BAND;            // pass (4, 0) of the first frame
+  localparam int STALE_RESTART = 192 + 8 * STALE_BAND + 2; // pass (4, 2) of the second frame
+  localparam int STALE_PASSES = 192 + 8 * STALE_BAND + 8;
+
+  function automatic bit stale_has_events(input int k, input int p);
+    return k != 0 || p <= STALE_FIRST || p > STALE_RESTART;
+  endfunction
+
+  task automatic test_stale_band();
+    int          n_present;
+    int          word_index;
+    int          band;
+    int          p;
+    int          k;
+    int          slot;
+    int          frame_pass;
+    logic [127:0] record;
+    bit          nodata;
+    bit          gap;
+    logic [15:0] data;
+
+    clear_streams();
+    for (k = 0; k < SLICES; k++) begin
+      stream_fill[k] = 0;
+      for (p = 0; p < STALE_PASSES; p++)
+        stream_pass(k, p, stale_has_events(k, p));
+      stream_put(k, 32'hC000_0000);
+    end
+    for (p = 0; p < STALE_PASSES; p++) begin
+      passes[p] = {p > STALE_FIRST + 1 && p <= STALE_RESTART ? 4'hE : 4'hF, 3'd0, p % 192 == 0};
+    end
+
+    // words of 24 + 5 bands, each zone from the pass that covered it
+    word_index = 0;
+    for (int frame_band = 0; frame_band < 24 + STALE_BAND + 1; frame_band++) begin
+      band = frame_band % 24;
+      for (int address = 0; address < BAND_WORDS; address++) begin
+        int row_bit;
+        int column;
+        row_bit = address / 128;
+        column = (address % 128) / 2;
+        k = column / 16;
+        slot = 2 * row_bit + column % 2;
+        p = (frame_band / 24) * 192 + 8 * band + (column % 16) / 2;
+        nodata = !stale_has_events(k, p);
+        record = zone_record(2 * band + row_bit, column, nodata, zone_bin(p, k, slot), zone_count(p, k, slot));
+        expected_out[word_index] = band_word(band, address, record);
+        // the records of (4, 0) that slice 0 handed over before its stop, in zone slot order
+        if (k == 0 && p == STALE_FIRST) begin
+          alternate_out[word_index] = band_word(band, address, zone_record(2 * band + row_bit, column, 1'b1, 0, 0));
+          alternate_set[word_index] = 1'b1;
+        end
+        word_index++;
+      end
+    end
+
+    begin_built("stale_band", STALE_PASSES, word_index);
+    ready_mode = READY_MOSTLY;
+    fork
+      begin
+        wait (barrier_count >= STALE_FIRST + 1);
+        // the write lands about 250 cycles after it starts, 40 after the start of pass (4, 1)
+        wait (cycle >= last_pass_cycle + PASS_SPACING - 210);
+        reg_write(REG_SLICE_RUN, 16'h000E);
+        wait (barrier_count >= STALE_RESTART + 1);
+        core_cycles(100);
+        reg_write(REG_SLICE_RUN, 16'h000F);
+      end
+    join_none
+    run_passes(0, pass_count - 1, 1'b0);
+    wait_output(word_count, 4 * PASS_SPACING);
+    core_cycles(2 * PASS_SPACING);
+    if (out_taken != word_count)
+      fail($sformatf("stale_band: %0d output words, expected %0d", out_taken, word_count));
+
+    // slice 0's records of (4, 0) in band 4 of the first frame: a prefix in zone slot order
+    n_present = 0;
+    gap = 1'b0;
+    for (slot = 0; slot < 4; slot++) begin
+      word_index = BAND_WORDS * STALE_BAND + 128 * (slot / 2) + 2 * (slot % 2) + 1;
+      if (alternate_seen[word_index]) begin
+        gap = 1'b1;
+      end else begin
+        n_present++;
+        if (gap)
+          fail($sformatf("stale_band: zone slot %0d of pass (4, 0) came out after a no-data slot", slot));
+      end
+    end
+    $display("stale_band: %0d records of pass (4, 0) left slice 0 before its stop", n_present);
+    reg_expect(REG_DROPPED, 16'(8 - n_present), 16'hFFFF);
+    reg_expect(REG_NODATA, 16'(780 - n_present), 16'hFFFF);
+    for (k = 1; k < SLICES; k++) begin
+      reg_expect(6'(REG_LOST0 + k), 16'd0, 16'hFFFF);
+      reg_expect(6'(REG_DISCARDED0 + k), 16'd0, 16'hFFFF);
+    end
+    reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
+  endtask
+
+  // PASSES REFUSED BY FULL QUEUES
+  // 24 passes with markers only, and out_ready low from the first word of band 0 until 1,500 to
+  // 4,500 cycles after the start of pass 23, the last. Band 0 holds one line buffer and band 1 the
+  // other, so the records of pass 16 wait in the receivers and every slice holds passes 17 and 18 in
+  // its queue and refuses passes 19 to 23. Band 2 then holds the records of passes 16 to 18, and its
+  // other zones are no-data. Once out_ready is high, band 0 drains in 256 cycles and band 2 takes its
+  // buffer. Each slice hands over the rest of pass 16 and scans passes 17 and 18, at most 1,100
+  // cycles each, and band 2 closes and follows band 1, 256 cycles: 2,712 cycles, 3,000 with margin.
+  localparam int REFUSED_PASSES = 24;
+  localparam int REFUSED_FIRST = 19;
+  localparam int REFUSED_BOUND = 3000;
+
+  task automatic test_refused_pass();
+    int          word_index;
+    int          band;
+    int          pair;
+    bit          nodata;
+    int unsigned released;
+
+    clear_streams();
+    for (int k = 0; k < SLICES; k++) begin
+      stream_fill[k] = 0;
+      for (int p = 0; p < REFUSED_PASSES; p++)
+        stream_pass(k, p, 1'b0);
+      stream_put(k, 32'hC000_0000);
+    end
+    for (int p = 0; p < REFUSED_PASSES; p++)
+      passes[p] = p == 0 ? 8'hF1 : 8'hF0;
+    word_index = 0;
+    for (band = 0; band < REFUSED_PASSES / 8; band++) begin
+      for (int address = 0; address < BAND_WORDS; address++) begin
+        pair = ((address % 128) / 2 % 16) / 2;
+        nodata = 8 * band + pair >= REFUSED_FIRST;
+        expected_out[word_index] = band_word(band, address,
+                                             zone_record(2 * band + address / 128, (address % 128) / 2, nodata, 0, 0));
+        word_index++;
+      end
+    end
+
+    begin_built("refused_pass", REFUSED_PASSES, word_index);
+    ready_mode = READY_LOW;
+    run_passes(0, pass_count - 1, 1'b0);
+    core_cycles($urandom_range(4500, 1500));
+    if (out_taken != 0 || !out_valid)
+      fail($sformatf("refused_pass: %0d words taken and out_valid %0b while out_ready was low", out_taken, out_valid));
+    ready_mode = READY_HIGH;
+    released = cycle;
+    wait_output(word_count, REFUSED_BOUND);
+    $display("refused_pass: band 2 out %0d cycles after out_ready rose", cycle - released);
+    core_cycles(2 * PASS_SPACING);
+    if (out_taken != word_count)
+      fail($sformatf("refused_pass: %0d output words, expected %0d", out_taken, word_count));
+    reg_expect(REG_DROPPED, 16'd0, 16'hFFFF);
+    reg_expect(REG_NODATA, 16'(4 * 4 * (REFUSED_PASSES - REFUSED_FIRST)), 16'hFFFF);
+    for (int k = 0; k < SLICES; k++) begin
+      reg_expect(6'(REG_LOST0 + k), 16'd0, 16'hFFFF);
+      // each refused pass, and its marker, which later finds no pass open
+      reg_expect(6'(REG_DISCARDED0 + k), 16'(2 * (REFUSED_PASSES - REFUSED_FIRST)), 16'hFFFF);
+    end
+    reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
+  endtask
+
   // SOAK
   // Run outside CI for its length. It prints the cycles from the reset release to the last
   // output word.
@@ -1554,6 +1824,10 @@ module hpu_top_tb;
       test_restart();
     else if (test == "lockstep")
       test_lockstep();
+    else if (test == "stale_band")
+      test_stale_band();
+    else if (test == "refused_pass")
+      test_refused_pass();
     else
       fail({"unknown test ", test});
 
