@@ -200,8 +200,9 @@ Second review
 A second review read the architecture and the requirements again and worked
 cases through them. The four findings below held for the architecture, and
 their fixes replace the fixes of findings 2, 3, 4 and 6 above where the two
-differ. The slice and top benches' runs named in the last column are part of
-the benches that sign-off runs.
+differ. Finding 17 came later, from simulation of the RTL at the top's ports,
+and adds a slice port. The slice and top benches' runs named in the last
+column are part of the benches that sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +266,19 @@ the benches that sign-off runs.
        test_mode holds the gates open.
      - slice and top benches ``test=resets``, reset release report for each
        domain at both corners
+   * - 17
+     - The merger waits for passes that never return and takes records of
+       old passes. With out_ready low from the first word of band 0, the
+       records of pass 16 wait in the receivers, every slice holds passes 17
+       and 18 and discards passes 19 to 23, and band 2 waits for them until a
+       band two later starts, for ever after the last pass. A slice stopped
+       from pass (4, 1) of one frame to pass (4, 3) of the next hands over
+       the records of (4, 0) and (4, 1) into band 4 of the second frame,
+       whose rows they match, and the band closes a pass early.
+     - serious
+     - The slice reports each pass that it queues on stat_taken, two cycles
+       after its pass_start. The merger keeps each slice's taken passes in
+       order with their band, gives every record to the oldest, drops the
+       records of a pass whose band has closed or been abandoned, and closes
+       a band once no slice holds a pass of it.
+     - top bench ``test=refused_pass`` and ``test=stale_band``

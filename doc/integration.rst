@@ -272,6 +272,10 @@ A band is offered once every 8 passes, at least 9,200 cycles apart, and takes
 256 cycles while ``out_ready`` stays high. The packetizer should take each
 band well within those 8 passes. A band still draining when the next one
 closes holds records in the top, the slices then stall, and events are lost.
+A slice whose pass queue is then full discards the next passes, and their
+zones come out as no-data. A band comes out once every slice has handed over
+the passes that it took, with no further pass start, so the last band of a
+capture is never held.
 
 Register ring
 -------------

@@ -69,6 +69,7 @@ rec_valid              out  1            core_clk    rec_data holds a record
 rec_ready              in   1            core_clk    the top takes the record
 stat_ready             out  1            core_clk    banks cleared after reset
 stat_idle              out  1            core_clk    ready, nothing queued, scanned or held
+stat_taken             out  1            core_clk    pass_start queued, 2 cycles later
 stat_lost              out  16           core_clk    dropped lane events and markers
 stat_discarded         out  16           core_clk    discarded passes
 test_mode              in   1            static      1 in shift mode
@@ -76,6 +77,9 @@ scan_en                in   1            static      1 selects scan shift
 scan_in                in   4            all         chains: 0 to 2 core_clk, 3 tdc_clk
 scan_out               out  4            all         chain outputs
 =====================  ===  ===========  ==========  ===================================
+
+``stat_taken`` is high for one cycle, two cycles after each ``pass_start``
+that the slice queued, and stays low for one that it ignored.
 
 ``pass_index`` and ``cfg_*`` are taken in the cycle where ``pass_start`` is
 high. ``stat_lost`` and ``stat_discarded`` saturate at 65535 and clear on reset.
@@ -145,7 +149,11 @@ four receivers against the merger    order is free: round-robin, and every zone
                                      has its own address
 a record of a started band that has  the record waits in its receiver
 no buffer yet
-a record of a closed band            dropped and counted in DROPPED
+a record of a pass whose band has    dropped and counted in DROPPED,
+closed or been abandoned             whatever its row
+a pass_start that finds the slice's  ignored and counted in stat_discarded,
+pass queue full                      with no stat_taken. Its band does not
+                                     wait for it, and its zones are no-data
 line buffer fill against drain       always in different buffers; a band
                                      waits for a buffer until one is drained
 a stop request against a pass start  the slice takes no pass while stop_req is

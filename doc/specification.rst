@@ -129,7 +129,9 @@ number of FIFO entries written so far, as the read side sees it in the cycle
 that captures ``pass_start``. A ``pass_start`` that finds the queue full is
 ignored and counted in ``stat_discarded``. The slice also ignores
 ``pass_start``, without counting it, while ``stop_req`` is high or
-``stat_ready`` is low.
+``stat_ready`` is low. For each pass that it queues, the slice raises
+``stat_taken`` for one cycle, two cycles after ``pass_start`` at its port, so
+the top knows which passes will return records.
 
 FIFO entries are taken in order, and every entry belongs to the pass whose
 start position it has reached. The head of the queue opens when the read side
@@ -362,22 +364,35 @@ because every zone has its own address.
 Each band is filled in one line buffer, and up to two bands fill at once. Bands
 are given buffers in pass-start order: a free buffer is given to the oldest
 band that has started and has no buffer, or else to the band of the next pass
-started. A buffer is free after reset and once it has been drained. A record of
-a band that is filling is written at once. A record of a band that has started
-but has no buffer yet waits in its receiver, which holds ``rec_ready`` low,
-until a buffer is given to that band. Any other record belongs to a band that
-has already closed, and it is dropped and counted in ``DROPPED``. At most two
+started. A buffer is free after reset and once it has been drained. At most two
 started bands wait for a buffer. A pass of a third such band abandons the
 oldest waiting band: its records are dropped and counted, and its zones are
 not sent. A pass of a band number that has already closed starts that band
 again.
 
+For each slice the merger keeps the passes that the slice took (its
+``stat_taken`` pulses) in order, each with the band that it started in. A
+slice holds at most four such passes: two queued, one in the scan and one
+whose last record is in the receiver. Every record of the slice belongs to the
+oldest of them, and the merger retires that pass once it has written or
+dropped its zone slot 3 record. A record is judged by its pass, never by its row. A record of a band
+that is filling is written at once. A record of a band that has started but
+has no buffer yet waits in its receiver, which holds ``rec_ready`` low, until
+a buffer is given to that band. A record of a band that has closed or been
+abandoned is dropped and counted in ``DROPPED``. Bands are told apart by a
+two-bit count in start order. A band is closed or abandoned within a few
+cycles after the second band after it has started, so the bands whose records
+are still taken are at most three in a row and never share a count.
+
 A band closes when its pass with column pair 7 has been started, or when a
 pass of another band has been started, and every slice has handed over the
-last record of every pass of the band that was sent to it. A slice in soft
-reset owes nothing, and a stopped slice owes what it holds. If a pass of a band
-two or more bands after a filling band starts before that band has closed, the
-band closes at once and the passes that it still waits for are abandoned.
+last record of every pass of the band that it took. A pass that a slice
+discarded is not waited for, and its zones are no-data. A slice in soft reset
+holds no pass, so a record of it still in its receiver is dropped, and a
+stopped slice holds what it took. No band closes before the ``stat_taken`` of
+a pass just started has reached the merger. If a pass of a band two or more bands after a filling band starts
+before that band has closed, the band closes at once and the passes that it
+still waits for are abandoned.
 Every zone of a closed band that has no record is sent as a no-data record,
 and ``NODATA`` counts those zones when the band closes. The bands are drained
 in the order in which they close, one buffer at a time.
@@ -478,8 +493,9 @@ A reset of one domain alone leaves the others running:
   entry is written and the ``core_clk`` side sees no new events.
 - While the ring node is in reset, it passes nothing and requests nothing.
   While the register file is in reset, the node's request waits.
-- A slice in reset drives ``rec_valid``, ``stat_ready`` and ``stat_idle`` low,
-  and the top masks it from the cycle it asserts the soft reset.
+- A slice in reset drives ``rec_valid``, ``stat_ready``, ``stat_idle`` and
+  ``stat_taken`` low, and the top masks it from the cycle it asserts the soft
+  reset.
 
 Modes
 -----
