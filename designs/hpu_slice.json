@@ -32,7 +32,8 @@
       "+test=rejoin",
       "+test=missing_marker",
       "+test=near_return",
-      "+test=freeze"
+      "+test=freeze",
+      "+test=fifo_stop"
     ]
   },
   "spec": "doc/specification.rst",

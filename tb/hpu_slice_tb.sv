@@ -199,6 +199,7 @@ module hpu_slice_tb;
   bit          pause_after_marker = 1'b0;
   int          pause_target = 0;
   int          event_words = 0;            // event words since the last marker
+  bit          direct_events = 1'b0;       // a test drives the event pins itself
 
   // FREEZE STATE
   bit          freeze_active = 1'b0;       // no pass start goes out
@@ -453,6 +454,8 @@ module hpu_slice_tb;
   task automatic stream_step();
     logic [31:0] word;
     bit          lone_marker;
+    if (direct_events)
+      return;
     drive_events(32'd0);
     if (junk_run) begin
       word = $urandom;
@@ -941,6 +944,289 @@ module hpu_slice_tb;
     expect_words[2] = 32'(FILL_DISCARDED);
     rec_expected = record_count;
     run_loaded(0, -1, -1, 2 * SCAN_BOUND);
+  endtask
+
+  // FIFO AT A CLOCK STOP AND IN OVERFLOW
+  // The passes below are driven at the pins directly. Every pass has the centre tap 63, the others 0,
+  // an ambient window of bin 255 alone and threshold 0, so a bin holding n events gives a peak of
+  // intensity 63 n / 64 in its zone's record.
+  localparam int LOST_LATENCY = 4;  // core_clk edges from a drop to stat_lost
+
+  int unsigned pass_cycle [MAX_PASSES];
+  int          next_line = 0;
+
+  function automatic logic [127:0] fifo_pass_line(input int index);
+    logic [127:0] line;
+    line = '0;
+    line[7:0] = 8'(index);
+    line[15:8] = 8'd255;
+    line[40 + 6 * (TAPS / 2) +: 6] = 6'd63;
+    return line;
+  endfunction
+
+  // Starts a pass on the next core_clk edge that the bench can give it.
+  task automatic start_fifo_pass(output int line);
+    line = next_line;
+    next_line++;
+    passes[line] = fifo_pass_line(16 + line);
+    ps_pending.push_back(line);
+    wait (ps_issued > line);
+    pass_cycle[line] = cycle;
+  endtask
+
+  // Appends the four records that the zone counts give, and clears the counts.
+  function automatic void expect_fifo_pass(input int line);
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [114:0] result;
+      result = zone_result(slot, passes[line]);
+      records[record_count] = {1'b0, result[114], passes[line][7:3], 1'(slot / 2), 2'b00,
+                               passes[line][2:0], 1'(slot % 2), result[113:0]};
+      record_count++;
+    end
+    foreach (zone_counts[slot, bin]) zone_counts[slot][bin] = 0;
+    rec_expected = record_count;
+  endfunction
+
+  task automatic wait_cycle(input int unsigned target);
+    while (cycle < target)
+      @(posedge core_clk);
+  endtask
+
+  // Puts one entry on the pins after a tdc_clk edge, for the next edge to sample.
+  task automatic tdc_drive(input logic [1:0] valid, input logic [15:0] bin, input logic marker);
+    @(posedge tdc_clk);
+    #(EVENT_DELAY);
+    ev_valid = valid;
+    ev_zone = 2'b00;
+    ev_bin = bin;
+    ev_pass_end = marker;
+  endtask
+
+  task automatic tdc_idle(input int edges);
+    repeat (edges) tdc_drive(2'b00, 16'd0, 1'b0);
+  endtask
+
+  // Waits for the edge that samples the entry on the pins and clears the pins behind it.
+  task automatic tdc_sample();
+    @(posedge tdc_clk);
+    fork
+      begin
+        #(EVENT_DELAY);
+        drive_events(32'd0);
+      end
+    join_none
+  endtask
+
+  task automatic begin_fifo_run(input string name);
+    case_name = name;
+    clear_stream_state();
+    direct_events = 1'b1;
+    drive_events(32'd0);
+    next_line = 0;
+    record_count = 0;
+    rec_expected = 0;
+    ready_mode = READY_HIGH;
+    foreach (zone_counts[slot, bin]) zone_counts[slot][bin] = 0;
+    reset_slice(10);
+    wait_ready(READY_LATEST + 10);
+  endtask
+
+  task automatic end_fifo_run(input int lost, input int limit);
+    ready_mode = READY_HIGH;
+    wait_records(record_count, limit);
+    core_cycles(20);
+    if (stat_lost != 16'(lost))
+      fail($sformatf("case %s: stat_lost %0d, expected %0d", case_name, stat_lost, lost));
+    if (stat_discarded != 16'd0)
+      fail($sformatf("case %s: stat_discarded %0d, expected 0", case_name, stat_discarded));
+    $display("case %s: %0d records, stat_lost %0d stat_discarded %0d", case_name, rec_taken,
+             stat_lost, stat_discarded);
+    direct_events = 1'b0;
+  endtask
+
+  // An entry sampled on the last tdc_clk edge before the clock stops must be in the FIFO without a
+  // later edge. P's events (with or without its marker on the last sampled cycle) come late in P,
+  // tdc_clk stops from the falling edge after that sample, Q starts 200 to 800 cycles later, and
+  // tdc_clk runs again 100 cycles after Q's start with Q's events. R closes Q.
+  task automatic fifo_clock_stop(input bit with_marker, input int entries);
+    int          line_p;
+    int          line_q;
+    int          line_r;
+    int unsigned stop_cycle;
+    begin_fifo_run($sformatf("clock_stop_%0d_%0d", with_marker, entries));
+
+    start_fifo_pass(line_p);
+    wait_cycle(pass_cycle[line_p] + 600);
+    for (int i = 0; i < entries; i++) begin
+      if (with_marker && i == entries - 1) begin
+        tdc_drive(2'b00, 16'd0, 1'b1);
+      end else begin
+        tdc_drive(2'b01, 16'd50, 1'b0);
+        zone_counts[0][50]++;
+      end
+    end
+    tdc_sample();
+    stop_tdc();
+    stop_cycle = cycle;
+    expect_fifo_pass(line_p);
+
+    wait_cycle(pass_cycle[line_p] + 1150 + $urandom_range(150));
+    if (cycle < stop_cycle + 200 || cycle > stop_cycle + 800)
+      fail($sformatf("Q starts %0d cycles after the stop", cycle - stop_cycle));
+    start_fifo_pass(line_q);
+    wait_cycle(pass_cycle[line_q] + 100);
+    start_tdc();
+    tdc_idle(4);
+    for (int i = 0; i < 20; i++) begin
+      tdc_drive(2'b01, 16'd60, 1'b0);
+      zone_counts[0][60]++;
+    end
+    tdc_idle(1);
+    expect_fifo_pass(line_q);
+    wait_cycle(pass_cycle[line_q] + 700);
+    tdc_drive(2'b00, 16'd0, 1'b1);
+    tdc_idle(1);
+
+    wait_cycle(pass_cycle[line_q] + 1150);
+    start_fifo_pass(line_r);
+    expect_fifo_pass(line_r);
+    wait_cycle(pass_cycle[line_r] + 750);
+    tdc_drive(2'b00, 16'd0, 1'b1);
+    tdc_idle(1);
+    end_fifo_run(0, 3 * SCAN_BOUND);
+  endtask
+
+  // Sends entries of both lanes to one bin, every spacing tdc_clk edges, and checks that stat_lost
+  // counts the drop of the last one on exactly the LOST_LATENCY-th core_clk edge after its sample.
+  // The read side waits at a marker all the while, so the first fifteen entries are written.
+  task automatic send_overflow(input int entries, input int spacing, input logic [7:0] bin,
+                               input int lost_before);
+    int lost_after;
+    for (int i = 0; i < entries; i++) begin
+      tdc_idle(spacing - 1);
+      tdc_drive(2'b11, {bin, bin}, 1'b0);
+      if (i < 15) begin
+        zone_counts[0][bin]++;
+        zone_counts[2][bin]++;
+      end
+    end
+    lost_after = lost_before + 2 * (entries - 15);
+    tdc_sample();
+    for (int edge_number = 1; edge_number <= LOST_LATENCY; edge_number++) begin
+      @(posedge core_clk);
+      #0.5;
+      if (edge_number == LOST_LATENCY - 1 && stat_lost != 16'(lost_after - 2))
+        fail($sformatf("stat_lost %0d on core_clk edge %0d after the last drop, expected %0d",
+                       stat_lost, edge_number, lost_after - 2));
+      if (edge_number == LOST_LATENCY && stat_lost != 16'(lost_after))
+        fail($sformatf("stat_lost %0d on core_clk edge %0d after the last drop, expected %0d",
+                       stat_lost, edge_number, lost_after));
+    end
+  endtask
+
+  // Stops the slice as the top does, with the FIFO full, and sends markers 8.48 us apart while the
+  // gate is closed. The first takes the last free entry and the others are dropped. stat_lost
+  // counts them on the LOST_LATENCY-th core_clk edge after the gate opens.
+  task automatic stop_with_markers(input int markers, input int lost_before);
+    @(negedge core_raw);
+    stop_cmd = 1;
+    ready_force_low = 1'b1;
+    core_cycles(STOP_TO_GATE);
+    @(negedge core_raw);
+    core_gate = 1'b0;
+    for (int i = 0; i < markers; i++) begin
+      tdc_idle(1060);
+      tdc_drive(2'b00, 16'd0, 1'b1);
+    end
+    tdc_idle(20);
+    @(negedge core_raw);
+    core_gate = 1'b1;
+    for (int edge_number = 1; edge_number <= LOST_LATENCY; edge_number++) begin
+      @(posedge core_clk);
+      #0.5;
+      if (edge_number == 2) begin
+        stop_cmd = 0;
+        ready_force_low = 1'b0;
+      end
+      if (edge_number == LOST_LATENCY - 1 && stat_lost != 16'(lost_before))
+        fail($sformatf("stat_lost %0d on core_clk edge %0d after the restart, expected %0d",
+                       stat_lost, edge_number, lost_before));
+      if (edge_number == LOST_LATENCY && stat_lost != 16'(lost_before + markers - 1))
+        fail($sformatf("stat_lost %0d on core_clk edge %0d after the restart, expected %0d",
+                       stat_lost, edge_number, lost_before + markers - 1));
+    end
+  endtask
+
+  // Drop counts take no FIFO entry and reach stat_lost at once. P0's records are held, so P1's
+  // marker waits and P2 loses all but fifteen of its entries. The read side then takes P2's entries
+  // and waits at P2's marker, which leaves all sixteen entries free for P3: fifteen are written.
+  // With stopped_markers, P2's marker and the markers after it come while the slice is stopped.
+  task automatic fifo_overflow(input int dropped, input int stopped_markers);
+    int          line [4];
+    int unsigned marker_2;
+    int          lost_2;
+    begin_fifo_run($sformatf("overflow_%0d_%0d", dropped, stopped_markers));
+
+    start_fifo_pass(line[0]);
+    expect_fifo_pass(line[0]);
+    wait_cycle(pass_cycle[line[0]] + 300);
+    tdc_drive(2'b00, 16'd0, 1'b1);
+    ready_mode = READY_LOW;
+    tdc_idle(1);
+
+    wait_cycle(pass_cycle[line[0]] + 1150);
+    start_fifo_pass(line[1]);
+    expect_fifo_pass(line[1]);
+    wait_cycle(pass_cycle[line[1]] + 300);
+    tdc_drive(2'b00, 16'd0, 1'b1);
+    tdc_idle(1);
+
+    wait_cycle(pass_cycle[line[1]] + 1150);
+    start_fifo_pass(line[2]);
+    wait_cycle(pass_cycle[line[2]] + 20);
+    send_overflow(15 + dropped, 2, 8'd50, 0);
+    expect_fifo_pass(line[2]);
+    lost_2 = 2 * dropped;
+    if (stopped_markers == 0) begin
+      wait_cycle(pass_cycle[line[2]] + 300);
+      tdc_drive(2'b00, 16'd0, 1'b1);
+      tdc_idle(1);
+    end else begin
+      stop_with_markers(stopped_markers, lost_2);
+      lost_2 += stopped_markers - 1;
+    end
+    marker_2 = cycle;
+
+    // P0's records and P1's first go, then P2's marker waits with the FIFO drained
+    ready_mode = READY_HIGH;
+    wait_records(5, 2 * SCAN_BOUND);
+    ready_mode = READY_LOW;
+    core_cycles(100);
+    if (stat_lost != 16'(lost_2))
+      fail($sformatf("stat_lost %0d while P2's marker waits, expected %0d", stat_lost, lost_2));
+
+    wait_cycle(pass_cycle[line[2]] + 1150);
+    wait_cycle(marker_2 + 20);
+    start_fifo_pass(line[3]);
+    wait_cycle(pass_cycle[line[3]] + 20);
+    send_overflow(25, 5, 8'd100, lost_2);
+    expect_fifo_pass(line[3]);
+    wait_cycle(marker_2 + 1150);
+    tdc_drive(2'b00, 16'd0, 1'b1);
+    tdc_idle(1);
+    end_fifo_run(lost_2 + 20, 4 * SCAN_BOUND);
+  endtask
+
+  task automatic test_fifo_stop();
+    fifo_clock_stop(1'b0, 5);
+    fifo_clock_stop(1'b1, 14);
+    fifo_clock_stop(1'b0, 14);
+    fifo_clock_stop(1'b1, 5);
+    fifo_overflow(20, 0);
+    fifo_overflow(60, 0);
+    fifo_overflow(200, 0);
+    fifo_overflow(600, 0);
+    fifo_overflow(20, 20);
   endtask
 
   // WORKLOAD
@@ -1488,6 +1774,7 @@ module hpu_slice_tb;
       "near_return": test_near_return();
       "freeze": test_freeze();
       "tdc_reset": test_tdc_reset();
+      "fifo_stop": test_fifo_stop();
       default: fail({"unknown test ", test});
     endcase
 
