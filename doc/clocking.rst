@@ -7,7 +7,7 @@ along it from the west. It clocks the top's
 registers and both line buffers, and it feeds four stop gates, one over each
 slice, each of which is the root of its slice's tree. tdc_clk0 to tdc_clk3
 enter at the south edge, each under its slice, and clock only that slice's
-event capture and FIFO write side. ring_clk enters at the north edge and
+event FIFO write side. ring_clk enters at the north edge and
 clocks the ring node alone. The three kinds are asynchronous, and each
 crossing is a two-stage synchroniser, the event FIFO or the ring handshake
 (Balaka-HPU specification, Clocks and resets).
@@ -255,8 +255,10 @@ Event inputs
 The event inputs change 0.8 to 3.6 ns after the tdc_clk edge at the pins, so
 they are stable from 3.6 ns to 8.8 ns (the next edge at 8.0 ns plus 0.8 ns).
 Their budget counts from the clock pin, so the capture tree's insertion L does
-not cancel. With d the delay from the pin to the capture register and t_h its
-hold time:
+not cancel. The FIFO writes the inputs on the edge that samples them, and only
+the write decision gate and the fan-out of the write enable and data to the 16
+entries, the pointers and the drop counters lie behind the pins. With d the
+delay from the pin to such a flop and t_h its hold time:
 
 - setup: 3.6 + d_max ≤ 8.0 + L − 0.22 − 0.33, so d_max ≤ 3.85 + L
 - hold, at the fast corner: 0.8 + d_min ≥ L + t_h + 0.05, so
@@ -269,17 +271,18 @@ the 2.7 ns cap would be about 1.4 ns at the fast corner and would need d_min
 of about 0.85 ns, roughly 0.7 ns of hold delay on each of the 21 event inputs
 of a slice. A tree of about 1.5 ns (0.8 ns fast) needs d_min of about 0.2 ns,
 which the port buffer and a short wire nearly give. We therefore keep the tdc
-trees short and place the capture registers at the south end of the logic
+trees short and place the FIFO's write side at the south end of the logic
 strip, next to the pins.
 
 tdc_clk trees
 -------------
 
 Each tdc_clkN runs from its south pin over about 20 um of top-level wire to
-its slice's pin. Inside the slice it clocks about 470 registers: the 21
-capture registers, the FIFO's 16 entries of 21 bits, its write pointer, the
-read pointer's synchroniser, the ready flag's synchroniser and the clock
-gate's enable synchroniser. All but the last sit behind the gate. At a fanout
+its slice's pin. Inside the slice it clocks about 400 registers: the FIFO's
+16 entries of 21 bits, its write pointer and marker count, three room flags,
+the drop counters (24 bits), the read pointer's synchroniser, the ready
+flag's synchroniser and the clock gate's enable synchroniser. All but the
+last sit behind the gate. At a fanout
 of 8 that is three levels of buffers, about
 0.6 ns, plus the input buffer and the wire to the FIFO, about 1.0 to 1.5 ns
 in all. This is

@@ -156,7 +156,8 @@ mean arrival, the top's reset distribution register
 the figure to match.
 
 A tdc_clk must stop and start in whole cycles, with no shortened high or low
-phase.
+phase. It may stop right after the edge that samples the group's last event
+or marker, because the slice writes every entry on the edge that samples it.
 
 Port budgets
 ------------

@@ -44,7 +44,7 @@ Slice ports
 
 Every signal port between the slice and the top is registered on both sides of
 the boundary, apart from the event ports, which run from the top's pins to the
-slice's capture registers.
+slice's event FIFO.
 
 =====================  ===  ===========  ==========  ===================================
 port                   dir  width        clock       meaning
@@ -79,7 +79,7 @@ scan_out               out  4            all         chain outputs
 
 ``pass_index`` and ``cfg_*`` are taken in the cycle where ``pass_start`` is
 high. ``stat_lost`` and ``stat_discarded`` saturate at 65535 and clear on reset.
-``stat_lost`` is exact once the FIFO has drained while ``tdc_clk`` runs. ``rec_valid`` is high for single cycles, with at least one low cycle after each. ``TAPS`` is the slice's
+``stat_lost`` counts a drop at the FIFO's write side from the fourth ``core_clk`` edge after the ``tdc_clk`` edge that samples the dropped entry, or the fifth if a synchroniser goes metastable, and a drop while the slice's gate is closed from the fourth edge after it opens. ``rec_valid`` is high for single cycles, with at least one low cycle after each. ``TAPS`` is the slice's
 parameter, 6 by default.
 
 Registers

@@ -61,13 +61,15 @@ unit holds the four records of the pass for the top.
 Event FIFO
 ~~~~~~~~~~
 
-The event inputs are captured in ``tdc_clk`` registers. A capture cycle with
-any valid lane or with the marker becomes one FIFO entry, which holds both
-lanes and the marker. The FIFO has 16 entries and Gray-coded pointers, with
-two-stage synchronisers in each direction.
+The FIFO writes the event inputs on the ``tdc_clk`` edge that samples them,
+so an entry needs no later edge and ``tdc_clk`` may stop right after the last
+event or marker. A sampled cycle with any valid lane or with the marker
+becomes one FIFO entry, which holds both lanes and the marker. The FIFO has 16
+entries and Gray-coded pointers, with two-stage synchronisers in each
+direction.
 
 The write side accepts entries only while the slice is ready (see `Resets`_).
-Before that, capture cycles are ignored and not counted. When the FIFO is
+Before that, sampled cycles are ignored and not counted. When the FIFO is
 nearly full, entries are dropped by these rules, so that a marker is never
 lost to a burst of events:
 
@@ -79,10 +81,19 @@ lost to a burst of events:
 - With no free entry, the whole entry is dropped, the marker too.
 
 A marker that waits for the swap sits in the read side's head register and no
-longer holds an entry, so all 16 entries are free behind it. Free entries are
-counted by the write side from its synchronised copy of the read pointer, so the count is pessimistic by up to three entries. Every
-dropped lane event, and every dropped marker, adds one to ``stat_lost``. A
-dropped marker merges its pass with the next one.
+longer holds an entry, so all 16 entries are free behind it. The write side
+decides from registered room flags, which it derives one edge ahead from its
+synchronised copy of the read pointer, so the free count is pessimistic by up
+to four entries. A dropped marker merges its pass with the next one.
+
+Every dropped lane event, and every dropped marker, adds one to
+``stat_lost``. The write side counts drops in Gray code, four bits for each
+lane and 16 bits for markers, saturating. The counts reach ``core_clk``
+through two-stage synchronisers and take no FIFO entry. A drop is in
+``stat_lost`` from the fourth ``core_clk`` edge after the ``tdc_clk`` edge
+that drops it, or the fifth if the first synchroniser stage goes metastable.
+A lane count holds 15 drops that ``core_clk`` has not yet sampled, which is
+enough because no events come while a slice is stopped.
 
 Banks
 ~~~~~
@@ -257,8 +268,9 @@ by closing its clock gate (see `Slice control`_), which freezes it: the banks,
 the FIFO's read side, the index queue, a running scan and the record unit keep
 their state, and the slice continues where it stopped once the gate opens
 again. The FIFO's write side keeps running on ``tdc_clk``, so entries that
-arrive during a stop wait in the FIFO, and events that find it full are
-dropped and counted as above.
+arrive during a stop wait in the FIFO, and entries that find it full are
+dropped and counted as above. Drops during a stop are in ``stat_lost`` from
+the fourth ``core_clk`` edge after the gate opens.
 
 ``stat_idle`` is high when the slice is ready, the index queue is empty, no
 ``pass_start`` was captured in the previous cycle, no scan is running, the
@@ -427,8 +439,8 @@ clock          period   reaches
 =============  =======  ==================================================
 core_clk       7.30 ns  top registers, both line buffers, the four stop
                         gates, and through each gate the slice
-tdc_clk0..3    8.00 ns  the capture registers and FIFO write side of slice
-                        N only. Stops whenever its TDC group is off
+tdc_clk0..3    8.00 ns  the event FIFO's write side of slice N only.
+                        Stops whenever its TDC group is off
 ring_clk       50 ns    the ring node only
 =============  =======  ==================================================
 
@@ -472,8 +484,8 @@ A reset of one domain alone leaves the others running:
 
 - While a slice's ``core_clk`` side is in reset, or has not finished clearing
   its banks, its FIFO write side ignores events, so its event port accepts no
-  transfer. The ready flag reaches ``tdc_clk`` through a two-stage
-  synchroniser.
+  transfer. The ready flag reaches the write decision through a two-stage
+  synchroniser and one register.
 - While a slice's ``tdc_clk`` side is in reset, or its clock is stopped, no
   entry is written and the ``core_clk`` side sees no new events.
 - While the ring node is in reset, it passes nothing and requests nothing.
