@@ -987,6 +987,10 @@ module hpu_slice_tb;
     rec_expected = record_count;
   endfunction
 
+  function automatic int saturated(input int count);
+    return count > 65535 ? 65535 : count;
+  endfunction
+
   task automatic wait_cycle(input int unsigned target);
     while (cycle < target)
       @(posedge core_clk);
@@ -1035,8 +1039,8 @@ module hpu_slice_tb;
     ready_mode = READY_HIGH;
     wait_records(record_count, limit);
     core_cycles(20);
-    if (stat_lost != 16'(lost))
-      fail($sformatf("case %s: stat_lost %0d, expected %0d", case_name, stat_lost, lost));
+    if (stat_lost != 16'(saturated(lost)))
+      fail($sformatf("case %s: stat_lost %0d, expected %0d", case_name, stat_lost, saturated(lost)));
     if (stat_discarded != 16'd0)
       fail($sformatf("case %s: stat_discarded %0d, expected 0", case_name, stat_discarded));
     $display("case %s: %0d records, stat_lost %0d stat_discarded %0d", case_name, rec_taken,
@@ -1115,12 +1119,12 @@ module hpu_slice_tb;
     for (int edge_number = 1; edge_number <= LOST_LATENCY; edge_number++) begin
       @(posedge core_clk);
       #0.5;
-      if (edge_number == LOST_LATENCY - 1 && stat_lost != 16'(lost_after - 2))
+      if (edge_number == LOST_LATENCY - 1 && stat_lost != 16'(saturated(lost_after - 2)))
         fail($sformatf("stat_lost %0d on core_clk edge %0d after the last drop, expected %0d",
-                       stat_lost, edge_number, lost_after - 2));
-      if (edge_number == LOST_LATENCY && stat_lost != 16'(lost_after))
+                       stat_lost, edge_number, saturated(lost_after - 2)));
+      if (edge_number == LOST_LATENCY && stat_lost != 16'(saturated(lost_after)))
         fail($sformatf("stat_lost %0d on core_clk edge %0d after the last drop, expected %0d",
-                       stat_lost, edge_number, lost_after));
+                       stat_lost, edge_number, saturated(lost_after)));
     end
   endtask
 
@@ -1161,6 +1165,7 @@ module hpu_slice_tb;
   // marker waits and P2 loses all but fifteen of its entries. The read side then takes P2's entries
   // and waits at P2's marker, which leaves all sixteen entries free for P3: fifteen are written.
   // With stopped_markers, P2's marker and the markers after it come while the slice is stopped.
+  // With 32,767 dropped entries, P3's drops take stat_lost to its saturation at 65535.
   task automatic fifo_overflow(input int dropped, input int stopped_markers);
     int          line [4];
     int unsigned marker_2;
@@ -1227,6 +1232,7 @@ module hpu_slice_tb;
     fifo_overflow(200, 0);
     fifo_overflow(600, 0);
     fifo_overflow(20, 20);
+    fifo_overflow(32767, 0);
   endtask
 
   // WORKLOAD
