@@ -18,6 +18,7 @@ module hpu_slice_tb;
   localparam int QUIET = 10;                        // tdc_clk cycles around each pass start in the cases
   localparam int QUIET_CORE = 12;                   // core_clk cycles after a pass start before events
   localparam int STOP_TO_GATE = 8;                  // stop_req to the closed gate, as the top does it
+  localparam int READY_TO_EVENTS = 4;               // tdc_clk edges from stat_ready to the event port
 
   // RECORD READY PATTERNS
   localparam int READY_HIGH = 0;
@@ -649,6 +650,7 @@ module hpu_slice_tb;
     rec_expected = record_count;
     reset_slice(10);
     wait_ready(READY_LATEST + 10);
+    repeat (READY_TO_EVENTS) @(posedge tdc_clk);
     stream_run = 1'b1;
     wait_records(record_count, case_cycles());
     wait (stream_done);
@@ -1407,7 +1409,7 @@ module hpu_slice_tb;
     wait_ready(READY_LATEST);
 
     // the pass start of line 0 goes out on the first ready edge, and events follow the ready synchroniser
-    repeat (4) @(posedge tdc_clk);
+    repeat (READY_TO_EVENTS) @(posedge tdc_clk);
     stream_run = 1'b1;
     wait_records(4, 3 * SCAN_BOUND + 2000);
     if (stat_lost != 16'd0)
