@@ -485,7 +485,9 @@ A reset of one domain alone leaves the others running:
 - While a slice's ``core_clk`` side is in reset, or has not finished clearing
   its banks, its FIFO write side ignores events, so its event port accepts no
   transfer. The ready flag reaches the write decision through a two-stage
-  synchroniser and one register.
+  synchroniser and one register, so the port accepts entries sampled from the
+  fourth ``tdc_clk`` edge after ``stat_ready`` rises, or the fifth if the
+  synchroniser goes metastable.
 - While a slice's ``tdc_clk`` side is in reset, or its clock is stopped, no
   entry is written and the ``core_clk`` side sees no new events.
 - While the ring node is in reset, it passes nothing and requests nothing.
