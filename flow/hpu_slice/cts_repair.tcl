@@ -26,7 +26,7 @@ report_checks -path_delay min -corner slow -group_path_count 3 -digits 3
 utl::teeFileEnd
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_setup_without_chains $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 
 detailed_placement

@@ -250,7 +250,7 @@ set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-Metal5 $::env(ROUTE_ADJUST_UPPER)
 utl::teeFileBegin $reports/9_eco_$round.rpt
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_setup_without_chains $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 utl::teeFileEnd
 

@@ -151,3 +151,63 @@ proc repair_antennas_on_trees {args} {
     $net setDoNotTouch 1
   }
 }
+
+# BUFFER CHAINS
+# repair_timing -setup can string dozens of one-load rebuffer cells in series ahead of a single pin, which
+# then becomes the slice's worst path (40 of them, 4.5 ns, in front of the peak list's slope registers).
+# Runs of four or more such cells are pure delay, so they are removed, and the repair runs again.
+proc buffer_chain_cells {min_length} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      continue
+    }
+    # the last cell of a run: walk back through one-load rebuffer drivers
+    set run [list [$inst getName]]
+    set current $inst
+    while {1} {
+      set net [[$current findITerm A] getNet]
+      set driver NULL
+      set count 0
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        } elseif {[$term isInputSignal]} {
+          incr count
+        }
+      }
+      if {$driver eq "NULL" || $count != 1 || ![string match rebuffer* [$driver getName]]} {
+        break
+      }
+      lappend run [$driver getName]
+      set current $driver
+    }
+    if {[llength $run] >= $min_length} {
+      lappend chains {*}$run
+    }
+  }
+  return $chains
+}
+
+proc repair_setup_without_chains {margin} {
+  repair_timing -setup -setup_margin $margin -verbose
+  set names [buffer_chain_cells 4]
+  puts "buffer chains: [llength $names] cells in runs of four or more"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+    repair_timing -setup -setup_margin $margin -verbose
+    set names [buffer_chain_cells 4]
+    puts "buffer chains after the second repair: [llength $names] cells"
+    if {[llength $names] > 0} {
+      remove_buffers {*}$names
+    }
+  }
+}
