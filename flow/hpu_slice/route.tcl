@@ -41,7 +41,7 @@ utl::teeFileEnd
 # a margin for the extracted wires, which read worse again. An incremental route of the changed nets ended
 # congested, which the detailed router refuses, so the whole slice is routed again; that takes under a minute.
 repair_design
-repair_setup_without_chains $::env(ROUTE_SETUP_MARGIN)
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 global_route -congestion_report_file $reports/8_congestion_repair.rpt

@@ -156,6 +156,8 @@ proc repair_antennas_on_trees {args} {
 # repair_timing -setup can string dozens of one-load rebuffer cells in series ahead of a single pin, which
 # then becomes the slice's worst path (40 of them, 4.5 ns, in front of the peak list's slope registers).
 # Runs of four or more such cells are pure delay, so they are removed, and the repair runs again.
+# remove_buffers crashes once global routing is loaded (GlobalRouter::removeNet), so the route stage
+# leaves its chains to the ECO, which repairs before it routes.
 proc buffer_chain_cells {min_length} {
   set chains {}
   foreach inst [[ord::get_db_block] getInsts] {
