@@ -84,7 +84,8 @@ A marker that waits for the swap sits in the read side's head register and no
 longer holds an entry, so all 16 entries are free behind it. The write side
 decides from registered room flags, which it derives one edge ahead from its
 synchronised copy of the read pointer, so the free count is pessimistic by up
-to four entries. A dropped marker merges its pass with the next one.
+to four entries, or five if a synchroniser stage goes metastable. A dropped
+marker merges its pass with the next one.
 
 Every dropped lane event, and every dropped marker, adds one to
 ``stat_lost``. The write side counts drops in Gray code, four bits for each
@@ -513,8 +514,10 @@ A reset of one domain alone leaves the others running:
   its banks, its FIFO write side ignores events, so its event port accepts no
   transfer. The ready flag reaches the write decision through a two-stage
   synchroniser and one register, so the port accepts entries sampled from the
-  fourth ``tdc_clk`` edge after ``stat_ready`` rises, or the fifth if the
-  synchroniser goes metastable.
+  fourth ``tdc_clk`` edge after the slice's internal ready flag rises, or the
+  fifth if the synchroniser goes metastable. ``stat_ready`` rises one
+  ``core_clk`` cycle after that flag, so this is the third or fourth
+  ``tdc_clk`` edge after ``stat_ready`` (fourth or fifth with metastability).
 - While a slice's ``tdc_clk`` side is in reset, or its clock is stopped, no
   entry is written and the ``core_clk`` side sees no new events.
 - While the ring node is in reset, it passes nothing and requests nothing.

@@ -120,10 +120,13 @@ with sign-off's minimum and maximum RC.
 
 ## RTL freeze
 
-The RTL is frozen at commit 5cd9851, after the changes that the first full
-pass and the second review of the architecture called for. A later RTL change
-needs a reason from a report, a review or a failing test, given in its commit
-message.
+The RTL is frozen at commit d6355ae. It changed from the earlier freeze
+(5cd9851) after a defect report from simulation at the ports of both levels:
+the event FIFO now writes an entry on the `tdc_clk` edge that samples it and
+counts its drops outside the FIFO, and the top's merger follows the passes
+that each slice took, which the slice reports on its new `stat_taken` output.
+A later RTL change needs a reason from a report, a review or a failing test,
+given in its commit message.
 
 ## Layout of the repository
 
