@@ -59,6 +59,7 @@ module hpu_slice_tb;
   logic              rec_ready = 1'b0;
   logic              stat_ready;
   logic              stat_idle;
+  logic              stat_taken;
   logic [15:0]       stat_lost;
   logic [15:0]       stat_discarded;
   logic [3:0]        scan_out;
@@ -85,6 +86,7 @@ module hpu_slice_tb;
     .rec_ready      (rec_ready),
     .stat_ready     (stat_ready),
     .stat_idle      (stat_idle),
+    .stat_taken     (stat_taken),
     .stat_lost      (stat_lost),
     .stat_discarded (stat_discarded),
     .test_mode      (test_mode),
@@ -178,6 +180,12 @@ module hpu_slice_tb;
   int unsigned last_accept_cycle = 0;
   bit          bogus_request = 1'b0;
   int          bogus_sent = 0;
+
+  // passes taken
+  bit          start_offered [3] = '{default: 1'b0};  // pass_start with stop_req low, 1 to 3 edges ago
+  logic [15:0] discarded_seen = '0;
+  int          taken_pulses = 0;
+  int          refused_seen = 0;
 
   // records
   bit          check_records = 1'b1;
@@ -289,6 +297,8 @@ module hpu_slice_tb;
     logic [127:0] pass_line;
     bit           ready_next;
     bit           accepted;
+    bit           start_next;
+    bit           taken_due;
     int           line;
 
     cycle = cycle + 1;
@@ -297,9 +307,9 @@ module hpu_slice_tb;
     if (!rst_n && $realtime > reset_fall_time) begin
       since_release = 0;
       ready_checked = 1'b0;
-      if (rec_valid || stat_ready || stat_idle)
-        fail($sformatf("in reset: rec_valid %0b stat_ready %0b stat_idle %0b", rec_valid,
-                       stat_ready, stat_idle));
+      if (rec_valid || stat_ready || stat_idle || stat_taken)
+        fail($sformatf("in reset: rec_valid %0b stat_ready %0b stat_idle %0b stat_taken %0b",
+                       rec_valid, stat_ready, stat_idle, stat_taken));
       if (stat_lost != 16'd0 || stat_discarded != 16'd0)
         fail($sformatf("in reset: stat_lost %0d stat_discarded %0d", stat_lost, stat_discarded));
     end else if (rst_n) begin
@@ -355,8 +365,28 @@ module hpu_slice_tb;
       fail($sformatf("stat_idle high with %0d records owed", 4 * passes_accepted - rec_taken));
     prev_valid = rst_n && rec_valid;
 
+    // PASSES TAKEN
+    // The bench sees stat_taken three edges after it drives pass_start. The slice was ready for the
+    // pass_start if stat_ready is high now, since it follows the internal ready by one cycle. A
+    // pass_start that finds the queue full is counted in stat_discarded in that same cycle.
+    taken_due = start_offered[2] && stat_ready;
+    if (rst_n) begin
+      if (stat_taken && !taken_due)
+        fail("stat_taken high with no pass_start that the slice could queue two cycles before");
+      else if (taken_due && !stat_taken && stat_discarded == discarded_seen)
+        fail("pass_start neither taken nor counted in stat_discarded");
+      else if (taken_due && stat_taken && stat_discarded != discarded_seen)
+        fail("stat_taken for a pass_start counted in stat_discarded");
+      if (stat_taken)
+        taken_pulses++;
+      else if (taken_due && stat_discarded != discarded_seen)
+        refused_seen++;
+    end
+    discarded_seen = stat_discarded;
+
     // PASS START
     pass_start <= 1'b0;
+    start_next = 1'b0;
     if (ps_gap > 0) begin
       ps_gap--;
     end else if (bogus_request) begin
@@ -370,6 +400,7 @@ module hpu_slice_tb;
       cfg_amb_log2 <= 3'($urandom);
       cfg_threshold <= 16'd0;
       cfg_conf_shift <= 4'($urandom);
+      start_next = 1'b1;
       ps_gap = 1;
     end else if (ps_pending.size() > 0 && rst_n && stat_ready && !freeze_active) begin
       line = ps_pending.pop_front();
@@ -386,6 +417,7 @@ module hpu_slice_tb;
       cfg_threshold <= pass_line[35:20];
       cfg_conf_shift <= pass_line[39:36];
       cfg_taps <= pass_line[40 +: 6 * TAPS];
+      start_next = 1'b1;
       if (line >= ps_issued)
         ps_issued = line + 1;
       if (accepted) begin
@@ -397,6 +429,9 @@ module hpu_slice_tb;
       ps_gap = 1;
     end
     stop_req <= (stop_cmd != 0);
+    start_offered[2] = start_offered[1];
+    start_offered[1] = start_offered[0];
+    start_offered[0] = start_next && stop_cmd == 0;
 
     // RECORD READY
     case (ready_mode)
@@ -1037,14 +1072,15 @@ module hpu_slice_tb;
     wait_ready(READY_LATEST + 10);
   endtask
 
-  task automatic end_fifo_run(input int lost, input int limit);
+  task automatic end_fifo_run(input int lost, input int discarded, input int limit);
     ready_mode = READY_HIGH;
     wait_records(record_count, limit);
     core_cycles(20);
     if (stat_lost != 16'(saturated(lost)))
       fail($sformatf("case %s: stat_lost %0d, expected %0d", case_name, stat_lost, saturated(lost)));
-    if (stat_discarded != 16'd0)
-      fail($sformatf("case %s: stat_discarded %0d, expected 0", case_name, stat_discarded));
+    if (stat_discarded != 16'(discarded))
+      fail($sformatf("case %s: stat_discarded %0d, expected %0d", case_name, stat_discarded,
+                     discarded));
     $display("case %s: %0d records, stat_lost %0d stat_discarded %0d", case_name, rec_taken,
              stat_lost, stat_discarded);
     direct_events = 1'b0;
@@ -1099,7 +1135,7 @@ module hpu_slice_tb;
     wait_cycle(pass_cycle[line_r] + 750);
     tdc_drive(2'b00, 16'd0, 1'b1);
     tdc_idle(1);
-    end_fifo_run(0, 3 * SCAN_BOUND);
+    end_fifo_run(0, 0, 3 * SCAN_BOUND);
   endtask
 
   // Sends entries of both lanes to one bin, every spacing tdc_clk edges, and checks that stat_lost
@@ -1167,12 +1203,15 @@ module hpu_slice_tb;
   // marker waits and P2 loses all but fifteen of its entries. The read side then takes P2's entries
   // and waits at P2's marker, which leaves all sixteen entries free for P3: fifteen are written.
   // With stopped_markers, P2's marker and the markers after it come while the slice is stopped.
-  // With 32,767 dropped entries, P3's drops take stat_lost to its saturation at 65535.
-  task automatic fifo_overflow(input int dropped, input int stopped_markers);
+  // With 32,767 dropped entries, P3's drops take stat_lost to its saturation at 65535. With refuse,
+  // a pass start comes while P1 and P2 fill the queue, and the slice must refuse it.
+  task automatic fifo_overflow(input int dropped, input int stopped_markers, input bit refuse);
     int          line [4];
+    int          refused_line;
     int unsigned marker_2;
     int          lost_2;
-    begin_fifo_run($sformatf("overflow_%0d_%0d", dropped, stopped_markers));
+    int          refused_before;
+    begin_fifo_run($sformatf("overflow_%0d_%0d_%0d", dropped, stopped_markers, refuse));
 
     start_fifo_pass(line[0]);
     expect_fifo_pass(line[0]);
@@ -1203,6 +1242,15 @@ module hpu_slice_tb;
       lost_2 += stopped_markers - 1;
     end
     marker_2 = cycle;
+    if (refuse) begin
+      refused_before = refused_seen;
+      wait_cycle(pass_cycle[line[2]] + 1150);
+      start_fifo_pass(refused_line);
+      core_cycles(4);
+      if (refused_seen != refused_before + 1)
+        fail("the pass start with the queue full was not refused");
+      wait_cycle(pass_cycle[refused_line] + 20);
+    end
 
     // P0's records and P1's first go, then P2's marker waits with the FIFO drained
     ready_mode = READY_HIGH;
@@ -1214,6 +1262,8 @@ module hpu_slice_tb;
 
     wait_cycle(pass_cycle[line[2]] + 1150);
     wait_cycle(marker_2 + 20);
+    if (refuse)
+      wait_cycle(pass_cycle[refused_line] + 1150);
     start_fifo_pass(line[3]);
     wait_cycle(pass_cycle[line[3]] + 20);
     send_overflow(25, 5, 8'd100, lost_2);
@@ -1221,7 +1271,7 @@ module hpu_slice_tb;
     wait_cycle(marker_2 + 1150);
     tdc_drive(2'b00, 16'd0, 1'b1);
     tdc_idle(1);
-    end_fifo_run(lost_2 + 20, 4 * SCAN_BOUND);
+    end_fifo_run(lost_2 + 20, int'(refuse), 4 * SCAN_BOUND);
   endtask
 
   task automatic test_fifo_stop();
@@ -1229,12 +1279,12 @@ module hpu_slice_tb;
     fifo_clock_stop(1'b1, 14);
     fifo_clock_stop(1'b0, 14);
     fifo_clock_stop(1'b1, 5);
-    fifo_overflow(20, 0);
-    fifo_overflow(60, 0);
-    fifo_overflow(200, 0);
-    fifo_overflow(600, 0);
-    fifo_overflow(20, 20);
-    fifo_overflow(32767, 0);
+    fifo_overflow(20, 0, 1'b1);
+    fifo_overflow(60, 0, 1'b0);
+    fifo_overflow(200, 0, 1'b0);
+    fifo_overflow(600, 0, 1'b0);
+    fifo_overflow(20, 20, 1'b0);
+    fifo_overflow(32767, 0, 1'b0);
   endtask
 
   // WORKLOAD
@@ -1471,6 +1521,14 @@ module hpu_slice_tb;
         endcase
       end
       $display("%0.1f ns: reset %0d", $realtime, iteration);
+
+      // a pass start while rst_n is low
+      fork
+        begin
+          core_cycles(1);
+          bogus_request = 1'b1;
+        end
+      join_none
       reset_slice(3);
       ready_mode = READY_HIGH;
       restart_after_reset(clock_stopped);
@@ -1786,6 +1844,7 @@ module hpu_slice_tb;
       default: fail({"unknown test ", test});
     endcase
 
+    $display("%0d passes taken, %0d refused with the queue full", taken_pulses, refused_seen);
     if (errors == 0)
       $display("BENCH PASS");
     else
