@@ -229,6 +229,7 @@ module hpu_top_tb;
   logic [3:0]  run_landed = 4'hF;
   logic [3:0]  reset_landed = 4'h0;
   logic [3:0]  sending_blocked = 4'h0;     // the TDC group must send no events
+  int          junk_steps [SLICES] = '{default: 0};  // random events while a reset ends
   real         release_time [SLICES];
   bit          relaxed = 1'b0;             // stop and membership checks off
   int          stop_count = 0;
@@ -510,6 +511,12 @@ module hpu_top_tb;
   task automatic stream_step(input int k);
     logic [31:0] word;
     ev_word[k] = 32'd0;
+    if (junk_steps[k] > 0) begin
+      if (rst_n)
+        junk_steps[k]--;
+      ev_word[k] = {11'd0, 1'b0, 2'b11, 2'($urandom), 16'($urandom)};
+      return;
+    end
     if (!stream_run || stream_done[k])
       return;
     forever begin
@@ -1577,6 +1584,8 @@ module hpu_top_tb;
     reg_expect(REG_THRESHOLD, 16'd0, 16'hFFFF);
     reg_expect(REG_STATUS, 16'h00FF, 16'h00FF);
     reg_expect(REG_NODATA, 16'd0, 16'hFFFF);
+    for (int k = 0; k < SLICES; k++)
+      reg_expect(6'(REG_LOST0 + k), 16'd0, 16'hFFFF);
   endtask
 
   task automatic reset_iteration(input bit full, input bit probe = 1'b0);
@@ -1589,6 +1598,12 @@ module hpu_top_tb;
         end
       join_none
     end
+
+    // Events on both lanes run into the reset and over its release, past the first gated tdc_clk
+    // edge. The slices are clearing their banks, so they ignore them and count none.
+    for (int k = 0; k < SLICES; k++)
+      if (!sending_blocked[k])
+        junk_steps[k] = 5;
     chip_reset(3);
     clear_streams();
     check_full_band = 1'b1;
