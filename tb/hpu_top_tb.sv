@@ -1464,43 +1464,150 @@ module hpu_top_tb;
   endtask
 
   // PASSES REFUSED BY FULL QUEUES
-  // 24 passes with markers only, and out_ready low from the first word of band 0 until 1,500 to
-  // 4,500 cycles after the start of pass 23, the last. Band 0 holds one line buffer and band 1 the
-  // other, so the records of pass 16 wait in the receivers and every slice holds passes 17 and 18 in
-  // its queue and refuses passes 19 to 23. Band 2 then holds the records of passes 16 to 18, and its
-  // other zones are no-data. Once out_ready is high, band 0 drains in 256 cycles and band 2 takes its
-  // buffer. Each slice hands over the rest of pass 16 and scans passes 17 and 18, at most 1,100
-  // cycles each, and band 2 closes and follows band 1, 256 cycles: 2,712 cycles, 3,000 with margin.
+  // 24 passes, with markers only apart from pass 18 of slices 2 and 3, and out_ready low from the first
+  // word of band 0 until 1,500 to 4,500 cycles after the start of pass 23, the last. Band 0 holds one
+  // line buffer and band 1 the other, so the records of pass 16 wait in the receivers and every slice
+  // holds passes 17 and 18 in its queue and refuses passes 19 to 23. Band 2 then holds the records of
+  // passes 16 to 18, and its other zones are no-data. Once out_ready is high, band 0 drains in 256
+  // cycles and band 2 takes its buffer. Each slice hands over the rest of pass 16 and scans passes 17
+  // and 18, at most 1,100 cycles each, and band 2 closes and follows band 1, 256 cycles: 2,712 cycles,
+  // 3,000 with margin.
+  // Pass 18 of slices 2 and 3 carries a burst that overflows the event FIFO. The burst comes while the
+  // marker of pass 17 waits in the head register for the records of pass 16, so the read side stands and
+  // all 16 entries are free. The bench counts them down by the drop rules: an entry without a marker is
+  // written with two free, the marker of pass 18 with one and without its events, and the markers of
+  // passes 19 to 23, which all come before out_ready rises, find none. The records of pass 18 hold the
+  // events written, LOST counts every dropped event and marker, and DISCARDED the markers that got in.
   localparam int REFUSED_PASSES = 24;
   localparam int REFUSED_FIRST = 19;
   localparam int REFUSED_BOUND = 3000;
+  localparam int OVERFLOW_PASS = 18;
+  localparam int FIFO_ENTRIES = 16;
+
+  int overflow_count [SLICES][4];   // events written, by zone slot
+  int overflow_lost [SLICES];
+  int overflow_discarded [SLICES];
+
+  // The burst alternates the zone bit. Slice 3's lane 1 drops 12 events, past the top bit of its
+  // four-bit Gray count, and slice 2's lane 1 starts late.
+  function automatic int overflow_entries(input int k);
+    return k == 3 ? 27 : k == 2 ? 21 : 0;
+  endfunction
+
+  function automatic bit overflow_valid(input int k, input int lane, input int entry);
+    if (k == 3)
+      return lane == 1 || entry < 22;
+    return lane == 0 || entry >= 4;
+  endfunction
+
+  // Stream k's pass 18 and the drop rules applied to it and to the markers after it.
+  task automatic overflow_pass(input int k, input int p);
+    int          free;
+    int          slot;
+    logic [31:0] word;
+    stream_put(k, 32'h4000_0000);
+    stream_put(k, 32'h8000_000C);
+    for (slot = 0; slot < 4; slot++)
+      overflow_count[k][slot] = 0;
+    overflow_lost[k] = 0;
+    overflow_discarded[k] = 0;
+    free = FIFO_ENTRIES;
+
+    // burst
+    for (int entry = 0; entry < overflow_entries(k); entry++) begin
+      word = '0;
+      for (int lane = 0; lane < 2; lane++) begin
+        slot = 2 * lane + entry % 2;
+        word[18 + lane] = overflow_valid(k, lane, entry);
+        word[16 + lane] = 1'(entry % 2);
+        word[8 * lane +: 8] = 8'(zone_bin(p, k, slot));
+        if (overflow_valid(k, lane, entry) && free >= 2)
+          overflow_count[k][slot]++;
+        else if (overflow_valid(k, lane, entry))
+          overflow_lost[k]++;
+      end
+      stream_put(k, word);
+      if (free >= 2)
+        free--;
+    end
+    stream_put(k, 32'h8000_0000 | 32'(MARKER_CYCLES - 12 - overflow_entries(k)));
+
+    // marker with an event in each lane
+    word = 32'h001C_0000;
+    word[7:0] = 8'(zone_bin(p, k, 0));
+    word[15:8] = 8'(zone_bin(p, k, 2));
+    stream_put(k, word);
+    if (free >= 2) begin
+      overflow_count[k][0]++;
+      overflow_count[k][2]++;
+    end else begin
+      overflow_lost[k] += 2;
+    end
+    if (free >= 1)
+      free--;
+    else
+      overflow_lost[k]++;
+
+    // markers of the refused passes
+    for (int refused = p + 1; refused < REFUSED_PASSES; refused++) begin
+      if (free >= 1) begin
+        free--;
+        overflow_discarded[k]++;
+      end else begin
+        overflow_lost[k]++;
+      end
+    end
+  endtask
 
   task automatic test_refused_pass();
     int          word_index;
     int          band;
     int          pair;
+    int          column;
+    int          k;
+    int          slot;
     bit          nodata;
     int unsigned released;
+    logic [127:0] record;
 
     clear_streams();
-    for (int k = 0; k < SLICES; k++) begin
+    for (k = 0; k < SLICES; k++) begin
       stream_fill[k] = 0;
-      for (int p = 0; p < REFUSED_PASSES; p++)
-        stream_pass(k, p, 1'b0);
+      for (int p = 0; p < REFUSED_PASSES; p++) begin
+        if (p == OVERFLOW_PASS && overflow_entries(k) > 0)
+          overflow_pass(k, p);
+        else
+          stream_pass(k, p, 1'b0);
+      end
       stream_put(k, 32'hC000_0000);
+      if (overflow_entries(k) == 0) begin
+        overflow_lost[k] = 0;
+        overflow_discarded[k] = REFUSED_PASSES - REFUSED_FIRST;
+      end
     end
     for (int p = 0; p < REFUSED_PASSES; p++)
       passes[p] = p == 0 ? 8'hF1 : 8'hF0;
     word_index = 0;
     for (band = 0; band < REFUSED_PASSES / 8; band++) begin
       for (int address = 0; address < BAND_WORDS; address++) begin
-        pair = ((address % 128) / 2 % 16) / 2;
+        column = (address % 128) / 2;
+        pair = (column % 16) / 2;
+        k = column / 16;
+        slot = 2 * (address / 128) + column % 2;
         nodata = 8 * band + pair >= REFUSED_FIRST;
-        expected_out[word_index] = band_word(band, address,
-                                             zone_record(2 * band + address / 128, (address % 128) / 2, nodata, 0, 0));
+        if (8 * band + pair == OVERFLOW_PASS && overflow_entries(k) > 0)
+          record = zone_record(2 * band + address / 128, column, 1'b0, zone_bin(OVERFLOW_PASS, k, slot),
+                               overflow_count[k][slot]);
+        else
+          record = zone_record(2 * band + address / 128, column, nodata, 0, 0);
+        expected_out[word_index] = band_word(band, address, record);
         word_index++;
       end
     end
+    for (k = 2; k < SLICES; k++)
+      $display("refused_pass: slice %0d writes %0d, %0d, %0d and %0d events of pass %0d and loses %0d", k,
+               overflow_count[k][0], overflow_count[k][1], overflow_count[k][2], overflow_count[k][3],
+               OVERFLOW_PASS, overflow_lost[k]);
 
     begin_built("refused_pass", REFUSED_PASSES, word_index);
     ready_mode = READY_LOW;
@@ -1517,10 +1624,10 @@ module hpu_top_tb;
       fail($sformatf("refused_pass: %0d output words, expected %0d", out_taken, word_count));
     reg_expect(REG_DROPPED, 16'd0, 16'hFFFF);
     reg_expect(REG_NODATA, 16'(4 * 4 * (REFUSED_PASSES - REFUSED_FIRST)), 16'hFFFF);
-    for (int k = 0; k < SLICES; k++) begin
-      reg_expect(6'(REG_LOST0 + k), 16'd0, 16'hFFFF);
-      // each refused pass, and its marker, which later finds no pass open
-      reg_expect(6'(REG_DISCARDED0 + k), 16'(2 * (REFUSED_PASSES - REFUSED_FIRST)), 16'hFFFF);
+    for (k = 0; k < SLICES; k++) begin
+      reg_expect(6'(REG_LOST0 + k), 16'(overflow_lost[k]), 16'hFFFF);
+      // each refused pass, and each of its markers that got into the FIFO and later found no pass open
+      reg_expect(6'(REG_DISCARDED0 + k), 16'(REFUSED_PASSES - REFUSED_FIRST + overflow_discarded[k]), 16'hFFFF);
     end
     reg_expect(REG_STATUS, 16'h0FFF, 16'hFFFF);
   endtask
