@@ -182,10 +182,11 @@ wires in every round (run top-r1f):
   left the block at 1.0 ns.
 - The ring clock's pads again, after the top's registers have moved.
 
-Routed and extracted after four rounds, the block arrives over 3.88 to
-4.54 ns at the slow corner, a skew of 0.66 ns, and over 1.63 to 2.01 ns at
-the fast corner (0.39 ns). The balance only adds delay, so each round moves
-the whole tree a little later; the insertion stays well inside 5.1 ns.
+Routed and extracted after two rounds (run repair-r1), the block arrives
+over 3.577 to 4.222 ns at the slow corner, a skew of 0.645 ns, and over
+1.477 to 1.914 ns at the fast corner (0.437 ns). The balance only adds
+delay, so each round moves the whole tree a little later; the insertion
+stays well inside 5.1 ns.
 
 Banks
 -----
@@ -328,17 +329,19 @@ core_clk arrives after tdc_clk inside the slice, so without this the paths
 into the core_clk synchronisers missed hold in shift by up to 0.41 ns
 (slice-r1).
 
+Figures of run repair-r1:
+
 ==========================  ===================  ===================
 figure, slow corner         after the trees      final, extracted
 ==========================  ===================  ===================
-core_clk, 2,691 registers   1.363 to 1.855 ns    1.292 to 1.901 ns
+core_clk, 2,784 registers   1.403 to 1.918 ns    1.387 to 1.889 ns
 and 8 bank pins
-core_clk bank clock pins    1.363 to 1.413 ns    1.292 to 1.438 ns
-core_clk skew in the slice  0.492 ns             0.609 ns
-tdc_clk, 469 registers      1.272 to 1.458 ns    1.263 to 1.465 ns
-core_clk reset, 1,927       3.757 to 4.102 ns    3.562 to 4.114 ns
+core_clk bank clock pins    1.403 to 1.429 ns    1.387 to 1.481 ns
+core_clk skew in the slice  0.515 ns             0.501 ns
+tdc_clk, 395 registers      1.229 to 1.429 ns    1.318 to 1.376 ns
+core_clk reset, 2,020       3.730 to 4.543 ns    3.550 to 4.516 ns
 pins, 294 buffers
-tdc_clk reset, 72 pins, 20  1.223 to 1.322 ns    1.102 to 1.171 ns
+tdc_clk reset, 62 pins, 10  1.062 to 1.117 ns    0.981 to 1.044 ns
 buffers
 ==========================  ===================  ===================
 
@@ -413,18 +416,18 @@ about 2 ns for a slice.
 domain               release edge       last flop after rst_n  six cycles
                                         rises (slow corner)    (43.8 ns)
 ===================  =================  =====================  =============
-core_clk, top        3rd, 4th with      32.4 (39.7) ns         met
+core_clk, top        3rd, 4th with      32.2 (39.5) ns         met
                      metastability
-core_clk, slices     3rd (4th)          33.7 (41.0) ns at      met
+core_clk, slices     3rd (4th)          33.6 (40.9) ns at      met
                                         most (slice 3)
-tdc_clkN, running    at the release,    4.96 ns at most        met
+tdc_clkN, running    at the release,    4.871 ns at most       met
 or stopped           gate closed        (tdc_clk3)
-ring_clk             at the release,    1.56 ns                met
+ring_clk             at the release,    1.505 ns               met
                      gate closed
 ===================  =================  =====================  =============
 
 The figures are those of the reset release report on the routed top (run
-top-r1f, ``make check-reset-top``). The tdc_clk and ring_clk flops are
+repair-r1, ``make check-reset-top``). The tdc_clk and ring_clk flops are
 released straight from rst_n while their clock gate is closed, and the gate
 opens on the third edge of its clock after the release at the earliest
 (Balaka-HPU specification, Resets), so no flop of these domains is released
@@ -467,14 +470,14 @@ chain, none is needed.
 
 Flat timing of the top with its four slices (``make check-flat-top``) times
 shift with all clocks in phase. At the top, core_clk reaches the slices'
-flops 2.7 to 3.4 ns after tdc_clk (slow corner), through the trunk, the stop
-gate and the slice's tree, where the slice alone sees them about 0.5 ns
-apart. Every path from a tdc_clk flop to a core_clk flop inside a slice (the
-event FIFO and the marker synchronisers) therefore misses hold when the
-D pin is timed: -2.148 ns at the slow corner and -1.029 ns at the fast one,
-at 176 D pins (run top-r1f, before the exception below). Sign-off of the top
-reads the slice's timing view, which holds no internal path, so only the flat
-check sees these paths.
+flops 2.3 to 2.9 ns after tdc_clk (slow corner, run repair-r1), through the
+trunk, the stop gate and the slice's tree, where the slice alone sees them
+about 0.5 ns apart. Every path from a tdc_clk flop to a core_clk flop
+inside a slice (the event FIFO and the marker synchronisers) therefore
+misses hold when the D pin is timed: -2.148 ns at the slow corner and
+-1.029 ns at the fast one, at 176 D pins (run top-r1f, before the exception
+below). Sign-off of the top reads the slice's timing view, which holds no
+internal path, so only the flat check sees these paths.
 
 The kit's scan flops store ``(SCE*SCD)+(SCE'*D)``, so with SCE at 1 a flop takes
 its scan input and its D pin captures nothing. The kit's Liberty gives the
@@ -484,9 +487,9 @@ pins out of timing (``set_false_path -to``), which stands in for the missing
 condition, and only at flops whose SCE pin the timer holds at constant 1
 under the mode's case analysis in that session; any other scan flop keeps
 its D pin timed, and a session that finds no such flop fails. On the run
-top-r1f databases it reaches all 14,829 scan flops and leaves none timed, and
-shift then passes at both corners (hold +0.197 ns slow, +0.035 ns fast). The
-scan shift simulation (``make check-scan-top``) shows the same behaviour: all
+repair-r1 databases it reaches all 14,900 scan flops and leaves none timed,
+and shift then passes at both corners (hold +0.198 ns slow, +0.051 ns fast).
+The scan shift simulation (``make check-scan-top``) shows the same behaviour: all
 20 chains shift clean, every flop taking SCD.
 
 A capture pulse is not shift. With scan_en at 0 a core_clk flop inside a
@@ -706,8 +709,8 @@ all top checks    no routed top database yet                  "no database", err
 Measured and estimated figures
 ------------------------------
 
-The trees and the reset release are measured on the routed slice (run
-slice-r3) and the routed top (run top-r1f): see Slice trees as built, the
-routed balance above, and the tables of this section. The figures in the
-planning paragraphs (insertions "about", wire delays) are the estimates that
-the floorplan was cut from, and are kept as such.
+The trees and the reset release are measured on the routed slice and top
+of run repair-r1: see Slice trees as built, the routed balance above, and
+the tables of this section. The figures in the planning paragraphs
+(insertions "about", wire delays) are the estimates that the floorplan was
+cut from, and are kept as such.

@@ -199,8 +199,10 @@ Second review
 A second review read the architecture and the requirements again and worked
 cases through them. The four findings below held for the architecture, and
 their fixes replace the fixes of findings 2, 3, 4 and 6 above where the two
-differ. Finding 17 came later, from simulation of the RTL at the top's ports,
-and adds a slice port. The slice and top benches' runs named in the last
+differ. Findings 17 and 18 came later, from simulation of the RTL at the
+ports of both levels; 17 adds a slice port and 18 removes the event capture
+registers. Finding 19 came from a reading of the changed FIFO against the
+specification. The slice and top benches' runs named in the last
 column are part of the benches that sign-off runs.
 
 .. list-table::
@@ -281,3 +283,25 @@ column are part of the benches that sign-off runs.
        records of a pass whose band has closed or been abandoned, and closes
        a band once no slice holds a pass of it.
      - top bench ``test=refused_pass`` and ``test=stale_band``
+   * - 18
+     - The event FIFO strands an entry and carries drop counts in entries. An
+       entry sampled on the last tdc_clk edge before the clock stops was
+       written only on the next edge, so its events went to the next pass,
+       and a stranded marker closed the next pass at once. Drop counts rode
+       in FIFO entries, at most 15 each, took entries behind a waiting
+       marker and reached stat_lost only when the read side loaded them.
+     - serious
+     - The write decision, memory write and write pointer act on the edge
+       that samples the pins, from registered room flags. Drops are counted
+       in tdc_clk Gray counters (four bits a lane, 16 for markers), which
+       reach stat_lost through synchronisers on the fourth core_clk edge.
+     - slice bench ``test=fifo_stop``
+   * - 19
+     - A second reading of the changed FIFO found the port's first accepted
+       entry after reset counted from the wrong flag: it comes on the third
+       or fourth tdc_clk edge after stat_ready in most clock phases, not the
+       fourth.
+     - minor
+     - The specification counts from the slice's internal ready flag and
+       gives both figures.
+     - none; a reading of the RTL and a sweep of the clock phase

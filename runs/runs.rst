@@ -63,6 +63,12 @@ clean-r3   top, routed, ECO     +0.124    0.000      +0.024    0         0      
            round 2
 clean-r4   slice, routed, ECO   +0.063    0.000      +0.035    0         0      411,740
            round 2
+repair-r1  slice, clock and     +0.050    0.000      +0.075    n/a       n/a    n/a
+           reset trees
+repair-r1  slice, routed, ECO   +0.192    0.000      +0.042    0         0      416,920
+           round 2
+repair-r1  top, routed, ECO     +0.072    0.000      +0.058    0         0      331,930
+           round 2
 =========  ===================  ========  =========  ========  ========  =====  ===========
 
 slice-u1a to slice-u1c are placement probes of larger slice outlines
@@ -86,3 +92,8 @@ signoff``'s own recipe from an empty folder at a076529 (the same design and
 flow files); its databases and GDS are those of clean-r3 (the slice's routed
 database equal in layout, not in bytes), and its top has no row, since the
 session's landing ended its top sign-off in the DRC deck's latch-up part.
+
+repair-r1 is the first build of the RTL frozen at d6355ae, after the repairs
+of the event FIFO and the merger (run record repair-r1). Its tree row is read
+on placement parasitics after the rebuffer chains were removed; the top's DRC
+is the release run's, without the kit's extra rules.
