@@ -1,5 +1,5 @@
 clean-r4: ``make signoff`` from an empty build folder at commit a076529
-======================================================================
+=======================================================================
 
 ``make signoff`` with its default settings (``SIGNOFF_FLAGS=--record``), on
 an empty build folder, in a clone of commit a076529, on the machine of run

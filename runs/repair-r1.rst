@@ -2,9 +2,9 @@ repair-r1: both levels after the RTL repairs of the event FIFO and the merger
 =============================================================================
 
 Both levels were built again from the RTL frozen at commit d6355ae, on a new
-machine of the same kind (15 cores, 48 GiB) with an empty build folder, by
-``make top-gds`` at the pinned thread counts (slice 6, top 8). The design,
-constraint and flow files are those of commit 79a16d1; the commits after it
+machine of the same kind (15 cores, 48 GiB) in a build folder that started
+empty, by ``make top-gds`` at the pinned thread counts (slice 6, top 8). The
+design, constraint and flow files are those of commit 79a16d1; the commits after it
 up to 0cb76c9 change benches, documents and the record only. The RTL changed
 for a defect report from simulation at the ports of both levels:
 
@@ -254,3 +254,35 @@ the slice's control outputs), region density (placed: densest the strip
 over slice 2, 30.4%; routed 35.0%, reported), and flat timing with the four
 slices' netlists: func setup +0.072 ns and hold +0.198 ns (slow), hold
 +0.051 ns (fast); shift setup +0.173 ns (slow), hold +0.051 ns (fast).
+
+Soak
+----
+
+``make soak`` (the RTL) and ``make soak-netlist`` (the final netlists, as the
+own checks write them, with cell models from the kit's Liberty: zero delay)
+ran the top bench's soak case, built by Verilator, at 7.30 ns. Both printed
+the same lines and BENCH PASS: 39,300 core_clk cycles from the reset release
+to the last word (39,302 on release 1.0), 200 stops and 200 restarts of the
+TDC groups (97 with tdc_clk running and no events, 103 with tdc_clk
+stopped), all 512 output words equal to the model's, DROPPED 0 and NODATA
+108 as the model gives, and each slice's LOST (0) and DISCARDED (6, 7, 7, 7)
+equal to the model's.
+
+Hand-off
+--------
+
+``make handoff`` wrote every view from the final databases and its read
+check passed: the LEF over the kit's technology LEF, and for both corners and
+both modes the Liberty, the netlist linked (313,461 cells), the SPEF with
+every driver's load annotated and the SDC (10 clocks), with no warning and
+205 netlist ports against 205 Liberty pins.
+
+Not run
+-------
+
+- The kit's extra DRC rules on the top's new layout, the latch-up part
+  among them (278 minutes on one thread on release 1.0's top); the top's
+  record run left drc out and its release run leaves the extra rules out.
+- ``make signoff`` as one invocation; the layout came from ``make top-gds``
+  and the sign-off steps were run by hand with the make's commands.
+- ``make digests``; no earlier build of this RTL exists to compare with.

@@ -45,6 +45,10 @@ written for the repaired design.
   four slices included. The soak passes on the RTL and on the final
   netlists, and `make handoff` writes views that read cleanly (run record
   repair-r1).
+- The slice's flow now removes the series chains of one-load rebuffer cells
+  that its setup repair strung (40 cells, 4.5 ns, in front of the peak
+  list on the first start), after the clock tree and in the ECO (run record
+  repair-r1).
 - `signoff/pending` is empty. Region density is judged at placement against
   the 65% starting bound and reported after routing (Balaka-HPU
   specification, Physical targets).
@@ -59,9 +63,10 @@ written for the repaired design.
 - No single `make signoff` invocation has been seen to its own end, on this
   design or the earlier one. Run repair-r1 built the layout with `make
   top-gds` and ran the sign-off steps by hand with the make's commands.
-- Mutants that survive (none is proved equivalent): slice 10, 16, 25 and
-  90; top 21, 26 and 106. The run record gives the reason each is taken to
-  be beyond a legal input, as reasoning, not proof.
+- Mutants that survive: slice 10, 16, 25 and 90; top 21, 26 and 106. The
+  run records (repair-r1, top-r1) give for each the reasoning that no legal
+  input shows it, which is not a proof. Only 25 has been proved equivalent,
+  in one mutation run; its proof did not end in the record run.
 - After reset the event port accepts entries from the third or fourth
   `tdc_clk` edge after `stat_ready` rises, two edges later than before the
   repair, since the write decision now sits on the sampling edge (Balaka-HPU
@@ -109,7 +114,7 @@ with sign-off's minimum and maximum RC.
 | scan of a closed pass | at most 1,100 cycles | 1,055 cycles | repair-r1 (slice bench test=workload) | 0cb76c9 |
 | scan chains | 20 chains, each in one domain | slice: 928, 928, 928 (core_clk) and 395 (tdc_clk), all shift clean | repair-r1, make checks-slice | 79a16d1 |
 | scan shift on the routed top | every chain | all 20 chains shift clean: each slice 928, 928, 928 and 395 flops, the top 708, 708, 707 (core_clk) and 61 (ring_clk) | repair-r1, make checks-top | 79a16d1 |
-| soak | 200 stops and restarts in under 40,000 cycles, no event lost | SOAK_FIGURE | repair-r1, make soak and make soak-netlist | 0cb76c9 |
+| soak | 200 stops and restarts in under 40,000 cycles, no event lost | RTL and final netlists (zero delay, cell functions from the Liberty): 39,300 cycles, 200 stops (97 with tdc_clk running and no events, 103 with it stopped), 512 words equal to the model, lost events 0, BENCH PASS | repair-r1, make soak and make soak-netlist | 0cb76c9 |
 | coverage, lines and branches | 90% | slice 100% and 99.2%; top 99.4% and 98.0% | repair-r1 (release runs) | 0cb76c9 |
 | mutants caught, slice bench | 85% of 30, 70% of 20 control | 90.0%, 95.0% (survivors 10, 16, 25, 90) | repair-r1 (release run) | 0cb76c9 |
 | mutants caught, top bench | 85% of 30, 70% of 20 control | 93.3%, 95.0% (survivors 21, 26 and 106) | repair-r1 (release run) | 0cb76c9 |
