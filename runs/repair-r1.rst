@@ -285,4 +285,24 @@ Not run
   record run left drc out and its release run leaves the extra rules out.
 - ``make signoff`` as one invocation; the layout came from ``make top-gds``
   and the sign-off steps were run by hand with the make's commands.
-- ``make digests``; no earlier build of this RTL exists to compare with.
+
+Digests
+-------
+
+No earlier build of this RTL exists to compare with. For the next one,
+``make digests`` on this build:
+
+==============================  ================================
+file                            MD5, or digest without dates
+==============================  ================================
+``hpu_slice/1_synth.v``         42473a434641ab644350789ed03ce738
+``hpu_slice/5_place.odb``       d32a4f5d931ad05d6f5ce40a13382baa
+``hpu_slice/8_route.odb``       3931f5473f055856941169ad2993a7f9
+``hpu_slice/9_final.odb``       9ec511cadaf2985d34a5a0aee79b5f91
+``hpu_top/1_2_yosys.v``         4fc48520239e81deb9c0fcb9eaefa5c8
+``hpu_top/3_place.odb``         7d5c54106e913caa1cb6cf85da4bc963
+``hpu_top/5_route.odb``         28fb276c4a768c0d85896c0bfaa52ff6
+``hpu_top/6_final.odb``         3cff38ae1f56521105fe50ff0ae7ac3b
+``hpu_slice/9_final.gds``       e1406de69dec9f5804bfb67446ac23fd
+``hpu_top/6_final.gds``         7980447fc0c48ce4be4a6018aa74c842
+==============================  ================================
