@@ -190,6 +190,7 @@ module hpu_slice_tb;
   // records
   bit          check_records = 1'b1;
   int          rec_taken = 0;
+  real         rec_taken_time = 0.0;       // the core_clk edge that ended the last record's cycle
   int          rec_expected = 0;           // records the case predicts for this stretch
   bit          check_idle_owed = 1'b0;     // four records for each accepted pass
   bit          measure_scan = 1'b0;
@@ -343,6 +344,7 @@ module hpu_slice_tb;
         fail($sformatf("record %0d of case %s:\n  got      %s\n  expected %s", rec_taken,
                        case_name, record_text(rec_data), record_text(records[rec_taken])));
       rec_taken++;
+      rec_taken_time = $realtime;
       if (measure_scan && rec_taken % 4 == 0) begin
         int pass_number;
         int scan_length;
@@ -1285,6 +1287,171 @@ module hpu_slice_tb;
     fifo_overflow(600, 0, 1'b0);
     fifo_overflow(20, 20, 1'b0);
     fifo_overflow(32767, 0, 1'b0);
+    test_fifo_release();
+  endtask
+
+  // FIFO AT A STALL RELEASE
+  // The write side's free count is pessimistic by at most three entries (specification, Event FIFO),
+  // so an entry is dropped only while at most four entries are free as of the last core_clk edge
+  // before the tdc_clk edge that samples it. P0's records are held, so P1's marker waits in the head
+  // register and P2's burst, both lanes on every tdc_clk edge, fills the FIFO behind it. The records
+  // are then released: the sets swap on the second core_clk edge after the edge that ends the cycle
+  // of P0's last record (specification, Pass control), and from that edge the read side takes one
+  // entry a cycle while the burst goes on. The bench keeps the times of the edges, finds each
+  // sampled entry's fate from stat_lost on the LOST_LATENCY-th core_clk edge after it (one drop
+  // raises it by 2, and no two sampled edges share that core_clk edge), and replays the free count.
+  // The release comes one core_clk cycle later in each round, which sweeps the phase of the clocks.
+  localparam int RELEASE_ROUNDS = 11;
+  localparam int RELEASE_AFTER = 60;   // tdc_clk edges of the burst after the swap
+  localparam int RELEASE_BIN = 70;
+
+  task automatic fifo_release(input int round);
+    int          line [3];
+    real         sample_time [$];
+    real         core_time [$];
+    logic [15:0] core_lost [$];
+    bit          watching;
+    bit          burst_on;
+    int          swap_index;
+    real         swap_time;
+    int          written;
+    int          dropped;
+    int          dropped_free [17];   // drops by free count
+    int          reads;
+    int          edge_index;
+    begin_fifo_run($sformatf("release_%0d", round));
+
+    start_fifo_pass(line[0]);
+    expect_fifo_pass(line[0]);
+    wait_cycle(pass_cycle[line[0]] + 300);
+    tdc_drive(2'b00, 16'd0, 1'b1);
+    tdc_idle(1);
+    wait_cycle(pass_cycle[line[0]] + 1140);
+    ready_mode = READY_LOW;
+
+    wait_cycle(pass_cycle[line[0]] + 1150);
+    start_fifo_pass(line[1]);
+    wait_cycle(pass_cycle[line[1]] + 20);
+    for (int i = 0; i < 10; i++) begin
+      tdc_drive(2'b11, 16'h1e1e, 1'b0);
+      zone_counts[0][30]++;
+      zone_counts[2][30]++;
+    end
+    tdc_sample();
+    expect_fifo_pass(line[1]);
+    wait_cycle(pass_cycle[line[1]] + 300);
+    tdc_drive(2'b00, 16'd0, 1'b1);
+    tdc_idle(1);
+
+    wait_cycle(pass_cycle[line[1]] + 1150);
+    start_fifo_pass(line[2]);
+    wait_cycle(pass_cycle[line[2]] + 20);
+    watching = 1'b1;
+    burst_on = 1'b1;
+    swap_time = -1.0;
+    fork
+      begin
+        // the burst, until RELEASE_AFTER edges after the swap
+        while (burst_on) begin
+          tdc_drive(2'b11, 16'(RELEASE_BIN * 257), 1'b0);
+          if (swap_time > 0.0 && $realtime > swap_time + RELEASE_AFTER * tdc_period)
+            burst_on = 1'b0;
+        end
+        tdc_sample();
+        repeat (LOST_LATENCY + 4) @(posedge core_clk);
+        #1.0;
+        watching = 1'b0;
+      end
+      begin
+        while (watching) begin
+          @(posedge tdc_clk);
+          if (ev_valid == 2'b11)
+            sample_time.push_back($realtime);
+        end
+      end
+      begin
+        while (watching) begin
+          @(posedge core_clk);
+          core_time.push_back($realtime);
+          #0.5;
+          core_lost.push_back(stat_lost);
+        end
+      end
+      begin
+        wait_cycle(pass_cycle[line[2]] + 100 + round);
+        ready_mode = READY_HIGH;
+        wait (rec_taken >= 4);
+        @(posedge core_clk);
+        @(posedge core_clk);
+        swap_time = $realtime;
+        if (rec_taken_time <= 0.0 || $realtime - rec_taken_time > 2.5 * core_period)
+          fail("P0's last record not seen two core_clk edges before the swap");
+      end
+    join
+
+    // Replays the burst. Memory is empty when it starts (P1's marker is in the head register).
+    written = 0;
+    dropped = 0;
+    reads = 0;
+    edge_index = 0;
+    swap_index = -1;
+    foreach (core_time[i])
+      if (swap_index < 0 && core_time[i] > swap_time - 0.1 && core_time[i] < swap_time + 0.1)
+        swap_index = i;
+    if (swap_index < 0)
+      fail("the swap edge is not among the core_clk edges seen");
+    foreach (dropped_free[i]) dropped_free[i] = 0;
+    foreach (sample_time[n]) begin
+      int latency_index;
+      int free;
+      int step;
+      // core_clk edges before this sample
+      while (edge_index < core_time.size() && core_time[edge_index] < sample_time[n])
+        edge_index++;
+      reads = (swap_index >= 0 && edge_index > swap_index) ? edge_index - swap_index : 0;
+      free = 16 - (written - reads);
+      latency_index = edge_index + LOST_LATENCY - 1;
+      if (latency_index < 1 || latency_index >= core_time.size()) begin
+        fail($sformatf("sample at %0.3f ns: its drop edge is outside the record", sample_time[n]));
+        break;
+      end
+      step = int'(core_lost[latency_index]) - int'(core_lost[latency_index - 1]);
+      if (reads > 0 && written - reads < 3) begin
+        fail($sformatf("sample at %0.3f ns: the replay's FIFO holds %0d entries, too few for a read each cycle",
+                       sample_time[n], written - reads));
+        break;
+      end
+      if (step == 0) begin
+        if (free < 2)
+          fail($sformatf("entry sampled at %0.3f ns written with %0d entries free", sample_time[n], free));
+        written++;
+        zone_counts[0][RELEASE_BIN]++;
+        zone_counts[2][RELEASE_BIN]++;
+      end else if (step == 2) begin
+        dropped++;
+        dropped_free[free]++;
+        if (free >= 5)
+          fail($sformatf("entry sampled at %0.3f ns dropped with %0d entries free (%0d read since the swap at %0.3f ns)",
+                         sample_time[n], free, reads, swap_time));
+      end else begin
+        fail($sformatf("stat_lost stepped by %0d on the edge at %0.3f ns", step,
+                       core_time[latency_index]));
+      end
+    end
+    $display("case %s: %0d entries sampled, %0d written, %0d dropped (%0d, %0d, %0d with 2, 3, 4 free); swap at %0.3f ns",
+             case_name, sample_time.size(), written, dropped, dropped_free[2], dropped_free[3],
+             dropped_free[4], swap_time);
+    expect_fifo_pass(line[2]);
+
+    wait_cycle(pass_cycle[line[2]] + 310);
+    tdc_drive(2'b00, 16'd0, 1'b1);
+    tdc_idle(1);
+    end_fifo_run(2 * dropped, 0, 3 * SCAN_BOUND);
+  endtask
+
+  task automatic test_fifo_release();
+    for (int round = 0; round < RELEASE_ROUNDS; round++)
+      fifo_release(round);
   endtask
 
   // WORKLOAD
@@ -1841,6 +2008,7 @@ module hpu_slice_tb;
       "freeze": test_freeze();
       "tdc_reset": test_tdc_reset();
       "fifo_stop": test_fifo_stop();
+      "fifo_release": test_fifo_release();  // also the last part of fifo_stop
       default: fail({"unknown test ", test});
     endcase
 
