@@ -280,7 +280,7 @@ tdc_clk trees
 
 Each tdc_clkN runs from its south pin over about 20 um of top-level wire to
 its slice's pin. Inside the slice it clocks about 400 registers: the FIFO's
-16 entries of 21 bits, its write pointer and marker count, three room flags,
+16 entries of 21 bits, its write pointer and marker count, the accepting flag,
 the drop counters (24 bits), the read pointer's synchroniser, the ready
 flag's synchroniser and the clock gate's enable synchroniser. All but the
 last sit behind the gate. At a fanout

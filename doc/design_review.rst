@@ -292,10 +292,14 @@ column are part of the benches that sign-off runs.
        marker and reached stat_lost only when the read side loaded them.
      - serious
      - The write decision, memory write and write pointer act on the edge
-       that samples the pins, from registered room flags. Drops are counted
-       in tdc_clk Gray counters (four bits a lane, 16 for markers), which
-       reach stat_lost through synchronisers on the fourth core_clk edge.
-     - slice bench ``test=fifo_stop``
+       that samples the pins. The decision's room test takes only registers,
+       the write pointer and the synchronised read pointer, so the free count
+       is pessimistic by at most three entries (four with metastability).
+       Drops are counted in tdc_clk Gray counters (four bits a lane, 16 for
+       markers), which reach stat_lost through synchronisers on the fourth
+       core_clk edge.
+     - slice bench ``test=fifo_stop``, whose last part (stall releases) also
+       runs alone as ``test=fifo_release``
    * - 19
      - A second reading of the changed FIFO found the port's first accepted
        entry after reset counted from the wrong flag: it comes on the third

@@ -82,10 +82,14 @@ lost to a burst of events:
 
 A marker that waits for the swap sits in the read side's head register and no
 longer holds an entry, so all 16 entries are free behind it. The write side
-decides from registered room flags, which it derives one edge ahead from its
-synchronised copy of the read pointer, so the free count is pessimistic by up
-to four entries, or five if a synchroniser stage goes metastable. A dropped
-marker merges its pass with the next one.
+counts free entries at each ``tdc_clk`` edge from two registers, its write
+pointer and its synchronised copy of the read pointer. That copy was sampled
+by the first synchroniser stage two ``tdc_clk`` edges earlier, so the count
+misses the reads of the ``core_clk`` edges since then: it is pessimistic by up
+to three entries, or four if a synchroniser stage goes metastable. An entry is
+therefore written whenever five entries are free as of the last ``core_clk``
+edge before the ``tdc_clk`` edge that samples it. A dropped marker merges its
+pass with the next one.
 
 Every dropped lane event, and every dropped marker, adds one to
 ``stat_lost``. The write side counts drops in Gray code, four bits for each
@@ -164,7 +168,9 @@ closed set has finished and all its records have been taken by the top. Its
 events go to the old set, and the sets then swap. This is the only stall of the
 event path. A closing entry that waits for the last record is taken, and the
 sets swap, on the second ``core_clk`` edge after the edge that ends the cycle
-in which that record is taken.
+in which that record is taken. On that edge the read side also loads the entry
+behind the closing one, and it then takes one entry each cycle while it sees
+entries written.
 The closed pass takes the index and configuration of the head of
 the queue, which is then popped.
 

@@ -110,42 +110,31 @@ module hpu_event_fifo (
 
   // WRITE DECISION
   // The pins are written on the edge that samples them, so an entry needs no later edge to reach the
-  // FIFO. Only this gate and the write fan-out sit behind the pins, so the room flags are registered.
+  // FIFO. The room flags come from registers only (the write pointer, the synchronised read pointer
+  // and the accepting flag), so they settle early in the cycle, and only the write gate and its
+  // fan-out sit behind the pins. An entry without a marker needs two free entries and a marker
+  // one, so a marker always finds the entry that events left.
   logic       accepting;
+  logic [4:0] used;
   logic       event_room;
   logic       marker_room;
   logic       write_entry;
   logic [1:0] lane_dropped;
   logic       marker_dropped;
 
+  assign used = write_pointer - read_pointer_seen;
+  assign event_room = accepting && used <= 5'd14;
+  assign marker_room = accepting && used <= 5'd15;
+
   assign write_entry = ((|ev_valid) && event_room) || (ev_pass_end && marker_room);
   assign lane_dropped = ev_valid & {2{accepting && !event_room}};
   assign marker_dropped = ev_pass_end && accepting && !marker_room;
 
-  // ROOM FLAGS
-  // The flags hold for the next edge and count this edge's write. An entry without a marker needs two
-  // free entries and a marker one, so a marker always finds the entry that events left.
-  logic [4:0] used;
-  logic       event_room_written;
-  logic       event_room_idle;
-  logic       marker_room_written;
-  logic       marker_room_idle;
-
-  assign used = write_pointer - read_pointer_seen;
-  assign event_room_written = write_ready && used <= 5'd13;
-  assign event_room_idle = write_ready && used <= 5'd14;
-  assign marker_room_written = write_ready && used <= 5'd14;
-  assign marker_room_idle = write_ready && used <= 5'd15;
-
   always_ff @(posedge tdc_clk or negedge tdc_rst_n) begin
     if (!tdc_rst_n) begin
       accepting <= 1'b0;
-      event_room <= 1'b0;
-      marker_room <= 1'b0;
     end else begin
       accepting <= write_ready;
-      event_room <= write_entry ? event_room_written : event_room_idle;
-      marker_room <= write_entry ? marker_room_written : marker_room_idle;
     end
   end
 
