@@ -182,9 +182,9 @@ wires in every round (run top-r1f):
   left the block at 1.0 ns.
 - The ring clock's pads again, after the top's registers have moved.
 
-Routed and extracted after two rounds (run repair-r1), the block arrives
-over 3.577 to 4.222 ns at the slow corner, a skew of 0.645 ns, and over
-1.477 to 1.914 ns at the fast corner (0.437 ns). The balance only adds
+Routed and extracted after two rounds (run repair-r2), the block arrives
+over 3.454 to 4.072 ns at the slow corner, a skew of 0.617 ns, and over
+1.437 to 1.834 ns at the fast corner (0.397 ns). The balance only adds
 delay, so each round moves the whole tree a little later; the insertion
 stays well inside 5.1 ns.
 
@@ -329,19 +329,19 @@ core_clk arrives after tdc_clk inside the slice, so without this the paths
 into the core_clk synchronisers missed hold in shift by up to 0.41 ns
 (slice-r1).
 
-Figures of run repair-r1:
+Figures of run repair-r2:
 
 ==========================  ===================  ===================
 figure, slow corner         after the trees      final, extracted
 ==========================  ===================  ===================
-core_clk, 2,784 registers   1.403 to 1.918 ns    1.387 to 1.889 ns
+core_clk, 2,784 registers   1.410 to 1.922 ns    1.323 to 1.843 ns
 and 8 bank pins
-core_clk bank clock pins    1.403 to 1.429 ns    1.387 to 1.481 ns
-core_clk skew in the slice  0.515 ns             0.501 ns
-tdc_clk, 395 registers      1.229 to 1.429 ns    1.318 to 1.376 ns
-core_clk reset, 2,020       3.730 to 4.543 ns    3.550 to 4.516 ns
+core_clk bank clock pins    1.410 to 1.499 ns    1.323 to 1.506 ns
+core_clk skew in the slice  0.512 ns             0.520 ns
+tdc_clk, 393 registers      1.429 to 1.585 ns    1.403 to 1.514 ns
+core_clk reset, 2,020       3.717 to 4.440 ns    3.507 to 4.450 ns
 pins, 294 buffers
-tdc_clk reset, 62 pins, 10  1.062 to 1.117 ns    0.981 to 1.044 ns
+tdc_clk reset, 60 pins, 10  1.041 to 1.131 ns    0.915 to 0.983 ns
 buffers
 ==========================  ===================  ===================
 
@@ -416,18 +416,18 @@ about 2 ns for a slice.
 domain               release edge       last flop after rst_n  six cycles
                                         rises (slow corner)    (43.8 ns)
 ===================  =================  =====================  =============
-core_clk, top        3rd, 4th with      32.2 (39.5) ns         met
+core_clk, top        3rd, 4th with      32.3 (39.6) ns         met
                      metastability
-core_clk, slices     3rd (4th)          33.6 (40.9) ns at      met
+core_clk, slices     3rd (4th)          33.0 (40.3) ns at      met
                                         most (slice 3)
-tdc_clkN, running    at the release,    4.871 ns at most       met
+tdc_clkN, running    at the release,    4.435 ns at most       met
 or stopped           gate closed        (tdc_clk3)
-ring_clk             at the release,    1.505 ns               met
+ring_clk             at the release,    1.373 ns               met
                      gate closed
 ===================  =================  =====================  =============
 
 The figures are those of the reset release report on the routed top (run
-repair-r1, ``make check-reset-top``). The tdc_clk and ring_clk flops are
+repair-r2, ``make check-reset-top``). The tdc_clk and ring_clk flops are
 released straight from rst_n while their clock gate is closed, and the gate
 opens on the third edge of its clock after the release at the earliest
 (Balaka-HPU specification, Resets), so no flop of these domains is released
@@ -470,7 +470,7 @@ chain, none is needed.
 
 Flat timing of the top with its four slices (``make check-flat-top``) times
 shift with all clocks in phase. At the top, core_clk reaches the slices'
-flops 2.3 to 2.9 ns after tdc_clk (slow corner, run repair-r1), through the
+flops 1.9 to 2.7 ns after tdc_clk (slow corner, run repair-r2), through the
 trunk, the stop gate and the slice's tree, where the slice alone sees them
 about 0.5 ns apart. Every path from a tdc_clk flop to a core_clk flop
 inside a slice (the event FIFO and the marker synchronisers) therefore
@@ -487,8 +487,8 @@ pins out of timing (``set_false_path -to``), which stands in for the missing
 condition, and only at flops whose SCE pin the timer holds at constant 1
 under the mode's case analysis in that session; any other scan flop keeps
 its D pin timed, and a session that finds no such flop fails. On the run
-repair-r1 databases it reaches all 14,900 scan flops and leaves none timed,
-and shift then passes at both corners (hold +0.198 ns slow, +0.051 ns fast).
+repair-r2 databases it reaches all 14,892 scan flops and leaves none timed,
+and shift then passes at both corners (hold +0.230 ns slow, +0.052 ns fast).
 The scan shift simulation (``make check-scan-top``) shows the same behaviour: all
 20 chains shift clean, every flop taking SCD.
 
@@ -497,8 +497,9 @@ slice would take its tdc_clk neighbour's new value if both clocks pulsed
 together, so the test procedure pulses the TDC clocks and core_clk in
 separate capture cycles (see the integration notes, Shift mode). core_clk and
 ring_clk may capture together: shift at the top times their paths with D
-pins included and passes. Delaying tdc_clk at the top by the 2.2 ns that a
-joint capture would need would break tdc_clk's 2.7 ns insertion limit, and
+pins included and passes. Delaying tdc_clk at the top until it meets core_clk
+inside the slices, up to 2.7 ns later (run repair-r2), would break
+tdc_clk's 2.7 ns insertion limit, and
 feeding each slice's tdc_clk pin from its gated core clock in test mode
 would need an RTL change past the freeze. No capture-mode timing is run: the
 plan's modes are func and shift, and the capture procedure rests on the
@@ -710,7 +711,7 @@ Measured and estimated figures
 ------------------------------
 
 The trees and the reset release are measured on the routed slice and top
-of run repair-r1: see Slice trees as built, the routed balance above, and
+of run repair-r2: see Slice trees as built, the routed balance above, and
 the tables of this section. The figures in the planning paragraphs
 (insertions "about", wire delays) are the estimates that the floorplan was
 cut from, and are kept as such.

@@ -5,13 +5,13 @@ Balaka-HPU (``hpu_top``) is delivered as one hard block. It turns the events
 of the sensor's four TDC groups into one 128-bit record per zone and streams
 the records to the CSI-2 packetizer in raster order. Four hardened copies of
 ``hpu_slice`` sit in a row along its south edge, and two line buffers and the
-top logic lie along its north edge. It holds 18 SRAMs, four slices of 21,347
-synthesised cells each and a top of 10,023 (run repair-r1).
+top logic lie along its north edge. It holds 18 SRAMs, four slices of 21,262
+synthesised cells each and a top of 10,023 (run repair-r2).
 
-Both levels were built from the design and flow files of commit 79a16d1
-(run repair-r1), and ``make handoff`` builds the views below from that run's
+Both levels were built from the design and flow files of commit 7da9df8
+(run repair-r2), and ``make handoff`` builds the views below from that run's
 final databases. ``signoff run --release`` passes on both levels at commit
-0cb76c9, which adds benches and documents only. Release 1.0 (commit c429ded,
+38fd66e, which adds the recorded figures only. Release 1.0 (commit c429ded,
 Balaka-HPU release 1.0) is the earlier RTL and its layout. Every measured
 figure on this page names the run that made it. The others are targets from
 the specification.
@@ -127,17 +127,17 @@ extracted databases.
 ==============  ===================  ===========================  ====================================
 clock           period               target                       measured
 ==============  ===================  ===========================  ====================================
-``core_clk``    7.30 ns (137 MHz)    insertion at most 5.1 ns to  3.577 to 4.222 ns, skew 0.645 ns
-                                     every flop and SRAM clock    (slow), 1.477 to 1.914 ns, skew
-                                     pin, skew 0.8 ns over the    0.437 ns (fast), 0.501 ns within
-                                     block and 0.6 ns within a    each slice (slow), run repair-r1
+``core_clk``    7.30 ns (137 MHz)    insertion at most 5.1 ns to  3.454 to 4.072 ns, skew 0.617 ns
+                                     every flop and SRAM clock    (slow), 1.437 to 1.834 ns, skew
+                                     pin, skew 0.8 ns over the    0.397 ns (fast), 0.520 ns within
+                                     block and 0.6 ns within a    each slice (slow), run repair-r2
                                      slice
-``tdc_clkN``    8.00 ns (125 MHz),   insertion at most 2.7 ns,    1.329 to 1.387 ns, skew 0.058 ns
-                may stop             skew 0.5 ns                  (slow), 0.561 to 0.604 ns, skew
-                                                                  0.043 ns (fast), each group, run
-                                                                  repair-r1
-``ring_clk``    50 ns (20 MHz)       none                         3.950 to 4.085 ns (slow), 1.650 to
-                                                                  1.725 ns (fast), run repair-r1
+``tdc_clkN``    8.00 ns (125 MHz),   insertion at most 2.7 ns,    1.413 to 1.525 ns, skew 0.111 ns
+                may stop             skew 0.5 ns                  (slow), 0.599 to 0.644 ns, skew
+                                                                  0.045 ns (fast), each group, run
+                                                                  repair-r2
+``ring_clk``    50 ns (20 MHz)       none                         3.631 to 3.761 ns (slow), 1.524 to
+                                                                  1.587 ns (fast), run repair-r2
 ==============  ===================  ===========================  ====================================
 
 The three kinds of clock are asynchronous to each other. Each clock is timed
@@ -148,8 +148,8 @@ array and the packetizer, which take core_clk from the same PLL. The stream's
 budgets below count from the mean clock arrival at the block's port
 registers, so the packetizer's registers must be clocked at that arrival.
 Sign-off's clock check reads that mean over the 94 core_clk port registers
-as 3.769 ns (slow), 2.346 ns (typical) and 1.566 ns (fast), with every one of
-them within 0.159, 0.097 and 0.061 ns of it (run repair-r1). The
+as 3.697 ns (slow), 2.300 ns (typical) and 1.534 ns (fast), with every one of
+them within 0.159, 0.101 and 0.067 ns of it (run repair-r2). The
 func SDC counts the budgets from the clock pin of one register at core_clk's
 mean arrival, the top's reset distribution register
 (``-reference_pin [get_pins {u_core_reset.distribution$_DFF_PN0_/CLK}]`` in
@@ -185,7 +185,7 @@ ports                           clock         budget                          co
 Inputs are timed with a sg13g2_buf_4 driver, and outputs with a 20 fF load.
 Minimum delays are 0 ns apart from the event inputs. Sign-off holds the port
 registers within 300 ps of the mean arrival at both corners, and its clock
-check passed in run repair-r1.
+check passed in run repair-r2.
 
 Reset
 -----
@@ -193,7 +193,7 @@ Reset
 ``rst_n`` asserts asynchronously and must stay low for at least three
 core_clk periods (21.9 ns). The requirement is that the last flop is
 released within six core_clk cycles (43.8 ns) of ``rst_n`` rising. The
-reset release report of run repair-r1 passes every domain at both corners,
+reset release report of run repair-r2 passes every domain at both corners,
 recovery and removal included. Its release times at the slow corner are
 these.
 
@@ -201,9 +201,9 @@ these.
 domain                released                                    six cycles
 ====================  ==========================================  ===============
 core_clk, top         3rd edge, 4th with metastability, last      met
-                      flop 32.2 ns (39.5 ns) after ``rst_n``
+                      flop 32.3 ns (39.6 ns) after ``rst_n``
 core_clk, slices      3rd edge, 4th with metastability, last      met
-                      flop up to 33.6 ns (40.9 ns)
+                      flop up to 33.0 ns (40.3 ns)
 tdc_clkN, running     at the release, through the reset tree      met
 or stopped            alone, behind the closed clock gate
 ring_clk              at the release, through the reset tree      met
@@ -301,14 +301,14 @@ tdc_clk gates, holds the soft resets inactive and bypasses the reset
 synchronisers, so all resets follow the ``rst_n`` pin, which must stay high
 while the chains shift. Each of the 20 chains stays inside one clock domain.
 The chain lengths were measured by the scan shift check, in which all 20
-chains shift clean (make check-scan-top, run repair-r1; the slice's chains
+chains shift clean (make check-scan-top, run repair-r2; the slice's chains
 also in make check-scan-slice).
 
 ==========================  ================================  =============
 scan_in and scan_out bits   chain                             flops
 ==========================  ================================  =============
 4i, 4i+1, 4i+2              core_clk of slice i               928 each
-4i+3                        tdc_clk of slice i                395
+4i+3                        tdc_clk of slice i                393
 16, 17, 18                  core_clk of the top               708, 708, 707
 19                          ring_clk of the top               61
 ==========================  ================================  =============
@@ -316,8 +316,8 @@ scan_in and scan_out bits   chain                             flops
 While ``scan_en`` is 1, every scan flop takes its scan input. For capture
 ``scan_en`` goes to 0, and the tester must pulse the TDC clocks
 (``tdc_clk0`` to ``tdc_clk3``) and ``core_clk`` in separate capture cycles.
-At the top core_clk reaches the slices' flops 2.3 to 2.9 ns after tdc_clkN
-(slow corner, run repair-r1), so a core_clk flop inside a slice that is fed
+At the top core_clk reaches the slices' flops 1.9 to 2.7 ns after tdc_clkN
+(slow corner, run repair-r2), so a core_clk flop inside a slice that is fed
 from a tdc_clk flop would take the new value if both clocks pulsed together.
 ``core_clk`` and ``ring_clk`` may pulse together, because shift timing at
 the top, D pins included, passes between them. No capture mode is timed. The
@@ -330,8 +330,8 @@ D pins of scan flops whose SCE is at constant 1 must be taken out of timing,
 as the project's flat check does (Balaka-HPU clocking and resets, Shift
 mode). Without that the analysis reported hold misses of -2.148 ns (slow) and
 -1.029 ns (fast) at 176 D pins inside the slices (run top-r1f). With it, flat
-shift timing passes with hold +0.198 ns (slow) and +0.051 ns (fast) (run
-repair-r1). A flat
+shift timing passes with hold +0.230 ns (slow) and +0.052 ns (fast) (run
+repair-r2). A flat
 analysis also needs each slice's own exceptions against the top's clocks
 (Balaka-HPU clocking and resets, Netlists and parasitics).
 
@@ -353,11 +353,11 @@ workload.
 =====================================  ==========================  ==========
 figure                                 measured                    run
 =====================================  ==========================  ==========
-power, top with its four slices        168.54 mW                   repair-r1
-power, one slice                       35.96 mW                    repair-r1
-static IR drop in the top, from the    0.096% VDD, 0.104% VSS      repair-r1
+power, top with its four slices        169.76 mW                   repair-r2
+power, one slice                       36.26 mW                    repair-r2
+static IR drop in the top, from the    0.091% VDD, 0.103% VSS      repair-r2
 TopMetal2 pins
-static IR drop in the slice            0.069% VDD, 0.075% VSS      repair-r1
+static IR drop in the slice            0.077% VDD, 0.102% VSS      repair-r2
 =====================================  ==========================  ==========
 
 Fuse-bank keep-out
@@ -379,8 +379,8 @@ Known limits
 
 - Density. Sign-off's DRC did not check it at either level.
 - The kit's extra DRC rules, the latch-up part included, ran on the slice in
-  its record run of repair-r1 and passed. They have not run on the top's
-  layout of repair-r1. Its record run left out DRC, and its release run
+  its record run of repair-r2 and passed. They have not run on the top's
+  layout of repair-r2. Its record run left out DRC, and its release run
   passed DRC without the extra rules, which a release leaves out at this
   size.
 - Timing of a capture cycle. No capture mode is timed (see Shift mode).

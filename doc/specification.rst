@@ -87,9 +87,9 @@ pointer and its synchronised copy of the read pointer. That copy was sampled
 by the first synchroniser stage two ``tdc_clk`` edges earlier, so the count
 misses the reads of the ``core_clk`` edges since then: it is pessimistic by up
 to three entries, or four if a synchroniser stage goes metastable. An entry is
-therefore written whenever five entries are free as of the last ``core_clk``
-edge before the ``tdc_clk`` edge that samples it. A dropped marker merges its
-pass with the next one.
+therefore written whenever five entries are free (six with metastability) as
+of the last ``core_clk`` edge before the ``tdc_clk`` edge that samples it.
+A dropped marker merges its pass with the next one.
 
 Every dropped lane event, and every dropped marker, adds one to
 ``stat_lost``. The write side counts drops in Gray code, four bits for each

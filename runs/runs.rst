@@ -69,6 +69,12 @@ repair-r1  slice, routed, ECO   +0.192    0.000      +0.042    0         0      
            round 2
 repair-r1  top, routed, ECO     +0.072    0.000      +0.058    0         0      331,930
            round 2
+repair-r2  slice, clock and     -0.045    -0.257     +0.081    n/a       n/a    n/a
+           reset trees
+repair-r2  slice, routed, ECO   +0.177    0.000      +0.031    0         0      417,856
+           round 1
+repair-r2  top, routed, ECO     +0.123    0.000      +0.034    0         0      325,157
+           round 2
 =========  ===================  ========  =========  ========  ========  =====  ===========
 
 slice-u1a to slice-u1c are placement probes of larger slice outlines
@@ -97,3 +103,8 @@ repair-r1 is the first build of the RTL frozen at d6355ae, after the repairs
 of the event FIFO and the merger (run record repair-r1). Its tree row is read
 on placement parasitics after the rebuffer chains were removed; the top's DRC
 is the release run's, without the kit's extra rules.
+
+repair-r2 is the build of the RTL frozen at 7da9df8, whose event FIFO decides
+from registers only (run record repair-r2). Its tree row is read on placement
+parasitics; the top's DRC is the release run's, without the kit's extra
+rules.
